@@ -1,9 +1,9 @@
 // ----------------------------------------------------------------------
 // age_slice.sv       Landing slice: queues, banks, scoreboard, drain
 // ----------------------------------------------------------------------
-module age_slice #(
-  parameter int QUEUE_DEPTH = 2
-) (
+module age_slice
+  import age_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
