@@ -16,15 +16,15 @@ model.
 
 The table below lists the clocks and resets.
 
-========== ======== ==================================================
-Signal     Domain   Description
-========== ======== ==================================================
-``clk``    core     943 ps, rising edge
-``rst_n``  core     asynchronous, active low, held at least 4 cycles
-``hclk``   fabric   2.0 ns, asynchronous to ``clk``, rising edge
-``hresetn`` fabric  active low, asserted at any time, released
-                    synchronously to ``hclk``, held at least 4 cycles
-========== ======== ==================================================
+=========== ======== ==================================================
+Signal      Domain   Description
+=========== ======== ==================================================
+``clk``     core     943 ps, rising edge
+``rst_n``   core     asynchronous, active low, held at least 4 cycles
+``hclk``    fabric   2.0 ns, asynchronous to ``clk``, rising edge
+``hresetn`` fabric   active low, asserted at any time, released
+                     synchronously to ``hclk``, held at least 4 cycles
+=========== ======== ==================================================
 
 Every clocked output changes only after a rising edge of its own clock.
 Inputs are sampled on the rising edge of their own clock.
@@ -37,14 +37,14 @@ Inputs are sampled on the rising edge of their own clock.
 
 Receive port s (s = 0 to 6) carries the flits of the peer that owns source s.
 
-=================== ===== ========================================================
-Port                Dir   Description
-=================== ===== ========================================================
-``rx<s>_valid``     in    a flit is presented in this cycle
-``rx<s>_line[12:0]`` in   line offset o of the flit within the source's transfer
-``rx<s>_data[127:0]`` in  the 16-byte line
-``rx<s>_credit``    out   one-cycle pulse, returns one link credit
-=================== ===== ========================================================
+===================== ===== ========================================================
+Port                  Dir   Description
+===================== ===== ========================================================
+``rx<s>_valid``       in    a flit is presented in this cycle
+``rx<s>_line[12:0]``  in    line offset o of the flit within the source's transfer
+``rx<s>_data[127:0]`` in    the 16-byte line
+``rx<s>_credit``      out   one-cycle pulse, returns one link credit
+===================== ===== ========================================================
 
 2.2 Link credits
 ----------------
@@ -135,15 +135,15 @@ bench, not at the ports.
 
 Drain port k (k = 0 to 7) delivers the lines of slice k.
 
-======================= ===== ====================================================
-Port                    Dir   Description
-======================= ===== ====================================================
-``drain<k>_valid``      out   a line is presented
-``drain<k>_src[2:0]``   out   source s of the line, 0 to 6
-``drain<k>_line[12:0]`` out   offset o of the line, whose bits [2:0] equal k
-``drain<k>_data[127:0]`` out  the line as it arrived
-``drain<k>_ready``      in    the NoC bridge accepts the line in this cycle
-======================= ===== ====================================================
+======================== ===== ====================================================
+Port                     Dir   Description
+======================== ===== ====================================================
+``drain<k>_valid``       out   a line is presented
+``drain<k>_src[2:0]``    out   source s of the line, 0 to 6
+``drain<k>_line[12:0]``  out   offset o of the line, whose bits [2:0] equal k
+``drain<k>_data[127:0]`` out   the line as it arrived
+``drain<k>_ready``       in    the NoC bridge accepts the line in this cycle
+======================== ===== ====================================================
 
 A line is transferred in a cycle in which both ``drain<k>_valid`` and
 ``drain<k>_ready`` are high at the rising edge. While ``drain<k>_valid`` is
@@ -211,20 +211,19 @@ read.
 
 The table below gives the response to each kind of transfer.
 
-=============================================== ==========================
-Transfer                                        Response
-=============================================== ==========================
-read or write of a configuration register       OKAY, no wait state
-``hsize`` other than 2, or ``haddr[1:0]`` not 0 ERROR
-address that holds no register                  ERROR
-write to a status register                      ERROR
-write to CTRL with LOAD set, accepted           OKAY after wait states
-write to CTRL with LOAD set, refused            ERROR after wait states
-write to CTRL with LOAD clear                   OKAY, no effect
-read of a status register, core out of reset    OKAY after wait states
-read of a status register, core in reset at
-any time during the transfer                    ERROR
-=============================================== ==========================
+======================================================================== ==========================
+Transfer                                                                 Response
+======================================================================== ==========================
+read or write of a configuration register                                OKAY, no wait state
+``hsize`` other than 2, or ``haddr[1:0]`` not 0                          ERROR
+address that holds no register                                           ERROR
+write to a status register                                               ERROR
+write to CTRL with LOAD set, accepted                                    OKAY after wait states
+write to CTRL with LOAD set, refused                                     ERROR after wait states
+write to CTRL with LOAD clear                                            OKAY, no effect
+read of a status register, core out of reset                             OKAY after wait states
+read of a status register, core in reset at any time during the transfer ERROR
+======================================================================== ==========================
 
 A transfer that ends in ERROR changes no register. A status read ends OKAY
 only with a snapshot that the core took while out of reset. If the core is
@@ -305,8 +304,8 @@ A status read takes a snapshot of the addressed register in the core domain
 and returns it. The value is one that the register held at some cycle
 between the start and the end of the transfer.
 
-STATUS.IDLE is 1 when the core is idle as defined for LOAD. STATUS.
-LINK_ENABLED is 1 from the first accepted LOAD after a core reset until the
+STATUS.IDLE is 1 when the core is idle as defined for LOAD.
+STATUS.LINK_ENABLED is 1 from the first accepted LOAD after a core reset until the
 next core reset. CHUNK_COUNT<s> and DUP_COUNT<s> count up by one for each
 completed chunk and each dropped duplicate, wrap at 2^16, and are cleared by
 a core reset and by an accepted LOAD.
