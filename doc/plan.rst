@@ -1,0 +1,628 @@
+===================================
+Pyroxenite-AGE design specification
+===================================
+
+Pyroxenite-AGE (``age_top``) is the receive-side all-gather landing engine of
+one link plane. Seven receive ports deliver one 128-bit flit and its 13-bit
+line offset each per cycle. The top captures each flit, holds it until the
+destination slice has a free queue entry for its source, and broadcasts it up
+a central spine. The slice named by the offset bits [2:0] queues the flit,
+writes it into one of four 256 x 128 SRAM banks and marks its arrival. Lines
+that have arrived without gaps leave in order on one 128-bit valid/ready drain
+port per slice. An AHB-Lite slave on the fabric clock loads the region
+configuration and reads status.
+
+The port and register behaviour is defined in the Pyroxenite-AGE interface
+specification, which holds wherever this document is less precise. This
+document gives the structure that implements it, the floorplan, the clocking,
+and the derivation of the main sizes and margins. The process is ASAP7, and
+timing is closed at the SS corner (0.63 V, 100 C) with 5% OCV.
+
+1 Structure
+===========
+
+1.1 Levels and names
+--------------------
+
+The design has two levels. The names below are used by the constraints, the
+sign-off configurations and the flow scripts.
+
+======================= ===================================================
+Item                    Name
+======================= ===================================================
+Top level               ``age_top``
+Hardened partition      ``age_slice``, instances ``u_slice_0`` to ``u_slice_7``
+Shared sizes            package ``age_pkg`` (``QUEUE_DEPTH`` = 2)
+Core clock and reset    ``clk`` (943 ps), ``rst_n``
+Fabric clock and reset  ``hclk`` (2.0 ns, asynchronous to ``clk``), ``hresetn``
+Modes                   ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
+Corners                 SS (setup and hold), TT (power and IR drop), FF (hold and setup)
+======================= ===================================================
+
+Slice k takes the offsets whose bits [2:0] equal k. Slices 0 to 3 form the
+west column and slices 4 to 7 the east column, and slice k sits in row
+k mod 4, counted from the south. West slices are placed MY and east slices R0,
+so that each slice has its port edge on the spine.
+
+1.2 Top units
+-------------
+
+The top contains the units below. All of them except the spine repeaters sit
+in the south band.
+
+========================= =======================================================
+Unit                      Contents
+========================= =======================================================
+Ingress (7)               capture register, FIFO of three, eight per-slice credit
+                          counters, dispatch, link credit return
+Spine station S0          one register stage for all seven lanes, at the foot of
+                          the spine
+Drain stations (8)        two-entry skid buffers beside the drain pins
+Chunk tracker             per source and slice counts of reported chunk ends
+AHB-Lite slave            staging registers, LOAD and status handshakes
+Reset and crossings       core reset synchronizer, fabric reset qualifier,
+                          handshake synchronizers
+========================= =======================================================
+
+The slice contains the input register, seven source queues of
+``QUEUE_DEPTH`` entries, the bank arbiter, four SRAM banks (``u_bank_0`` to
+``u_bank_3``, each an ``age_sram`` wrapper around ``fakeram_256x128``), the
+arrival scoreboard, the drain pointers, the read pipeline and the drain
+output. It has one clock and no asynchronous input. The SRAMs are simulated,
+on RTL and netlists, with the project's model of the macro, in which a write
+replaces the word, because the PDK's model ORs each write into the old word.
+
+2 Data path
+===========
+
+2.1 Pipeline and latency
+------------------------
+
+The table below gives the register stages of a flit without contention. Edge
+n is the nth rising edge of ``clk`` after the flit is presented at its receive
+pin.
+
+==== ============================================ ===========================
+Edge Register                                     Place
+==== ============================================ ===========================
+1    receive capture                              south band, beside the pins
+2    spine station S0 (FIFO bypassed when empty   foot of the spine
+     and a slice credit is free)
+3    slice input register                         slice, at its spine edge
+4    source queue entry                           slice
+5    SRAM write (bank granted in cycle 4)         slice SRAM
+==== ============================================ ===========================
+
+The requirement bounds the write at 6 edges in any slice, so one edge is
+spare. It is held for one added stage, either a second spine station if the
+routed broadcast misses its budget (section 9) or a registered SRAM input in
+the slice if the arbitration and write multiplexer cannot meet 943 ps. It
+cannot serve both, so the slice is built for edge 5 unless its synthesis shows
+otherwise.
+
+A queue entry is freed when its flit is written or dropped at the queue head.
+The slice registers one ``credit_return`` pulse for each freed entry at the
+next edge, and the top's counter takes it one edge later. The credit thus
+reaches the counter 2 edges after the free, against a bound of 4.
+
+2.2 Broadcast
+-------------
+
+S0 holds, for each of the 7 lanes, the slice line ``line[12:3]`` and the data,
+and a valid for each lane and slice. The broadcast is therefore
+7 x (10 + 128) = 966 shared bits plus 7 x 8 = 56 valids, 1,022 bits in all.
+Each slice takes the 966 shared bits and its 7 valids, 973 pins in
+``bc_valid``, ``bc_line`` and ``bc_data``. Lane l occupies
+``bc_line[10*l +: 10]`` and ``bc_data[128*l +: 128]``.
+
+2.3 Line-to-bank mapping
+------------------------
+
+Inside slice k, the flit of source s with slice line n = o[12:3] lands in ring
+slot n mod R of that source's region, where R = S/8 is the ring size in slice
+lines (4 to 128). With b = B/8 the region base in slice lines, the slice
+address, bank and row are:
+
+* slice line p = b + (n mod R), 10 bits,
+* bank = (p[1:0] + s) mod 4,
+* row = p[9:2].
+
+The top sends b and R - 1 per source on ``cfg_base`` and ``cfg_mask``, with b
+already aligned to R. The mapping is a bijection, because regions are
+disjoint and aligned to at least 4 slice lines, so p[1:0] runs over all four
+values inside each row. Adding the source to the bank spreads sources whose
+regions are aligned alike, so that seven flits at the same offset put at most
+two writes on one bank.
+
+The examples below use regions of 1,024 lines.
+
+====== ======= ====== === === ==== ====
+Source Base B  Offset k   n   Bank Row
+====== ======= ====== === === ==== ====
+0      0x0000  0x0005 5   0   0    0
+3      0x0400  0x00A5 5   20  3    37
+6      0x1800  0x0FFF 7   511 1    223
+====== ======= ====== === === ==== ====
+
+2.4 Queue head, scoreboard and drain
+------------------------------------
+
+Each source has ``QUEUE_DEPTH`` entries of 138 bits (data and slice line) in
+each slice, in FIFO order. The slice precomputes p, bank and row when it
+writes the entry. At the queue head the distance D = (n - d) mod 1,024 to the
+source's drain pointer d decides between write, wait and drop, as section 2.3
+of the interface specification gives.
+
+The arrival scoreboard holds one bit per source and ring slot, 7 x 128 bits.
+A line is marked when its SRAM write is issued, so a drain read cannot
+overtake the write. Line d of a source can drain when its slot is marked. One
+source is chosen per cycle, round robin among those that can drain, and the
+read clears the mark and advances d. The SRAM read data is registered in the
+cycle after the read, because the macro's output is valid only then, and the
+line then passes a skid buffer with a registered ready to the drain outputs.
+A read is issued only when the skid buffer can take it.
+
+Bank arbitration gives the drain read its bank first. Queue heads take the
+other three banks, round robin among the sources that want one bank. When all
+seven sources start together with aligned bases, a write then waits at most
+two cycles. Serving writes first would leave the single drain port with no
+spare capacity, so that one drain stall or late replay leaves a backlog that
+does not clear (section 11, R1).
+
+A flit whose ring slot still holds an undrained line waits at its queue head,
+and its credit waits with it. A slow drain therefore back-pressures the link
+through the credits instead of losing data. This is free of deadlock only
+while the link's largest replay distance is below the region, which the
+interface specification places on the link layer.
+
+2.5 Chunks
+----------
+
+A chunk of C offsets has C/8 lines in each slice. The top sends C/8 - 1 on
+``cfg_chunk_mask``, and the slice raises ``drain_chunk_end`` with a line whose
+n satisfies (n & ``cfg_chunk_mask``) = ``cfg_chunk_mask``. The flag travels
+with the line through the drain station, and the station reports the slice
+and source to the chunk tracker when that line is accepted at the drain pin.
+A chunk is complete when all eight slices have reported it.
+
+The tracker keeps, per source and slice, a count of reported chunks not yet
+complete. On completion it decrements all eight counts and increments
+CHUNK_COUNT of the source. The count must cover the distance by which one
+slice can run ahead of another. When slice B stalls, its ring holds R lines
+beyond its drain pointer, its queue holds ``QUEUE_DEPTH`` more, and about 5
+read lines sit in its read pipeline and drain path ahead of the pin. The
+replay rule of the link then lets another slice A receive lines up to one
+further region ahead before the port stops. A can therefore deliver up to
+2R + 2 + 5 = 263 lines that B has not, which contain at most 33 chunk ends
+when C = 64. Each count therefore runs from 0 to 34 and needs 6 bits. With
+sequential offsets the distance is about one region (17 chunks).
+
+3 Credit loops
+==============
+
+3.1 Link credits
+----------------
+
+Each receive port has four ingress entries, the capture register and a FIFO
+of three, and returns 4 link credits after the first LOAD that follows a core
+reset. A flit presented in cycle t leaves the ingress at edge t + 2 without
+back-pressure, and its credit pulse is high in cycle t + 2. The link samples
+it at the end of that cycle and can present a flit in cycle t + 3, so a credit
+is reused every 3 cycles. Four credits keep one flit per cycle with one
+cycle of slack for a link layer that registers the credit once more. Because a
+credit is returned only when a flit leaves, the FIFO cannot overflow.
+
+3.2 Per-slice credits
+---------------------
+
+Each ingress unit holds one counter per slice, set to ``QUEUE_DEPTH`` by the
+core reset. The table below follows one per-slice credit around its loop.
+
+=============================================== ====================
+Event                                           Edge
+=============================================== ====================
+dispatch into S0, counter decremented           2
+slice input register                            3
+source queue entry                              4
+SRAM write issued, entry freed                  5 (7 after two waits)
+``credit_return`` pulse registered              6 (8)
+counter incremented                             7 (9)
+next dispatch on that credit                    8 (10)
+=============================================== ====================
+
+The loop is 6 cycles without bank waits and 8 with the two waits that
+section 2.4 allows. With sequential offsets, one source sends one flit to a
+given slice every 8 cycles. With ``QUEUE_DEPTH`` = 2 the loop carries 2 flits
+per 8 cycles, twice the demand, and the spare credit also absorbs two flits
+of one source that replay puts on one slice back to back. With
+``QUEUE_DEPTH`` = 1 the loop carries 1 flit per 8 cycles, which matches the
+demand with no slack, so any further wait lowers the rate. Each further entry
+adds 7 x 138 = 966 flip-flops to each slice.
+
+3.3 Throughput
+--------------
+
+At 7 flits per cycle with sequential offsets, each slice receives 7/8 of a
+flit per cycle. Its drain port then carries 7/8 of a line per cycle, which
+leaves 12.5% of the port for recovery after a stall. Its four banks serve
+7/8 writes and 7/8 reads per cycle, 44% of their 4 accesses. The target of
+6.65 flits per cycle (95% of 7) is measured by the workload run of the
+testbench with all drains ready.
+
+4 Configuration and status
+==========================
+
+The register map, the AHB-Lite responses and the LOAD rules are given in
+sections 4 and 5 of the interface specification and are not repeated here.
+
+Configuration is written over AHB-Lite into staging registers in the fabric
+domain, which have no reset. A write of CTRL with LOAD set raises a request
+toward the core through a two-flop synchronizer. The handshake is four-phase.
+The staged values are held stable while the request is high, and the core
+samples them only after its synchronized request is high. The core answers
+only a request that it has seen low since its last reset, so a request raised
+before or during a core reset is never taken. The fabric drops a request that
+failed and starts another only after it has seen the acknowledge low.
+
+The core accepts the LOAD when it is out of reset and idle. Idle requires the
+registered ``idle`` output of all eight slices, empty drain stations, and no
+valid flit in any capture register, FIFO or S0. A slice's
+``idle`` is high only if in the previous cycle its ``bc_valid`` was 0 and it
+held no flit in its input register or queues, no marked line in its
+scoreboard, and nothing in its read pipeline or drain output. An accepted
+LOAD copies the staged values into the core's configuration, pulses
+``cfg_load`` to the slices (which set their drain pointers to 0), clears the
+counters and, if it is the first since a core reset, starts the 4 link
+credits on all seven ports. The result bit is held in a core register without
+reset while the acknowledge is high.
+
+A status read sends the register index with a request of the same kind. The
+core captures the addressed word into a 32-bit holding register without reset
+and raises the acknowledge. The fabric samples the holding register after its
+synchronized acknowledge.
+
+The crossings between the two domains are listed below.
+
+=============================== =============== ===========================
+Signal                          Direction       Scheme
+=============================== =============== ===========================
+``rst_n``                       into core       reset synchronizer, two stages
+``hresetn``                     within fabric   two-flop copy, reset qualifier
+raw ``rst_n``                   core to fabric  two-flop synchronizer
+core running flag               core to fabric  two-flop synchronizer
+LOAD and status request         fabric to core  two-flop synchronizer
+acknowledge                     core to fabric  two-flop synchronizer
+staged configuration, index     fabric to core  qualified by the request
+LOAD result, status word        core to fabric  qualified by the acknowledge
+=============================== =============== ===========================
+
+5 Resets
+========
+
+Each reset must be held low for at least 4 cycles of its clock. Either
+domain can be reset while the other runs.
+
+5.1 Core reset alone
+--------------------
+
+``rst_n`` is asynchronous. It is synchronized in the south band by two plain
+flip-flops, because ASAP7 has no scan flip-flop with an asynchronous reset,
+and distributed to the top's logic and to the slices through pipeline
+flip-flops. All registers use synchronous reset or none. The core is
+therefore in reset for up to 8 ``clk`` cycles after ``rst_n`` rises.
+
+A core reset empties the ingress buffers, S0, the slice queues, scoreboards
+and read pipelines and the drain stations, sets the drain pointers to 0,
+clears the status counters and LINK_ENABLED, and withholds link credits until
+the next accepted LOAD. The per-slice credit counters return to
+``QUEUE_DEPTH``. The core's copy of the configuration is kept. The fabric
+synchronizes raw ``rst_n`` and the core running flag, so that a LOAD or status
+read that meets the core in reset ends in ERROR within 8 ``hclk`` cycles
+instead of waiting.
+
+5.2 Fabric reset alone
+----------------------
+
+The fabric logic is reset only while both ``hresetn`` and its two-flop
+synchronized copy are low. Assertion therefore reaches the registers
+synchronously, two ``hclk`` edges after ``hresetn`` falls, and cannot corrupt
+the staging registers mid-cycle. Release takes effect at the first ``hclk``
+edge with ``hresetn`` high, which AHB deasserts synchronously and which is
+timed as an AHB input, so a transfer in the first cycle after release is
+accepted.
+
+A fabric reset returns the AHB slave and the fabric side of both handshakes
+to their reset values. The staging registers keep their values, and the core
+goes on landing and draining traffic with the configuration that it holds.
+
+6 Floorplan
+===========
+
+The figures in this section are first-plan figures, derived before the first
+synthesis. They are replaced by the figures of the synthesized slice and top.
+
+6.1 Slice outline
+-----------------
+
+The slice outline follows from its area and its pin count. The area estimate
+is given below.
+
+============================================ ===========
+Item                                         Area (um²)
+============================================ ===========
+4,800 scan flip-flops at 0.365 um²           1,750
+19,200 other cells at about 0.11 um²         2,110
+4 SRAMs of 16.72 x 84 um                     5,620
+Total                                        9,480
+Outline at 54% utilization                   17,560
+============================================ ===========
+
+The slice has 1,278 ports, all on its spine edge. On M4 with one pin on each
+second track (0.096 um), they take 122.7 um, and about 3.6 um is kept free at
+each corner, so the height is 130 um (482 rows of 0.270 um, 130.14 um). The
+width is then 17,560 / 130.14 = 135 um, rounded to 135.168 um, a multiple of
+the 0.192 um common pitch of M5 and M7, so that MY copies land on the top's
+tracks.
+
+The four SRAMs form one row along the north edge, unrotated, with their pin
+edge toward the spine. They take 66.9 um of the width and 84 um of the
+height. Each has a logic strip of about 17 um on its spine side, and a band of
+about 46 um runs across the south of the slice. Strips narrower than 14 um
+are avoided, because rows beside a macro shorter than that are left without
+tap cells.
+
+6.2 Slice pins
+--------------
+
+All slice pins are on M4 on the spine edge, in one order that serves both
+orientations, because mirroring about the vertical axis keeps their heights.
+From south to north the order is:
+
+* ``drain_valid``, ``drain_src``, ``drain_line``, ``drain_data`` and
+  ``drain_ready``,
+* ``credit_return``, ``drain_chunk_end``, ``err_duplicate`` and ``idle``,
+* the broadcast lanes 0 to 6, each with its ``bc_valid`` bit, its line bits
+  and its data bits,
+* ``cfg_base``, ``cfg_mask``, ``cfg_chunk_mask`` and ``cfg_load``,
+* ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``.
+
+The drain and return pins come first because their buses turn south. The
+broadcast occupies about 93 um in the middle of the edge.
+
+6.3 Top outline
+---------------
+
+The top is a tall rectangle, with the four slice pairs stacked north of the
+south band on either side of the spine. Its outline is built up as follows.
+
+=========================================== =============
+Item                                        Size (um)
+=========================================== =============
+two slice columns, 2 x 135.2                270.3
+spine                                       60
+outer edges, 2 x 7.3                        14.7
+**width**                                   **345**
+south band                                  40
+four slice rows, 4 x 130.1                  520.6
+three row channels, 3 x 10                  30
+north edge                                  10
+**height**                                  **about 600**
+=========================================== =============
+
+All 2,404 top ports are on the south edge. On M5 with one pin on every second
+track (0.096 um) they take 231 um of the 345 um edge. From west to east the
+order is rx0, drain0, rx1, drain1 and so on to rx3, drain3, then clock, reset
+and scan at the foot of the spine, then rx4, drain4 to rx6, drain6, drain7 and
+the AHB-Lite port. Inside a group the pins follow the port declaration of
+``age_top``.
+
+The south band holds the ingress units, S0, the drain stations, the AHB-Lite
+slave and the crossings, about 16,000 cells and 3,900 um² after scan. At
+40 um it has 13,800 um², so the cells fill 28% of it and leave room for the
+escape of 2,404 pins and the turn of the buses. The capture registers sit
+beside their receive pins. The FIFOs, credit counters and dispatch of all
+seven ingress units sit beside S0 at the foot of the spine, so that the
+credit returns of the far slices do not also cross the band.
+
+6.4 Spine and channels
+----------------------
+
+The signals that leave the foot of the spine are counted below.
+
+=================================== =======
+Bus                                 Signals
+=================================== =======
+broadcast                           1,022
+``credit_return``, 8 x 7            56
+``err_duplicate``, 8 x 7            56
+``idle``, 8 x 1                     8
+configuration, shared               127
+slice scan in and out, 8 x 16       128
+``rst_n`` and ``scan_en``           2
+**total**                           **1,399**
+=================================== =======
+
+The spine routes vertically on M5 (0.048 um pitch) and M7 (0.064 um pitch),
+36.5 tracks per um of width. A width of 60 um gives about 2,190 tracks, of
+which the buses take 64%. The rest serves the M5 straps, the clock trunk and
+the via stacks down to the repeaters. The first global route of the top
+checks this share, and a wider spine widens the die by the same amount.
+
+The row channels are 10 um wide, which is the requirement's limit. The
+channel above row 0 carries the repeaters for the drain buses of rows 1 to 3,
+432 wires per column, and holds them at a few percent of its area. The outer
+edges hold no standard-cell rows, since rows beside a macro narrower than
+14 um are left without tap cells.
+
+6.5 Bus plan
+------------
+
+The table below lists each bus between the south band and the slices. A
+script checks the routed top against it.
+
+====================== ======= ========= =================== ======================
+Bus                    Width   Stations  Layers              Slices crossed
+====================== ======= ========= =================== ======================
+broadcast              1,022   S0        M5, M7 up the       none
+                                         spine, M4, M6 in
+credit, error, idle    120     none      M5, M7              none
+configuration          127     none      M5, M7              none
+slice scan, reset      130     none      M5, M7              none
+drain, row 0           144     drain     M4, M6 into the     none
+                       each    station   south band
+drain 1 and 5 (row 1)  144     drain     M7 south, M6 turns  0 and 4
+                       each    station
+drain 2 and 6 (row 2)  144     drain     M7 south, M6 turns  1, 0 and 5, 4
+                       each    station
+drain 3 and 7 (row 3)  144     drain     M7 south, M6 turns  2, 1, 0 and 6, 5, 4
+                       each    station
+====================== ======= ========= =================== ======================
+
+Over a slice of row 0, the three drain buses of its column take 432 of about
+2,110 M7 tracks, 20%. The top routes on M1 to M7 and uses M6 and M7 over the
+slices, which route on M1 to M5.
+
+7 Clocking
+==========
+
+``clk`` enters at the foot of the spine and rises in a trunk up the spine,
+with one tap for each slice row. The top's tree is balanced against the
+slices' insertion delay as their timing views give it, so that the port
+registers of each slice and S0 see the same mean arrival. ``hclk`` reaches
+only the AHB-Lite slave and the fabric side of the crossings, at the east end
+of the south band.
+
+The port budgets of the top count from the mean clock arrival at the port
+registers. The registers of each interface must therefore lie within 5% of
+the period of each other (47 ps for ``clk``, 100 ps for ``hclk``). Their
+insertion delay is given in the Pyroxenite-AGE integration notes, from the
+routed run.
+
+In scan shift both clocks run at 10 ns with ``scan_en`` high. Clock gates are
+instantiated only through ``age_clock_gate`` and take ``scan_en`` on their
+test enable. In functional mode ``scan_en`` is held low.
+
+8 Power
+=======
+
+Slices have M1 and M2 rails and M5 straps, with supply pins on M5. The top adds
+an M8 and M9 mesh over the whole die, which drops to the slices' M5 pins
+through via stacks, and M5 and M6 straps only where it has cells. The top is
+fed from a bump array with one bump of each rail every 50 um in each
+direction, about 7 x 12 bumps per rail. Each bump feeds the M9 straps under
+its 16 um pad.
+
+Static IR drop is limited to 3% per rail at TT (0.70 V), which is 21 mV. The
+drops of the two levels add, because a slice's rails hang from the top's
+mesh. The limit is shared as 1.0% (7 mV) in the slice and 2.0% (14 mV) in the
+top. The top takes the larger share because its mesh and via stacks carry the
+current of all eight slices and the south band, while a slice's straps carry
+only the current of one slice over 130 um. The SRAMs are counted at 3 mW each, 12 mW
+per slice and 96 mW over the die, which alone draw about 137 mA at 0.70 V.
+
+9 Slice port budgets
+====================
+
+All functional slice ports have 550 ps of input or output delay, counted from
+the mean clock arrival at the slice's port registers. These budgets are the
+project's first cut and are not locked. The minimum delay is 0 ps, so hold is
+checked against a direct connection. Scan ports have 3.0 ns in shift mode.
+
+The budget is set by the longest top wire, which runs from S0 to the highest
+broadcast pin of row 3. That pin is 3 x 140 + 112 = 532 um above the south
+band, and with about 30 um across the spine and 10 um inside the band the
+path is about 570 um. With repeaters on M5 and M7 it is estimated at 525 ps at
+SS from the S0 clock pin, clock-to-output included. The period is divided as
+follows.
+
+==================================== ======
+Share                                ps
+==================================== ======
+top: register to slice pin           550
+slice: pin to register, with setup   365
+clock uncertainty (setup)            28
+**period**                           **943**
+==================================== ======
+
+The slice registers its inputs at its spine edge and drives its outputs
+straight from registers, so its 365 ps covers an input buffer, a short wire
+and setup, or clock-to-output and an output buffer. The top's 550 ps leaves
+25 ps over the estimate for the broadcast, which the 5% OCV nearly takes. This
+is why the spare edge of section 2.1 is held for a second spine station.
+
+The return pins of row 3 (``credit_return``, ``err_duplicate``, ``idle``)
+sit about 440 um above the south band, and their registers beside S0 are
+about 470 um away. The top keeps only the counter increment between a
+``credit_return`` pin and its register. The longest drain path is that of
+slice 7, which runs about 430 um south over slices 6, 5 and 4 and about 120 um
+east to the drain7 pins next to the AHB-Lite port. At about 570 um it is as
+long as the broadcast and is held to the same 550 ps. Drain 3, the other
+row-3 drain, ends beside the foot of the spine and is much shorter.
+
+The configuration bus changes only at an accepted LOAD, while the slices are
+idle, but it is timed like the other ports and needs no exception.
+
+The budget holds in all eight placements. Rows 0 to 2 are closer to the south
+band than row 3, and MY and R0 copies have their pins at the same heights and
+the same distance from the spine. The clock taps are balanced per row, so the
+mean arrival does not depend on the row. Flat timing across both levels with
+extracted parasitics checks the sum.
+
+10 Scan
+=======
+
+Scan flip-flops replace all flip-flops after the floorplan and are stitched
+by placement after a first global placement. Each slice has eight chains and
+the top four, 68 in all. Chains 0 to 3 are the top's, and chains 4 + 8k to
+11 + 8k belong to slice k on ``scan_in[4+8k +: 8]`` and
+``scan_out[4+8k +: 8]``. A chain changes clock domain only through a lockup
+latch, and no chain ends on the first stage of a synchronizer.
+
+11 Design review cases
+======================
+
+The architecture was reviewed before design work, and the interface changes
+were reviewed again. The cases that changed this design are listed below. The
+table with severities and covering runs is kept in the Pyroxenite-AGE design
+review.
+
+====== ==========================================================================
+Case   Change to the design
+====== ==========================================================================
+R1     drain read takes its bank first, writes wait at most two cycles
+R2     a flit for an undrained slot waits at its queue head with its credit
+R3     lines marked at the SRAM write, a slot is written only while D < R
+R4     project's own SRAM model, in which a write replaces the word
+R5     fabric reset released at the first ``hclk`` edge with ``hresetn`` high
+R6     staging and holding registers without reset
+R7     offsets run on across transfers, idle covers capture, S0 and slice input
+R8     capture register counted as an ingress entry, no second spine station
+R9     all rows fed from S0, spare edge held in the write bound
+R10    four-phase LOAD handshake, request seen low after a core reset
+R11    fabric reset asserted only while ``hresetn`` and its copy are low
+R12    registered ``idle`` from all eight slices required before a LOAD
+R13    ``drain_chunk_end`` travels with its line, chunk counted at the drain pin
+====== ==========================================================================
+
+12 Sizes and targets
+====================
+
+The table below lists the budgets that the design is held to.
+
+================================ ========================= =========================
+Item                             Slice                     Top
+================================ ========================= =========================
+Cells, estimated (ceiling)       24,000 (48,000)           16,000 own (32,000)
+SRAM macros                      4                         32 in the slices
+Flip-flops, estimated            about 4,800               about 8,300
+Static IR drop                   1.0%                      2.0%
+Signal layers                    M1 to M5                  M1 to M7
+SLVT share                       at most 25% of cells      at most 25% of cells
+Scan chains                      8                         4
+Throughput                                                 at least 6.65 flits per cycle
+================================ ========================= =========================
+
+``QUEUE_DEPTH`` moves the slice size the most. It is planned at 2 and
+accepted from 1 to 3, and is set after the first synthesis to bring the slice
+nearest 24,000 cells while the workload run still reaches 6.65 flits per
+cycle.
