@@ -1,0 +1,195 @@
+============================
+Pyroxenite-AGE design review
+============================
+
+The architecture of Pyroxenite-AGE was reviewed before design work by
+reviewers who had only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets and reported the faults that they
+could show, each with its failing case. The plan was then fixed. The changes
+to the interface that followed were reviewed in the same way. This document
+keeps the result.
+
+Bench runs are named by their plusargs (``test=NAME``). Cases that the
+testbench cannot show, such as timing and placement, name the later run that
+covers them. None of these runs had been made when this table was written.
+
+1 Review of the architecture
+============================
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All seven sources start together with aligned bases. Writes take all
+       four banks in the arrival cycle and three in the next, so the single
+       drain port has 7 slots for 7 lines in 8 cycles. After one 40-cycle
+       drain stall or one late replay the backlog does not clear. A cycle
+       model gave a 93.6% drain rate with 2% ready bubbles.
+     - high
+     - The drain read takes its bank first and writes use the other three. A
+       write waits at most two cycles, which the per-slice credit loop with
+       ``QUEUE_DEPTH`` = 2 covers.
+     - ``test=stall``, ``test=replay``, ``test=workload``
+   * - R2
+     - Region of 32 lines with the drain stalled for 48 cycles. Flits that
+       ran a region ahead were dropped as overruns, but their slice credit
+       returned only at an SRAM write, so the top's per-slice credit stayed
+       at 0 and all seven links hung. A replayed duplicate did the same.
+     - high
+     - A flit whose slot still holds an undrained line waits at its queue
+       head, so the back-pressure reaches the link through the credits. Only
+       duplicates are dropped, at the queue head, and each flit returns one
+       slice credit. The link's largest replay distance must be below the
+       region.
+     - ``test=stall``, ``test=duplicate``, deadlock check of the protocol
+       model (not yet run)
+   * - R3
+     - Ring full with the drain stalled. Line 4 of a 4-line ring found bit 0
+       still set by undrained line 0, so the head pointer ran on past
+       unwritten rows and reported chunks that had not arrived.
+     - high
+     - A slot is written only while the line is less than a region ahead of
+       the drain pointer, and lines are marked at the SRAM write.
+     - ``test=full_ring``, slice pipeline model (not yet run)
+   * - R4
+     - The PDK's SRAM model ORs each write into the old word and drives X on
+       its output when not enabled. After the first region wrap the drain
+       returned the OR of two lines.
+     - medium
+     - The SRAM wrapper is simulated with the project's model of the macro,
+       in which a write replaces the word. Read data is registered in the
+       cycle after the read.
+     - ``test=workload`` and each run that wraps a region on RTL, netlist
+       runs of the bench at sign-off (not yet run)
+   * - R5
+     - ``hresetn`` rises and the master's first transfer is sampled two edges
+       later. A two-stage synchronizer still held the slave in reset, and the
+       write ended OKAY but was lost.
+     - medium
+     - The fabric reset is released at the first ``hclk`` edge with
+       ``hresetn`` high, which AHB deasserts synchronously and which is timed
+       as an AHB input.
+     - ``test=fabric_reset``
+   * - R6
+     - A fabric reset during a LOAD cleared the staging registers while the
+       core copied them. A core reset during a status snapshot returned zeros
+       with OKAY.
+     - medium
+     - The staging and holding registers have no reset, only the handshake
+       control does. A status read ends in ERROR, within 8 ``hclk`` cycles,
+       if the core is in reset during it.
+     - ``test=handshake_reset``
+   * - R7
+     - The peers start the next all-gather before this chip's LOAD. The new
+       offset 0 was judged against the old pointers and dropped or stranded,
+       and a flit still in S0 escaped the idle test.
+     - medium
+     - Offsets run on across transfers, so a LOAD is needed only to change
+       regions, and software stops the peers first. The idle test covers the
+       capture registers, S0 and the slice input registers.
+     - ``test=load``
+   * - R8
+     - The register list of the plan held 9,230 top flip-flops against an
+       estimate of 8,900, and about 20,000 cells against 16,000.
+     - medium
+     - The capture register is one of the four ingress entries, and the
+       second spine station is removed (R9). The first synthesis settles the
+       count against the ceiling of 32,000 cells.
+     - first synthesis of the top (not yet run)
+   * - R9
+     - Row 3 is reached from S0 in about 525 ps, so a second spine station
+       spent one edge of the 6-cycle write bound and 994 flip-flops for no
+       timing need.
+     - low
+     - All rows take the broadcast from S0. The write is issued at edge 5,
+       and the spare edge is held for a station if routed timing needs one.
+     - latency bench (not yet run), placed and flat timing of the top (not
+       yet run)
+
+2 Review of the interface changes
+=================================
+
+The second review found the four cases below. Each fix is part of the
+Pyroxenite-AGE interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - A short core reset arrives while a LOAD request is high. The bus ends
+       the LOAD in ERROR, but the core leaves reset, still sees the request
+       high and loads the staged configuration. A toggle handshake, or a
+       reset of the fabric side, could likewise start a load that nobody
+       requested.
+     - high
+     - Four-phase handshake. After a core reset the core acts on a request
+       only after it has seen the request low. The fabric drops a failed
+       request and starts another only after it has seen the acknowledge
+       low.
+     - ``test=handshake_reset``, ``test=core_reset``
+   * - R11
+     - ``hresetn`` falls between two ``hclk`` edges while a REGION write
+       completes. The asynchronous assertion can corrupt a staging register,
+       which keeps the wrong value through the reset.
+     - medium
+     - The fabric logic is reset only while both ``hresetn`` and its two-flop
+       synchronized copy are low. Assertion is then synchronous, and release
+       still takes effect in the first cycle.
+     - ``test=fabric_reset``, crossing check at sign-off (not yet run)
+   * - R12
+     - A line lands behind a gap in its slice. No flit is in flight and the
+       drain outputs are empty, so the top accepts a LOAD, which resets the
+       drain pointers over the undrained line.
+     - high
+     - Each slice drives a registered ``idle`` output, high only when its
+       input register, queues, scoreboard, read pipeline and drain output
+       are empty. The top accepts a LOAD only with ``idle`` high from all
+       eight slices.
+     - ``test=idle_gap``
+   * - R13
+     - The last line of a chunk leaves its slice and waits in a stalled
+       drain station. The slice's chunk-done pulse makes CHUNK_COUNT count
+       the chunk before the line is delivered.
+     - high
+     - The end-of-chunk flag ``drain_chunk_end`` travels with the line
+       through the drain station. The chunk counts when that line is
+       accepted at the drain pin, and the slice has no chunk-done port.
+     - ``test=chunk``
+
+3 Rejected fault
+================
+
+One suspected fault was shown not to be one. It is kept below with its
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - Suspected fault
+     - Reason for no fix
+     - Covered by
+   * - The whole clock insertion delay, about 480 ps, was charged to the
+       drain and credit outputs, which then came out 215 ps short of their
+       budgets.
+     - Port budgets count from the mean clock arrival at the port registers,
+       so only the spread between those registers and the derate on the
+       clock path count. The registers of each interface must lie within 5%
+       of the period of each other, and the integration notes give their
+       insertion delay.
+     - port budget and port-register skew checks at sign-off on the routed
+       top (not yet run)
