@@ -538,8 +538,8 @@ follows.
 ==================================== ======
 Share                                ps
 ==================================== ======
-top: register to slice pin           550
-slice: pin to register, with setup   365
+top, register to slice pin           550
+slice, pin to register with setup    365
 clock uncertainty (setup)            28
 **period**                           **943**
 ==================================== ======
@@ -547,8 +547,9 @@ clock uncertainty (setup)            28
 The slice registers its inputs at its spine edge and drives its outputs
 straight from registers, so its 365 ps covers an input buffer, a short wire
 and setup, or clock-to-output and an output buffer. The top's 550 ps leaves
-25 ps over the estimate for the broadcast, which the 5% OCV nearly takes. This
-is why the spare edge of section 2.1 is held for a second spine station.
+25 ps over the 525 ps estimate for the broadcast, about what the 5% OCV on
+that path takes. This is why the spare edge of section 2.1 is held for a
+second spine station.
 
 The return pins of row 3 (``credit_return``, ``err_duplicate``, ``idle``)
 sit about 440 um above the south band, and their registers beside S0 are
