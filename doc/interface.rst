@@ -345,7 +345,9 @@ ends at the first ``hclk`` edge at which ``hresetn`` is high. A transfer in
 the first cycle after ``hresetn`` rises is accepted. A LOAD that is cut off
 by a fabric reset may or may not be taken by the core, and it always takes
 the staged values. An AHB transfer that is in progress when ``hresetn`` falls
-is lost.
+may complete in the two cycles before the reset takes effect, or be lost,
+and a staging register that it writes then holds either its old or its new
+value, never a mixture.
 
 6.3 Scan
 --------
