@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------
+# Makefile           Build targets of the landing engine
+# ----------------------------------------------------------------------
+
+SHELL        := bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+design_files  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# ==== slice ======================================================================
+
+SLICE        := build/age_slice
+SLICE_JSON   := designs/age_slice.json
+SLICE_RTL    ?= $(if $(wildcard $(SLICE_JSON)),$(call design_files,$(SLICE_JSON)),\
+                  rtl/age_pkg.sv rtl/age_clock_gate.sv rtl/age_sram.sv $(sort $(wildcard rtl/age_slice*.sv)))
+SLICE_SDC    ?= constraints/age_slice.sdc
+SLICE_ENV     = DESIGN=age_slice BUILD_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS)
+
+# inputs of a slice stage: its own files, by content, and the flow library
+slice_inputs  = $(addprefix $(SLICE)/stamps/,$(addsuffix .sha,$(1) \
+                  flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_slice/setup.tcl))
+slice_stage   = mkdir -p $(SLICE)/logs && $(SLICE_ENV) $(LAYOUT) flow/age_slice/$(1).tcl 2>&1 | tee $(SLICE)/logs/$(2).log
+
+.PHONY: slice synth floorplan place
+
+slice: place
+synth: $(SLICE)/1_synth.v
+floorplan: $(SLICE)/2_3_scan_swap.odb
+place: $(SLICE)/3_3_detail_place.odb
+
+# ---- synthesis ------------------------------------------------------------------
+
+$(SLICE)/1_synth.v: $(call slice_inputs,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl)
+	mkdir -p $(SLICE)/logs
+	$(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" NETLIST=$@ $(SYNTHESIZE) 2>&1 | tee $(SLICE)/logs/1_synth.log
+
+# ---- floorplan --------------------------------------------------------------------
+
+$(SLICE)/2_1_floorplan.odb: $(call slice_inputs,$(SLICE)/1_synth.v $(SLICE_SDC) \
+                              flow/age_slice/floorplan.tcl flow/lib/checks.tcl flow/lib/pins.tcl)
+	$(call slice_stage,floorplan,2_1_floorplan)
+
+$(SLICE)/2_2_power_grid.odb: $(call slice_inputs,$(SLICE)/2_1_floorplan.odb \
+                               flow/age_slice/power_grid.tcl flow/lib/checks.tcl)
+	$(call slice_stage,power_grid,2_2_power_grid)
+
+$(SLICE)/2_3_scan_swap.odb: $(call slice_inputs,$(SLICE)/2_2_power_grid.odb \
+                              flow/age_slice/scan_swap.tcl flow/lib/scan.tcl)
+	$(call slice_stage,scan_swap,2_3_scan_swap)
+
+# ---- placement ----------------------------------------------------------------------
+
+$(SLICE)/3_1_global_place.odb: $(call slice_inputs,$(SLICE)/2_3_scan_swap.odb $(SLICE_SDC) \
+                                 flow/age_slice/global_place.tcl flow/lib/checks.tcl)
+	$(call slice_stage,global_place,3_1_global_place)
+
+$(SLICE)/3_2_scan_chains.odb: $(call slice_inputs,$(SLICE)/3_1_global_place.odb \
+                                flow/age_slice/scan_chains.tcl flow/lib/scan.tcl)
+	$(call slice_stage,scan_chains,3_2_scan_chains)
+
+$(SLICE)/3_3_detail_place.odb: $(call slice_inputs,$(SLICE)/3_2_scan_chains.odb $(SLICE_SDC) \
+                                 flow/age_slice/detail_place.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+	$(call slice_stage,detail_place,3_3_detail_place)
+
+$(SLICE)/3_place.def $(SLICE)/3_place.v: $(SLICE)/3_3_detail_place.odb
+
+# ==== content stamps ===============================================================
+
+# A stamp is rewritten only when the hash of its file changes, so that a
+# stage reruns when an input changes in content, not when it is touched.
+$(SLICE)/stamps/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+.PHONY: FORCE
+FORCE:

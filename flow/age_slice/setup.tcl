@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# setup.tcl          Settings of the slice flow by stage
+# ----------------------------------------------------------------------
+
+# ---- routing layers ----------------------------------------------------
+
+set signal_layers       M2-M5
+set clock_layers        M3-M5
+
+# ---- floorplan -----------------------------------------------------------
+
+set utilization         0.54
+set core_margin_x       0.864
+set core_margin_y       0.540
+set pin_layer           M4
+set pin_pitch           0.096
+set pin_margin          3.0
+set pin_length          0.240
+set macro_master        fakeram_256x128
+set macro_orientation   R0
+set macro_halo          1.08
+set narrowest_row       14.0
+set tap_distance        25.0
+
+# ---- power grid ----------------------------------------------------------
+
+set rail_width          0.018
+set strap_layer         M5
+set strap_width         0.120
+set strap_spacing       0.072
+set strap_pitch         5.400
+set strap_offset        2.700
+
+# ---- placement -------------------------------------------------------------
+
+set place_density       0.60
+
+# ---- scan -------------------------------------------------------------------
+
+set scan_chains         8
+set scan_enable         scan_en
+set scan_in_bus         scan_in
+set scan_out_bus        scan_out
+set scan_band           5.4
+set first_sync_stages   {}

@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------------
+# scan.tcl           Scan flop swap and chain stitching by place
+# ----------------------------------------------------------------------
+
+# Replaces every flop whose master matches a twin pattern by its scan twin,
+# under the same name, with SE on the scan enable port. SI is looped back
+# to the flop's own output until the chains are stitched, so that no input
+# floats and no net grows in the meantime.
+proc swap_scan_flops {twins scan_enable} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set swapped 0
+
+  foreach inst [$block getInsts] {
+    set old_name [[$inst getMaster] getName]
+    set new_name ""
+    foreach {pattern twin} $twins {
+      if {[regsub $pattern $old_name $twin new_name]} {
+        break
+      }
+      set new_name ""
+    }
+    if {$new_name eq ""} {
+      continue
+    }
+    set master [$db findMaster $new_name]
+    if {$master eq "NULL"} {
+      error "no scan twin $new_name for $old_name"
+    }
+
+    set name        [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend connections [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+
+    set scan_flop [odb::dbInst_create $block $master $name]
+    foreach {pin net} $connections {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $enable_net
+    set output [[$scan_flop findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block ${name}_scan_out]
+      [$scan_flop findITerm QN] connect $output
+    }
+    [$scan_flop findITerm SI] connect $output
+    incr swapped
+  }
+  return $swapped
+}
+
+# Orders the scan flops along a serpentine of horizontal bands, cuts the
+# order into chains of equal length and wires scan_in[i] through chain i to
+# scan_out[i]. A chain never ends on a flop that matches avoid_last.
+proc stitch_scan_chains {chain_count band in_bus out_bus buffer avoid_last list_file} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set band_dbu [expr {round($band * $dbu)}]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      error "scan flop [$inst getName] is not placed"
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band_dbu}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key [$inst getName] $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+  set total [llength $flops]
+  if {$total < $chain_count} {
+    error "$total scan flops for $chain_count chains"
+  }
+
+  set list_channel [open $list_file w]
+  puts $list_channel "# chain position instance, from scan_in to scan_out"
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    # keep the end off a synchronizer's first stage
+    set last [expr {$length - 1}]
+    while {$last >= 0 && [matches_any [lindex $members $last 2] $avoid_last]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      error "chain $chain holds only first synchronizer stages"
+    }
+    if {$last != $length - 1} {
+      set end_flop [lindex $members $last]
+      set members [lreplace $members $last $last]
+      lappend members $end_flop
+    }
+
+    set previous [[$block findBTerm "$in_bus\[$chain\]"] getNet]
+    set position 0
+    foreach member $members {
+      set inst [lindex $member 3]
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      puts $list_channel "$chain $position [string map {\\ {}} [$inst getName]]"
+      incr position
+    }
+
+    # the last flop drives the port through a buffer of its own
+    set out_term [$block findBTerm "$out_bus\[$chain\]"]
+    set out_net  [$out_term getNet]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        $iterm disconnect
+        if {[tie_is_unused $driver]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+    }
+    set end_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "${out_bus}_buffer_$chain"]
+    [$end_buffer findITerm A] connect $previous
+    [$end_buffer findITerm Y] connect $out_net
+    $end_buffer setLocation {*}[[lindex $members end 3] getLocation]
+    $end_buffer setPlacementStatus PLACED
+    puts "chain $chain: $length flops"
+  }
+  close $list_channel
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tie_is_unused {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
