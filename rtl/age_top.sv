@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------
 // age_top.sv         Landing engine top: ingress, spine, drain, AHB
 // ----------------------------------------------------------------------
-module age_top (
+module age_top
+  import age_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -125,5 +127,685 @@ module age_top (
   input  logic [67:0]  scan_in,
   output logic [67:0]  scan_out
 );
+
+  // ====================================================================
+  // Core reset
+  // ====================================================================
+
+  // copies: slices 0 to 7, ingress 8 to 14, spine 15, drain 16 to 23,
+  // control 24
+  localparam int RESET_COPIES = 25;
+
+  logic [RESET_COPIES-1:0] core_rst_n;
+
+  age_reset_sync #(
+    .COPIES (RESET_COPIES)
+  ) u_core_reset (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_n       (core_rst_n)
+  );
+
+  // ====================================================================
+  // Internal buses
+  // ====================================================================
+
+  logic [SOURCES-1:0]                 dispatch_valid;
+  logic [SOURCES-1:0][SLICES-1:0]     dispatch_slice;
+  logic [SOURCES-1:0][LINE_BITS-1:0]  dispatch_line;
+  logic [SOURCES-1:0][DATA_BITS-1:0]  dispatch_data;
+  logic [SOURCES-1:0]                 ingress_empty;
+
+  logic [SLICES-1:0][SOURCES-1:0]     bc_valid;
+  logic [SOURCES*LINE_BITS-1:0]       bc_line;
+  logic [SOURCES*DATA_BITS-1:0]       bc_data;
+  logic                               spine_busy;
+
+  logic [SOURCES*LINE_BITS-1:0]       cfg_base;
+  logic [SOURCES*7-1:0]               cfg_mask;
+  logic [6:0]                         cfg_chunk_mask;
+  logic                               cfg_load;
+
+  logic [SLICES-1:0][SOURCES-1:0]     slice_credit_return;
+  logic [SOURCES-1:0][SLICES-1:0]     ingress_credit_return;
+  logic [SLICES-1:0][SOURCES-1:0]     slice_err_duplicate;
+  logic [SLICES-1:0]                  slice_idle;
+  logic [SLICES-1:0]                  slice_drain_valid;
+  logic [SLICES-1:0][2:0]             slice_drain_src;
+  logic [SLICES-1:0][LINE_BITS-1:0]   slice_drain_line;
+  logic [SLICES-1:0][DATA_BITS-1:0]   slice_drain_data;
+  logic [SLICES-1:0]                  slice_drain_chunk_end;
+  logic [SLICES-1:0]                  slice_drain_ready;
+
+  logic [SLICES-1:0][LINE_BITS-1:0]   drain_line;
+  logic [SLICES-1:0]                  drain_empty;
+  logic [SLICES-1:0]                  chunk_valid;
+  logic [SLICES-1:0][2:0]             chunk_src;
+
+  logic [SOURCES-1:0][15:0]           chunk_count;
+  logic [SOURCES-1:0][15:0]           dup_count;
+
+  // ====================================================================
+  // Slice credits, regrouped by source
+  // ====================================================================
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_credit_source
+    for (genvar k = 0; k < SLICES; k++) begin : g_credit_slice
+      assign ingress_credit_return[s][k] = slice_credit_return[k][s];
+    end
+  end
+
+  // ====================================================================
+  // Ingress units
+  // ====================================================================
+
+  age_ingress u_ingress_0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n[8]),
+    .scan_en        (scan_en),
+    .rx_valid       (rx0_valid),
+    .rx_line        (rx0_line),
+    .rx_data        (rx0_data),
+    .rx_credit      (rx0_credit),
+    .cfg_load       (cfg_load),
+    .credit_return  (ingress_credit_return[0]),
+    .dispatch_valid (dispatch_valid[0]),
+    .dispatch_slice (dispatch_slice[0]),
+    .dispatch_line  (dispatch_line[0]),
+    .dispatch_data  (dispatch_data[0]),
+    .empty          (ingress_empty[0])
+  );
+
+  age_ingress u_ingress_1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n[9]),
+    .scan_en        (scan_en),
+    .rx_valid       (rx1_valid),
+    .rx_line        (rx1_line),
+    .rx_data        (rx1_data),
+    .rx_credit      (rx1_credit),
+    .cfg_load       (cfg_load),
+    .credit_return  (ingress_credit_return[1]),
+    .dispatch_valid (dispatch_valid[1]),
+    .dispatch_slice (dispatch_slice[1]),
+    .dispatch_line  (dispatch_line[1]),
+    .dispatch_data  (dispatch_data[1]),
+    .empty          (ingress_empty[1])
+  );
+
+  age_ingress u_ingress_2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n[10]),
+    .scan_en        (scan_en),
+    .rx_valid       (rx2_valid),
+    .rx_line        (rx2_line),
+    .rx_data        (rx2_data),
+    .rx_credit      (rx2_credit),
+    .cfg_load       (cfg_load),
+    .credit_return  (ingress_credit_return[2]),
+    .dispatch_valid (dispatch_valid[2]),
+    .dispatch_slice (dispatch_slice[2]),
+    .dispatch_line  (dispatch_line[2]),
+    .dispatch_data  (dispatch_data[2]),
+    .empty          (ingress_empty[2])
+  );
+
+  age_ingress u_ingress_3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n[11]),
+    .scan_en        (scan_en),
+    .rx_valid       (rx3_valid),
+    .rx_line        (rx3_line),
+    .rx_data        (rx3_data),
+    .rx_credit      (rx3_credit),
+    .cfg_load       (cfg_load),
+    .credit_return  (ingress_credit_return[3]),
+    .dispatch_valid (dispatch_valid[3]),
+    .dispatch_slice (dispatch_slice[3]),
+    .dispatch_line  (dispatch_line[3]),
+    .dispatch_data  (dispatch_data[3]),
+    .empty          (ingress_empty[3])
+  );
+
+  age_ingress u_ingress_4 (
+    .clk            (clk),
+    .rst_n          (core_rst_n[12]),
+    .scan_en        (scan_en),
+    .rx_valid       (rx4_valid),
+    .rx_line        (rx4_line),
+    .rx_data        (rx4_data),
+    .rx_credit      (rx4_credit),
+    .cfg_load       (cfg_load),
+    .credit_return  (ingress_credit_return[4]),
+    .dispatch_valid (dispatch_valid[4]),
+    .dispatch_slice (dispatch_slice[4]),
+    .dispatch_line  (dispatch_line[4]),
+    .dispatch_data  (dispatch_data[4]),
+    .empty          (ingress_empty[4])
+  );
+
+  age_ingress u_ingress_5 (
+    .clk            (clk),
+    .rst_n          (core_rst_n[13]),
+    .scan_en        (scan_en),
+    .rx_valid       (rx5_valid),
+    .rx_line        (rx5_line),
+    .rx_data        (rx5_data),
+    .rx_credit      (rx5_credit),
+    .cfg_load       (cfg_load),
+    .credit_return  (ingress_credit_return[5]),
+    .dispatch_valid (dispatch_valid[5]),
+    .dispatch_slice (dispatch_slice[5]),
+    .dispatch_line  (dispatch_line[5]),
+    .dispatch_data  (dispatch_data[5]),
+    .empty          (ingress_empty[5])
+  );
+
+  age_ingress u_ingress_6 (
+    .clk            (clk),
+    .rst_n          (core_rst_n[14]),
+    .scan_en        (scan_en),
+    .rx_valid       (rx6_valid),
+    .rx_line        (rx6_line),
+    .rx_data        (rx6_data),
+    .rx_credit      (rx6_credit),
+    .cfg_load       (cfg_load),
+    .credit_return  (ingress_credit_return[6]),
+    .dispatch_valid (dispatch_valid[6]),
+    .dispatch_slice (dispatch_slice[6]),
+    .dispatch_line  (dispatch_line[6]),
+    .dispatch_data  (dispatch_data[6]),
+    .empty          (ingress_empty[6])
+  );
+
+  // ====================================================================
+  // Spine station S0
+  // ====================================================================
+
+  age_spine_station u_spine_s0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n[15]),
+    .scan_en        (scan_en),
+    .dispatch_valid (dispatch_valid),
+    .dispatch_slice (dispatch_slice),
+    .dispatch_line  (dispatch_line),
+    .dispatch_data  (dispatch_data),
+    .bc_valid       (bc_valid),
+    .bc_line        (bc_line),
+    .bc_data        (bc_data),
+    .busy           (spine_busy)
+  );
+
+  // ====================================================================
+  // Slices
+  // ====================================================================
+
+  age_slice u_slice_0 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[0]),
+    .bc_valid        (bc_valid[0]),
+    .bc_line         (bc_line),
+    .bc_data         (bc_data),
+    .cfg_base        (cfg_base),
+    .cfg_mask        (cfg_mask),
+    .cfg_chunk_mask  (cfg_chunk_mask),
+    .cfg_load        (cfg_load),
+    .credit_return   (slice_credit_return[0]),
+    .err_duplicate   (slice_err_duplicate[0]),
+    .idle            (slice_idle[0]),
+    .drain_valid     (slice_drain_valid[0]),
+    .drain_src       (slice_drain_src[0]),
+    .drain_line      (slice_drain_line[0]),
+    .drain_data      (slice_drain_data[0]),
+    .drain_chunk_end (slice_drain_chunk_end[0]),
+    .drain_ready     (slice_drain_ready[0]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[11:4]),
+    .scan_out        (scan_out[11:4])
+  );
+
+  age_slice u_slice_1 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[1]),
+    .bc_valid        (bc_valid[1]),
+    .bc_line         (bc_line),
+    .bc_data         (bc_data),
+    .cfg_base        (cfg_base),
+    .cfg_mask        (cfg_mask),
+    .cfg_chunk_mask  (cfg_chunk_mask),
+    .cfg_load        (cfg_load),
+    .credit_return   (slice_credit_return[1]),
+    .err_duplicate   (slice_err_duplicate[1]),
+    .idle            (slice_idle[1]),
+    .drain_valid     (slice_drain_valid[1]),
+    .drain_src       (slice_drain_src[1]),
+    .drain_line      (slice_drain_line[1]),
+    .drain_data      (slice_drain_data[1]),
+    .drain_chunk_end (slice_drain_chunk_end[1]),
+    .drain_ready     (slice_drain_ready[1]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[19:12]),
+    .scan_out        (scan_out[19:12])
+  );
+
+  age_slice u_slice_2 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[2]),
+    .bc_valid        (bc_valid[2]),
+    .bc_line         (bc_line),
+    .bc_data         (bc_data),
+    .cfg_base        (cfg_base),
+    .cfg_mask        (cfg_mask),
+    .cfg_chunk_mask  (cfg_chunk_mask),
+    .cfg_load        (cfg_load),
+    .credit_return   (slice_credit_return[2]),
+    .err_duplicate   (slice_err_duplicate[2]),
+    .idle            (slice_idle[2]),
+    .drain_valid     (slice_drain_valid[2]),
+    .drain_src       (slice_drain_src[2]),
+    .drain_line      (slice_drain_line[2]),
+    .drain_data      (slice_drain_data[2]),
+    .drain_chunk_end (slice_drain_chunk_end[2]),
+    .drain_ready     (slice_drain_ready[2]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[27:20]),
+    .scan_out        (scan_out[27:20])
+  );
+
+  age_slice u_slice_3 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[3]),
+    .bc_valid        (bc_valid[3]),
+    .bc_line         (bc_line),
+    .bc_data         (bc_data),
+    .cfg_base        (cfg_base),
+    .cfg_mask        (cfg_mask),
+    .cfg_chunk_mask  (cfg_chunk_mask),
+    .cfg_load        (cfg_load),
+    .credit_return   (slice_credit_return[3]),
+    .err_duplicate   (slice_err_duplicate[3]),
+    .idle            (slice_idle[3]),
+    .drain_valid     (slice_drain_valid[3]),
+    .drain_src       (slice_drain_src[3]),
+    .drain_line      (slice_drain_line[3]),
+    .drain_data      (slice_drain_data[3]),
+    .drain_chunk_end (slice_drain_chunk_end[3]),
+    .drain_ready     (slice_drain_ready[3]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[35:28]),
+    .scan_out        (scan_out[35:28])
+  );
+
+  age_slice u_slice_4 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[4]),
+    .bc_valid        (bc_valid[4]),
+    .bc_line         (bc_line),
+    .bc_data         (bc_data),
+    .cfg_base        (cfg_base),
+    .cfg_mask        (cfg_mask),
+    .cfg_chunk_mask  (cfg_chunk_mask),
+    .cfg_load        (cfg_load),
+    .credit_return   (slice_credit_return[4]),
+    .err_duplicate   (slice_err_duplicate[4]),
+    .idle            (slice_idle[4]),
+    .drain_valid     (slice_drain_valid[4]),
+    .drain_src       (slice_drain_src[4]),
+    .drain_line      (slice_drain_line[4]),
+    .drain_data      (slice_drain_data[4]),
+    .drain_chunk_end (slice_drain_chunk_end[4]),
+    .drain_ready     (slice_drain_ready[4]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[43:36]),
+    .scan_out        (scan_out[43:36])
+  );
+
+  age_slice u_slice_5 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[5]),
+    .bc_valid        (bc_valid[5]),
+    .bc_line         (bc_line),
+    .bc_data         (bc_data),
+    .cfg_base        (cfg_base),
+    .cfg_mask        (cfg_mask),
+    .cfg_chunk_mask  (cfg_chunk_mask),
+    .cfg_load        (cfg_load),
+    .credit_return   (slice_credit_return[5]),
+    .err_duplicate   (slice_err_duplicate[5]),
+    .idle            (slice_idle[5]),
+    .drain_valid     (slice_drain_valid[5]),
+    .drain_src       (slice_drain_src[5]),
+    .drain_line      (slice_drain_line[5]),
+    .drain_data      (slice_drain_data[5]),
+    .drain_chunk_end (slice_drain_chunk_end[5]),
+    .drain_ready     (slice_drain_ready[5]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[51:44]),
+    .scan_out        (scan_out[51:44])
+  );
+
+  age_slice u_slice_6 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[6]),
+    .bc_valid        (bc_valid[6]),
+    .bc_line         (bc_line),
+    .bc_data         (bc_data),
+    .cfg_base        (cfg_base),
+    .cfg_mask        (cfg_mask),
+    .cfg_chunk_mask  (cfg_chunk_mask),
+    .cfg_load        (cfg_load),
+    .credit_return   (slice_credit_return[6]),
+    .err_duplicate   (slice_err_duplicate[6]),
+    .idle            (slice_idle[6]),
+    .drain_valid     (slice_drain_valid[6]),
+    .drain_src       (slice_drain_src[6]),
+    .drain_line      (slice_drain_line[6]),
+    .drain_data      (slice_drain_data[6]),
+    .drain_chunk_end (slice_drain_chunk_end[6]),
+    .drain_ready     (slice_drain_ready[6]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[59:52]),
+    .scan_out        (scan_out[59:52])
+  );
+
+  age_slice u_slice_7 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[7]),
+    .bc_valid        (bc_valid[7]),
+    .bc_line         (bc_line),
+    .bc_data         (bc_data),
+    .cfg_base        (cfg_base),
+    .cfg_mask        (cfg_mask),
+    .cfg_chunk_mask  (cfg_chunk_mask),
+    .cfg_load        (cfg_load),
+    .credit_return   (slice_credit_return[7]),
+    .err_duplicate   (slice_err_duplicate[7]),
+    .idle            (slice_idle[7]),
+    .drain_valid     (slice_drain_valid[7]),
+    .drain_src       (slice_drain_src[7]),
+    .drain_line      (slice_drain_line[7]),
+    .drain_data      (slice_drain_data[7]),
+    .drain_chunk_end (slice_drain_chunk_end[7]),
+    .drain_ready     (slice_drain_ready[7]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in[67:60]),
+    .scan_out        (scan_out[67:60])
+  );
+
+  // ====================================================================
+  // Drain stations
+  // ====================================================================
+
+  age_drain_station u_drain_0 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[16]),
+    .scan_en         (scan_en),
+    .slice_valid     (slice_drain_valid[0]),
+    .slice_src       (slice_drain_src[0]),
+    .slice_line      (slice_drain_line[0]),
+    .slice_data      (slice_drain_data[0]),
+    .slice_chunk_end (slice_drain_chunk_end[0]),
+    .slice_ready     (slice_drain_ready[0]),
+    .drain_valid     (drain0_valid),
+    .drain_src       (drain0_src),
+    .drain_line      (drain_line[0]),
+    .drain_data      (drain0_data),
+    .drain_ready     (drain0_ready),
+    .chunk_valid     (chunk_valid[0]),
+    .chunk_src       (chunk_src[0]),
+    .empty           (drain_empty[0])
+  );
+
+  age_drain_station u_drain_1 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[17]),
+    .scan_en         (scan_en),
+    .slice_valid     (slice_drain_valid[1]),
+    .slice_src       (slice_drain_src[1]),
+    .slice_line      (slice_drain_line[1]),
+    .slice_data      (slice_drain_data[1]),
+    .slice_chunk_end (slice_drain_chunk_end[1]),
+    .slice_ready     (slice_drain_ready[1]),
+    .drain_valid     (drain1_valid),
+    .drain_src       (drain1_src),
+    .drain_line      (drain_line[1]),
+    .drain_data      (drain1_data),
+    .drain_ready     (drain1_ready),
+    .chunk_valid     (chunk_valid[1]),
+    .chunk_src       (chunk_src[1]),
+    .empty           (drain_empty[1])
+  );
+
+  age_drain_station u_drain_2 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[18]),
+    .scan_en         (scan_en),
+    .slice_valid     (slice_drain_valid[2]),
+    .slice_src       (slice_drain_src[2]),
+    .slice_line      (slice_drain_line[2]),
+    .slice_data      (slice_drain_data[2]),
+    .slice_chunk_end (slice_drain_chunk_end[2]),
+    .slice_ready     (slice_drain_ready[2]),
+    .drain_valid     (drain2_valid),
+    .drain_src       (drain2_src),
+    .drain_line      (drain_line[2]),
+    .drain_data      (drain2_data),
+    .drain_ready     (drain2_ready),
+    .chunk_valid     (chunk_valid[2]),
+    .chunk_src       (chunk_src[2]),
+    .empty           (drain_empty[2])
+  );
+
+  age_drain_station u_drain_3 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[19]),
+    .scan_en         (scan_en),
+    .slice_valid     (slice_drain_valid[3]),
+    .slice_src       (slice_drain_src[3]),
+    .slice_line      (slice_drain_line[3]),
+    .slice_data      (slice_drain_data[3]),
+    .slice_chunk_end (slice_drain_chunk_end[3]),
+    .slice_ready     (slice_drain_ready[3]),
+    .drain_valid     (drain3_valid),
+    .drain_src       (drain3_src),
+    .drain_line      (drain_line[3]),
+    .drain_data      (drain3_data),
+    .drain_ready     (drain3_ready),
+    .chunk_valid     (chunk_valid[3]),
+    .chunk_src       (chunk_src[3]),
+    .empty           (drain_empty[3])
+  );
+
+  age_drain_station u_drain_4 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[20]),
+    .scan_en         (scan_en),
+    .slice_valid     (slice_drain_valid[4]),
+    .slice_src       (slice_drain_src[4]),
+    .slice_line      (slice_drain_line[4]),
+    .slice_data      (slice_drain_data[4]),
+    .slice_chunk_end (slice_drain_chunk_end[4]),
+    .slice_ready     (slice_drain_ready[4]),
+    .drain_valid     (drain4_valid),
+    .drain_src       (drain4_src),
+    .drain_line      (drain_line[4]),
+    .drain_data      (drain4_data),
+    .drain_ready     (drain4_ready),
+    .chunk_valid     (chunk_valid[4]),
+    .chunk_src       (chunk_src[4]),
+    .empty           (drain_empty[4])
+  );
+
+  age_drain_station u_drain_5 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[21]),
+    .scan_en         (scan_en),
+    .slice_valid     (slice_drain_valid[5]),
+    .slice_src       (slice_drain_src[5]),
+    .slice_line      (slice_drain_line[5]),
+    .slice_data      (slice_drain_data[5]),
+    .slice_chunk_end (slice_drain_chunk_end[5]),
+    .slice_ready     (slice_drain_ready[5]),
+    .drain_valid     (drain5_valid),
+    .drain_src       (drain5_src),
+    .drain_line      (drain_line[5]),
+    .drain_data      (drain5_data),
+    .drain_ready     (drain5_ready),
+    .chunk_valid     (chunk_valid[5]),
+    .chunk_src       (chunk_src[5]),
+    .empty           (drain_empty[5])
+  );
+
+  age_drain_station u_drain_6 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[22]),
+    .scan_en         (scan_en),
+    .slice_valid     (slice_drain_valid[6]),
+    .slice_src       (slice_drain_src[6]),
+    .slice_line      (slice_drain_line[6]),
+    .slice_data      (slice_drain_data[6]),
+    .slice_chunk_end (slice_drain_chunk_end[6]),
+    .slice_ready     (slice_drain_ready[6]),
+    .drain_valid     (drain6_valid),
+    .drain_src       (drain6_src),
+    .drain_line      (drain_line[6]),
+    .drain_data      (drain6_data),
+    .drain_ready     (drain6_ready),
+    .chunk_valid     (chunk_valid[6]),
+    .chunk_src       (chunk_src[6]),
+    .empty           (drain_empty[6])
+  );
+
+  age_drain_station u_drain_7 (
+    .clk             (clk),
+    .rst_n           (core_rst_n[23]),
+    .scan_en         (scan_en),
+    .slice_valid     (slice_drain_valid[7]),
+    .slice_src       (slice_drain_src[7]),
+    .slice_line      (slice_drain_line[7]),
+    .slice_data      (slice_drain_data[7]),
+    .slice_chunk_end (slice_drain_chunk_end[7]),
+    .slice_ready     (slice_drain_ready[7]),
+    .drain_valid     (drain7_valid),
+    .drain_src       (drain7_src),
+    .drain_line      (drain_line[7]),
+    .drain_data      (drain7_data),
+    .drain_ready     (drain7_ready),
+    .chunk_valid     (chunk_valid[7]),
+    .chunk_src       (chunk_src[7]),
+    .empty           (drain_empty[7])
+  );
+
+  // the offset of a drain line carries its slice in bits [2:0]
+  assign drain0_line = {drain_line[0], 3'd0};
+  assign drain1_line = {drain_line[1], 3'd1};
+  assign drain2_line = {drain_line[2], 3'd2};
+  assign drain3_line = {drain_line[3], 3'd3};
+  assign drain4_line = {drain_line[4], 3'd4};
+  assign drain5_line = {drain_line[5], 3'd5};
+  assign drain6_line = {drain_line[6], 3'd6};
+  assign drain7_line = {drain_line[7], 3'd7};
+
+  // ====================================================================
+  // Chunk and duplicate counts
+  // ====================================================================
+
+  age_chunk_tracker u_chunk_tracker (
+    .clk          (clk),
+    .rst_n        (core_rst_n[24]),
+    .clear        (cfg_load),
+    .report_valid (chunk_valid),
+    .report_src   (chunk_src),
+    .chunk_count  (chunk_count)
+  );
+
+  age_dup_counter u_dup_counter (
+    .clk           (clk),
+    .rst_n         (core_rst_n[24]),
+    .clear         (cfg_load),
+    .err_duplicate (slice_err_duplicate),
+    .dup_count     (dup_count)
+  );
+
+  // ====================================================================
+  // Configuration and status crossing
+  // ====================================================================
+
+  logic                                request;
+  logic                                request_load;
+  logic [3:0]                          request_index;
+  logic [3:0]                          stage_chunk_log2;
+  logic [SOURCES-1:0][OFFSET_BITS-1:0] stage_base;
+  logic [SOURCES-1:0][2:0]             stage_size;
+  logic                                acknowledge;
+  logic                                load_accepted;
+  logic [31:0]                         snapshot;
+  logic                                core_running;
+
+  age_config_sync u_config_sync (
+    .clk              (clk),
+    .rst_n            (core_rst_n[24]),
+    .request          (request),
+    .request_load     (request_load),
+    .request_index    (request_index),
+    .stage_chunk_log2 (stage_chunk_log2),
+    .stage_base       (stage_base),
+    .stage_size       (stage_size),
+    .acknowledge      (acknowledge),
+    .load_accepted    (load_accepted),
+    .snapshot         (snapshot),
+    .running          (core_running),
+    .ingress_empty    (ingress_empty),
+    .spine_busy       (spine_busy),
+    .slice_idle       (slice_idle),
+    .drain_empty      (drain_empty),
+    .chunk_count      (chunk_count),
+    .dup_count        (dup_count),
+    .cfg_base         (cfg_base),
+    .cfg_mask         (cfg_mask),
+    .cfg_chunk_mask   (cfg_chunk_mask),
+    .cfg_load         (cfg_load)
+  );
+
+  // ====================================================================
+  // AHB-Lite slave
+  // ====================================================================
+
+  age_ahb_slave u_ahb_slave (
+    .hclk             (hclk),
+    .hresetn          (hresetn),
+    .hsel             (hsel),
+    .haddr            (haddr),
+    .htrans           (htrans),
+    .hwrite           (hwrite),
+    .hsize            (hsize),
+    .hwdata           (hwdata),
+    .hready           (hready),
+    .hrdata           (hrdata),
+    .hreadyout        (hreadyout),
+    .hresp            (hresp),
+    .core_rst_n       (rst_n),
+    .core_running     (core_running),
+    .acknowledge      (acknowledge),
+    .load_accepted    (load_accepted),
+    .snapshot         (snapshot),
+    .request          (request),
+    .request_load     (request_load),
+    .request_index    (request_index),
+    .stage_chunk_log2 (stage_chunk_log2),
+    .stage_base       (stage_base),
+    .stage_size       (stage_size)
+  );
+
+  // ====================================================================
+  // Scan and unused inputs
+  // ====================================================================
+
+  // the top's own chains are stitched after synthesis
+  assign scan_out[3:0] = '0;
+
+  logic unused_inputs;
+
+  assign unused_inputs = ^{hburst, hprot, hmastlock, scan_in[3:0]};
 
 endmodule
