@@ -1,0 +1,64 @@
+// ----------------------------------------------------------------------
+// age_slice_scoreboard.sv  Arrival marks by source and ring slot
+// ----------------------------------------------------------------------
+module age_slice_scoreboard
+  import age_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // set at the SRAM write, cleared at the drain read
+  input  logic [SOURCES-1:0]     mark,
+  input  logic [SOURCES*7-1:0]   mark_slot,
+  input  logic [SOURCES-1:0]     clear,
+  input  logic [SOURCES*7-1:0]   clear_slot,
+
+  // lookups
+  input  logic [SOURCES*7-1:0]   head_slot,
+  output logic [SOURCES-1:0]     head_marked,
+  input  logic [SOURCES*7-1:0]   drain_slot,
+  output logic [SOURCES-1:0]     drain_marked,
+
+  output logic                   any_marked
+);
+
+  localparam int SLOTS = 128;
+
+  logic [SLOTS-1:0] marks [SOURCES];
+
+  for (genvar s = 0; s < SOURCES; s++) begin : gen_source
+    logic [SLOTS-1:0] set_bits;
+    logic [SLOTS-1:0] clear_bits;
+    logic [SLOTS-1:0] head_select;
+    logic [SLOTS-1:0] drain_select;
+
+    // Lookups are AND-OR trees rather than indexed reads, so that an
+    // unknown ring mask before the first LOAD reads as unmarked.
+    for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
+      assign set_bits[i]     = mark[s] && mark_slot[7*s +: 7] == 7'(i);
+      assign clear_bits[i]   = clear[s] && clear_slot[7*s +: 7] == 7'(i);
+      assign head_select[i]  = head_slot[7*s +: 7] == 7'(i);
+      assign drain_select[i] = drain_slot[7*s +: 7] == 7'(i);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        marks[s] <= '0;
+      end else begin
+        marks[s] <= (marks[s] & ~clear_bits) | set_bits;
+      end
+    end
+
+    assign head_marked[s]  = |(marks[s] & head_select);
+    assign drain_marked[s] = |(marks[s] & drain_select);
+  end
+
+  // any line landed and not drained
+  always_comb begin
+    any_marked = 1'b0;
+    for (int s = 0; s < SOURCES; s++) begin
+      any_marked = any_marked | (|marks[s]);
+    end
+  end
+
+endmodule
