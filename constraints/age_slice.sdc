@@ -1,0 +1,66 @@
+# ----------------------------------------------------------------------
+# age_slice.sdc          Slice constraints for implementation
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Core clock
+# ======================================================================
+
+set clk_period 943
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The SRAM has a single typical view for every corner, so its own
+# delays take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ======================================================================
+# Drive and load
+# ======================================================================
+
+# The timing views are written with ::sdc_without_drivers set to 1,
+# because the abstract would otherwise count the clock driver into
+# every arc.
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+set_load 10 [all_outputs]
+
+# ======================================================================
+# Spine interface
+# ======================================================================
+
+# Budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set spine_inputs  [get_ports {rst_n bc_* cfg_* drain_ready}]
+set spine_outputs [get_ports {credit_return* err_duplicate* idle drain_valid drain_src* drain_line* drain_data* drain_chunk_end}]
+
+set_input_delay  {*}$outside -max 550 $spine_inputs
+set_input_delay  {*}$outside -min 0   $spine_inputs
+set_output_delay {*}$outside -max 550 $spine_outputs
+set_output_delay {*}$outside -min 0   $spine_outputs
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+# scan_en stays free here so that placement and the tree repair the
+# shift paths as well. The sign-off modes hold it by case analysis.
+# The scan ports take the spine budget at clk, because the top times
+# them through the slice's timing view in its own functional mode.
+set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+
+set_input_delay  {*}$outside -max 550 $scan_inputs
+set_input_delay  {*}$outside -min 0   $scan_inputs
+set_output_delay {*}$outside -max 550 $scan_outputs
+set_output_delay {*}$outside -min 0   $scan_outputs
