@@ -22,6 +22,7 @@ module age_chunk_tracker
   logic [SOURCES-1:0][SLICES-1:0][PENDING_BITS-1:0] pending_q;
   logic [SOURCES-1:0][15:0]                         count_q;
   logic [SOURCES-1:0]                               complete;
+  logic [SOURCES-1:0]                               complete_q;
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
     logic [SLICES-1:0] reported;
@@ -43,11 +44,16 @@ module age_chunk_tracker
     // complete once every slice holds a report
     assign complete[s] = &held;
 
+    // counted a cycle later, off the completion path
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
-        count_q[s] <= '0;
-      end else if (complete[s]) begin
-        count_q[s] <= count_q[s] + 1'b1;
+        complete_q[s] <= 1'b0;
+        count_q[s]    <= '0;
+      end else begin
+        complete_q[s] <= complete[s];
+        if (complete_q[s]) begin
+          count_q[s] <= count_q[s] + 1'b1;
+        end
       end
     end
   end

@@ -231,11 +231,9 @@ module age_config_sync
   assign chunk_used = (chunk_log2_q < 4'd6) ? 4'd6 : (chunk_log2_q > 4'd10) ? 4'd10 : chunk_log2_q;
 
   always_ff @(posedge clk) begin
-    if (accept_q) begin
-      cfg_base_q       <= base_used;
-      cfg_mask_q       <= mask_used;
-      cfg_chunk_mask_q <= ~(7'h7f << (chunk_used - 4'd3));
-    end
+    cfg_base_q       <= base_used;
+    cfg_mask_q       <= mask_used;
+    cfg_chunk_mask_q <= ~(7'h7f << (chunk_used - 4'd3));
   end
 
   assign cfg_base       = cfg_base_q;

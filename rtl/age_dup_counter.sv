@@ -28,6 +28,7 @@ module age_dup_counter
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_source
     logic [3:0] increment;
+    logic [3:0] increment_q;
 
     always_comb begin
       increment = '0;
@@ -38,9 +39,11 @@ module age_dup_counter
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
-        count_q[s] <= '0;
+        increment_q <= '0;
+        count_q[s]  <= '0;
       end else begin
-        count_q[s] <= count_q[s] + 16'(increment);
+        increment_q <= increment;
+        count_q[s]  <= count_q[s] + 16'(increment_q);
       end
     end
   end

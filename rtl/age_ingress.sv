@@ -21,6 +21,7 @@ module age_ingress
   input  logic [SLICES-1:0]      credit_return,
 
   // dispatch into the spine station
+  output logic                   candidate_valid,
   output logic                   dispatch_valid,
   output logic [SLICES-1:0]      dispatch_slice,
   output logic [LINE_BITS-1:0]   dispatch_line,
@@ -51,15 +52,28 @@ module age_ingress
   // ====================================================================
 
   logic                   capture_valid_q;
-  logic [OFFSET_BITS-1:0] capture_line_q;
+  logic [SLICES-1:0]      capture_slice_q;
+  logic [LINE_BITS-1:0]   capture_line_q;
   logic [DATA_BITS-1:0]   capture_data_q;
+  logic [SLICES-1:0]      rx_slice;
   logic                   capture_clk;
 
+  // slice decoded ahead of the capture flops, off the dispatch path
+  always_comb begin
+    rx_slice = '0;
+    rx_slice[rx_line[2:0]] = 1'b1;
+  end
+
+  logic capture_held;
+
+  // The capture register is the fourth ingress entry and keeps its flit
+  // while the FIFO is full. The link has no credit left then, so no new
+  // flit can arrive in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid_q <= 1'b0;
     end else begin
-      capture_valid_q <= rx_valid & link_enabled_q;
+      capture_valid_q <= (rx_valid & link_enabled_q) | capture_held;
     end
   end
 
@@ -71,8 +85,9 @@ module age_ingress
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_line_q <= rx_line;
-    capture_data_q <= rx_data;
+    capture_slice_q <= rx_slice;
+    capture_line_q  <= rx_line[OFFSET_BITS-1:3];
+    capture_data_q  <= rx_data;
   end
 
   // ====================================================================
@@ -82,32 +97,43 @@ module age_ingress
   logic [FIFO_DEPTH-1:0]  read_select_q;
   logic [FIFO_DEPTH-1:0]  write_select_q;
   logic [COUNT_BITS-1:0]  fifo_count_q;
-  logic [FIFO_DEPTH-1:0][OFFSET_BITS-1:0] fifo_line;
+  logic [FIFO_DEPTH-1:0][SLICES-1:0]      fifo_slice;
+  logic [FIFO_DEPTH-1:0][LINE_BITS-1:0]   fifo_line;
   logic [FIFO_DEPTH-1:0][DATA_BITS-1:0]   fifo_data;
   logic                   fifo_empty;
+  logic                   fifo_full;
+  logic                   entry_load;
   logic                   push;
   logic                   pop;
 
   assign fifo_empty = fifo_count_q == '0;
+  assign fifo_full  = fifo_count_q == COUNT_BITS'(FIFO_DEPTH);
+
+  // A free entry also loads when its flit bypasses the FIFO, which keeps
+  // the credit check off the gate enable.
+  assign entry_load = capture_valid_q & ~fifo_full;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     logic                   entry_clk;
-    logic [OFFSET_BITS-1:0] line_q;
+    logic [SLICES-1:0]      slice_q;
+    logic [LINE_BITS-1:0]   line_q;
     logic [DATA_BITS-1:0]   data_q;
 
     age_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push & write_select_q[i]),
+      .enable      (entry_load & write_select_q[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      line_q <= capture_line_q;
-      data_q <= capture_data_q;
+      slice_q <= capture_slice_q;
+      line_q  <= capture_line_q;
+      data_q  <= capture_data_q;
     end
 
-    assign fifo_line[i] = line_q;
+    assign fifo_slice[i] = slice_q;
+    assign fifo_line[i]  = line_q;
     assign fifo_data[i] = data_q;
   end
 
@@ -131,29 +157,26 @@ module age_ingress
   // Dispatch candidate
   // ====================================================================
 
-  logic [OFFSET_BITS-1:0] fifo_head_line;
+  logic [SLICES-1:0]      fifo_head_slice;
+  logic [LINE_BITS-1:0]   fifo_head_line;
   logic [DATA_BITS-1:0]   fifo_head_data;
-  logic [OFFSET_BITS-1:0] head_line;
   logic                   head_valid;
   logic [SLICES-1:0]      head_slice;
 
   always_comb begin
-    fifo_head_line = '0;
-    fifo_head_data = '0;
+    fifo_head_slice = '0;
+    fifo_head_line  = '0;
+    fifo_head_data  = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      fifo_head_line = fifo_head_line | (fifo_line[i] & {OFFSET_BITS{read_select_q[i]}});
-      fifo_head_data = fifo_head_data | (fifo_data[i] & {DATA_BITS{read_select_q[i]}});
+      fifo_head_slice = fifo_head_slice | (fifo_slice[i] & {SLICES{read_select_q[i]}});
+      fifo_head_line  = fifo_head_line | (fifo_line[i] & {LINE_BITS{read_select_q[i]}});
+      fifo_head_data  = fifo_head_data | (fifo_data[i] & {DATA_BITS{read_select_q[i]}});
     end
   end
 
   // the FIFO is bypassed only when it is empty, to keep order
   assign head_valid = fifo_empty ? capture_valid_q : 1'b1;
-  assign head_line  = fifo_empty ? capture_line_q : fifo_head_line;
-
-  always_comb begin
-    head_slice = '0;
-    head_slice[head_line[2:0]] = 1'b1;
-  end
+  assign head_slice = fifo_empty ? capture_slice_q : fifo_head_slice;
 
   // ====================================================================
   // Per-slice credit counters
@@ -187,13 +210,15 @@ module age_ingress
   // Dispatch, edge 2
   // ====================================================================
 
-  assign dispatch_valid = head_valid & |(credit_free & head_slice);
-  assign dispatch_slice = head_slice;
-  assign dispatch_line  = head_line[OFFSET_BITS-1:3];
-  assign dispatch_data  = fifo_empty ? capture_data_q : fifo_head_data;
+  assign candidate_valid = head_valid;
+  assign dispatch_valid  = head_valid & |(credit_free & head_slice);
+  assign dispatch_slice  = head_slice;
+  assign dispatch_line   = fifo_empty ? capture_line_q : fifo_head_line;
+  assign dispatch_data   = fifo_empty ? capture_data_q : fifo_head_data;
 
-  assign pop  = dispatch_valid & ~fifo_empty;
-  assign push = capture_valid_q & ~(dispatch_valid & fifo_empty);
+  assign pop          = dispatch_valid & ~fifo_empty;
+  assign push         = entry_load & ~(dispatch_valid & fifo_empty);
+  assign capture_held = capture_valid_q & fifo_full;
 
   // ====================================================================
   // Link credit return

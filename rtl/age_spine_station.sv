@@ -9,6 +9,7 @@ module age_spine_station
   input  logic                                 scan_en,
 
   // dispatch from the ingress units, one lane per source
+  input  logic [SOURCES-1:0]                   candidate_valid,
   input  logic [SOURCES-1:0]                   dispatch_valid,
   input  logic [SOURCES-1:0][SLICES-1:0]       dispatch_slice,
   input  logic [SOURCES-1:0][LINE_BITS-1:0]    dispatch_line,
@@ -47,6 +48,9 @@ module age_spine_station
   // Line and data lanes
   // ====================================================================
 
+  // A lane loads whenever a flit waits at its ingress head, dispatched or
+  // not, because the slices read it only under bc_valid. This keeps the
+  // credit check off the gate enable.
   for (genvar l = 0; l < SOURCES; l++) begin : g_lane
     logic                 lane_clk;
     logic [LINE_BITS-1:0] line_q;
@@ -54,7 +58,7 @@ module age_spine_station
 
     age_clock_gate u_lane_gate (
       .clk         (clk),
-      .enable      (dispatch_valid[l]),
+      .enable      (candidate_valid[l]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );

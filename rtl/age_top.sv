@@ -150,6 +150,7 @@ module age_top
   // Internal buses
   // ====================================================================
 
+  logic [SOURCES-1:0]                 candidate_valid;
   logic [SOURCES-1:0]                 dispatch_valid;
   logic [SOURCES-1:0][SLICES-1:0]     dispatch_slice;
   logic [SOURCES-1:0][LINE_BITS-1:0]  dispatch_line;
@@ -200,122 +201,129 @@ module age_top
   // ====================================================================
 
   age_ingress u_ingress_0 (
-    .clk            (clk),
-    .rst_n          (core_rst_n[8]),
-    .scan_en        (scan_en),
-    .rx_valid       (rx0_valid),
-    .rx_line        (rx0_line),
-    .rx_data        (rx0_data),
-    .rx_credit      (rx0_credit),
-    .cfg_load       (cfg_load),
-    .credit_return  (ingress_credit_return[0]),
-    .dispatch_valid (dispatch_valid[0]),
-    .dispatch_slice (dispatch_slice[0]),
-    .dispatch_line  (dispatch_line[0]),
-    .dispatch_data  (dispatch_data[0]),
-    .empty          (ingress_empty[0])
+    .clk             (clk),
+    .rst_n           (core_rst_n[8]),
+    .scan_en         (scan_en),
+    .rx_valid        (rx0_valid),
+    .rx_line         (rx0_line),
+    .rx_data         (rx0_data),
+    .rx_credit       (rx0_credit),
+    .cfg_load        (cfg_load),
+    .credit_return   (ingress_credit_return[0]),
+    .candidate_valid (candidate_valid[0]),
+    .dispatch_valid  (dispatch_valid[0]),
+    .dispatch_slice  (dispatch_slice[0]),
+    .dispatch_line   (dispatch_line[0]),
+    .dispatch_data   (dispatch_data[0]),
+    .empty           (ingress_empty[0])
   );
 
   age_ingress u_ingress_1 (
-    .clk            (clk),
-    .rst_n          (core_rst_n[9]),
-    .scan_en        (scan_en),
-    .rx_valid       (rx1_valid),
-    .rx_line        (rx1_line),
-    .rx_data        (rx1_data),
-    .rx_credit      (rx1_credit),
-    .cfg_load       (cfg_load),
-    .credit_return  (ingress_credit_return[1]),
-    .dispatch_valid (dispatch_valid[1]),
-    .dispatch_slice (dispatch_slice[1]),
-    .dispatch_line  (dispatch_line[1]),
-    .dispatch_data  (dispatch_data[1]),
-    .empty          (ingress_empty[1])
+    .clk             (clk),
+    .rst_n           (core_rst_n[9]),
+    .scan_en         (scan_en),
+    .rx_valid        (rx1_valid),
+    .rx_line         (rx1_line),
+    .rx_data         (rx1_data),
+    .rx_credit       (rx1_credit),
+    .cfg_load        (cfg_load),
+    .credit_return   (ingress_credit_return[1]),
+    .candidate_valid (candidate_valid[1]),
+    .dispatch_valid  (dispatch_valid[1]),
+    .dispatch_slice  (dispatch_slice[1]),
+    .dispatch_line   (dispatch_line[1]),
+    .dispatch_data   (dispatch_data[1]),
+    .empty           (ingress_empty[1])
   );
 
   age_ingress u_ingress_2 (
-    .clk            (clk),
-    .rst_n          (core_rst_n[10]),
-    .scan_en        (scan_en),
-    .rx_valid       (rx2_valid),
-    .rx_line        (rx2_line),
-    .rx_data        (rx2_data),
-    .rx_credit      (rx2_credit),
-    .cfg_load       (cfg_load),
-    .credit_return  (ingress_credit_return[2]),
-    .dispatch_valid (dispatch_valid[2]),
-    .dispatch_slice (dispatch_slice[2]),
-    .dispatch_line  (dispatch_line[2]),
-    .dispatch_data  (dispatch_data[2]),
-    .empty          (ingress_empty[2])
+    .clk             (clk),
+    .rst_n           (core_rst_n[10]),
+    .scan_en         (scan_en),
+    .rx_valid        (rx2_valid),
+    .rx_line         (rx2_line),
+    .rx_data         (rx2_data),
+    .rx_credit       (rx2_credit),
+    .cfg_load        (cfg_load),
+    .credit_return   (ingress_credit_return[2]),
+    .candidate_valid (candidate_valid[2]),
+    .dispatch_valid  (dispatch_valid[2]),
+    .dispatch_slice  (dispatch_slice[2]),
+    .dispatch_line   (dispatch_line[2]),
+    .dispatch_data   (dispatch_data[2]),
+    .empty           (ingress_empty[2])
   );
 
   age_ingress u_ingress_3 (
-    .clk            (clk),
-    .rst_n          (core_rst_n[11]),
-    .scan_en        (scan_en),
-    .rx_valid       (rx3_valid),
-    .rx_line        (rx3_line),
-    .rx_data        (rx3_data),
-    .rx_credit      (rx3_credit),
-    .cfg_load       (cfg_load),
-    .credit_return  (ingress_credit_return[3]),
-    .dispatch_valid (dispatch_valid[3]),
-    .dispatch_slice (dispatch_slice[3]),
-    .dispatch_line  (dispatch_line[3]),
-    .dispatch_data  (dispatch_data[3]),
-    .empty          (ingress_empty[3])
+    .clk             (clk),
+    .rst_n           (core_rst_n[11]),
+    .scan_en         (scan_en),
+    .rx_valid        (rx3_valid),
+    .rx_line         (rx3_line),
+    .rx_data         (rx3_data),
+    .rx_credit       (rx3_credit),
+    .cfg_load        (cfg_load),
+    .credit_return   (ingress_credit_return[3]),
+    .candidate_valid (candidate_valid[3]),
+    .dispatch_valid  (dispatch_valid[3]),
+    .dispatch_slice  (dispatch_slice[3]),
+    .dispatch_line   (dispatch_line[3]),
+    .dispatch_data   (dispatch_data[3]),
+    .empty           (ingress_empty[3])
   );
 
   age_ingress u_ingress_4 (
-    .clk            (clk),
-    .rst_n          (core_rst_n[12]),
-    .scan_en        (scan_en),
-    .rx_valid       (rx4_valid),
-    .rx_line        (rx4_line),
-    .rx_data        (rx4_data),
-    .rx_credit      (rx4_credit),
-    .cfg_load       (cfg_load),
-    .credit_return  (ingress_credit_return[4]),
-    .dispatch_valid (dispatch_valid[4]),
-    .dispatch_slice (dispatch_slice[4]),
-    .dispatch_line  (dispatch_line[4]),
-    .dispatch_data  (dispatch_data[4]),
-    .empty          (ingress_empty[4])
+    .clk             (clk),
+    .rst_n           (core_rst_n[12]),
+    .scan_en         (scan_en),
+    .rx_valid        (rx4_valid),
+    .rx_line         (rx4_line),
+    .rx_data         (rx4_data),
+    .rx_credit       (rx4_credit),
+    .cfg_load        (cfg_load),
+    .credit_return   (ingress_credit_return[4]),
+    .candidate_valid (candidate_valid[4]),
+    .dispatch_valid  (dispatch_valid[4]),
+    .dispatch_slice  (dispatch_slice[4]),
+    .dispatch_line   (dispatch_line[4]),
+    .dispatch_data   (dispatch_data[4]),
+    .empty           (ingress_empty[4])
   );
 
   age_ingress u_ingress_5 (
-    .clk            (clk),
-    .rst_n          (core_rst_n[13]),
-    .scan_en        (scan_en),
-    .rx_valid       (rx5_valid),
-    .rx_line        (rx5_line),
-    .rx_data        (rx5_data),
-    .rx_credit      (rx5_credit),
-    .cfg_load       (cfg_load),
-    .credit_return  (ingress_credit_return[5]),
-    .dispatch_valid (dispatch_valid[5]),
-    .dispatch_slice (dispatch_slice[5]),
-    .dispatch_line  (dispatch_line[5]),
-    .dispatch_data  (dispatch_data[5]),
-    .empty          (ingress_empty[5])
+    .clk             (clk),
+    .rst_n           (core_rst_n[13]),
+    .scan_en         (scan_en),
+    .rx_valid        (rx5_valid),
+    .rx_line         (rx5_line),
+    .rx_data         (rx5_data),
+    .rx_credit       (rx5_credit),
+    .cfg_load        (cfg_load),
+    .credit_return   (ingress_credit_return[5]),
+    .candidate_valid (candidate_valid[5]),
+    .dispatch_valid  (dispatch_valid[5]),
+    .dispatch_slice  (dispatch_slice[5]),
+    .dispatch_line   (dispatch_line[5]),
+    .dispatch_data   (dispatch_data[5]),
+    .empty           (ingress_empty[5])
   );
 
   age_ingress u_ingress_6 (
-    .clk            (clk),
-    .rst_n          (core_rst_n[14]),
-    .scan_en        (scan_en),
-    .rx_valid       (rx6_valid),
-    .rx_line        (rx6_line),
-    .rx_data        (rx6_data),
-    .rx_credit      (rx6_credit),
-    .cfg_load       (cfg_load),
-    .credit_return  (ingress_credit_return[6]),
-    .dispatch_valid (dispatch_valid[6]),
-    .dispatch_slice (dispatch_slice[6]),
-    .dispatch_line  (dispatch_line[6]),
-    .dispatch_data  (dispatch_data[6]),
-    .empty          (ingress_empty[6])
+    .clk             (clk),
+    .rst_n           (core_rst_n[14]),
+    .scan_en         (scan_en),
+    .rx_valid        (rx6_valid),
+    .rx_line         (rx6_line),
+    .rx_data         (rx6_data),
+    .rx_credit       (rx6_credit),
+    .cfg_load        (cfg_load),
+    .credit_return   (ingress_credit_return[6]),
+    .candidate_valid (candidate_valid[6]),
+    .dispatch_valid  (dispatch_valid[6]),
+    .dispatch_slice  (dispatch_slice[6]),
+    .dispatch_line   (dispatch_line[6]),
+    .dispatch_data   (dispatch_data[6]),
+    .empty           (ingress_empty[6])
   );
 
   // ====================================================================
@@ -323,17 +331,18 @@ module age_top
   // ====================================================================
 
   age_spine_station u_spine_s0 (
-    .clk            (clk),
-    .rst_n          (core_rst_n[15]),
-    .scan_en        (scan_en),
-    .dispatch_valid (dispatch_valid),
-    .dispatch_slice (dispatch_slice),
-    .dispatch_line  (dispatch_line),
-    .dispatch_data  (dispatch_data),
-    .bc_valid       (bc_valid),
-    .bc_line        (bc_line),
-    .bc_data        (bc_data),
-    .busy           (spine_busy)
+    .clk             (clk),
+    .rst_n           (core_rst_n[15]),
+    .scan_en         (scan_en),
+    .candidate_valid (candidate_valid),
+    .dispatch_valid  (dispatch_valid),
+    .dispatch_slice  (dispatch_slice),
+    .dispatch_line   (dispatch_line),
+    .dispatch_data   (dispatch_data),
+    .bc_valid        (bc_valid),
+    .bc_line         (bc_line),
+    .bc_data         (bc_data),
+    .busy            (spine_busy)
   );
 
   // ====================================================================
