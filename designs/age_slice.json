@@ -1,0 +1,50 @@
+{
+  "top": "age_slice",
+  "files": [
+    "rtl/age_pkg.sv",
+    "rtl/age_clock_gate.sv",
+    "rtl/age_sram.sv",
+    "rtl/age_slice_arbiter.sv",
+    "rtl/age_slice_bank_arbiter.sv",
+    "rtl/age_slice_bank_port.sv",
+    "rtl/age_slice_drain_buffer.sv",
+    "rtl/age_slice_drain_select.sv",
+    "rtl/age_slice_pointers.sv",
+    "rtl/age_slice_queue.sv",
+    "rtl/age_slice_scoreboard.sv",
+    "rtl/age_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "age_tb",
+    "files": [
+      "rtl/age_sync.sv",
+      "rtl/age_reset_sync.sv",
+      "rtl/age_ingress.sv",
+      "rtl/age_spine_station.sv",
+      "rtl/age_drain_station.sv",
+      "rtl/age_chunk_tracker.sv",
+      "rtl/age_dup_counter.sv",
+      "rtl/age_config_sync.sv",
+      "rtl/age_ahb_slave.sv",
+      "rtl/age_top.sv",
+      "tb/age_ref_model.sv",
+      "tb/age_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_slice_0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/age_ref_model.sv",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/age_slice/setup.tcl", "sdc": ["constraints/age_slice.sdc"]},
+  "goal": {"figure": "logic_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
