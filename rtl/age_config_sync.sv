@@ -64,6 +64,9 @@ module age_config_sync
   logic [SLICES-1:0] slice_idle_q;
   logic              core_idle_q;
 
+  // Every unit registers its own flag, so the views are a cycle old. A
+  // LOAD needs the peers stopped, and with nothing entering an old idle
+  // is still true.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_idle_q <= '0;

@@ -137,6 +137,16 @@ module age_drain_station
   assign chunk_valid = chunk_valid_q;
   assign chunk_src   = chunk_src_q;
 
-  assign empty = ~head_valid_q & ~skid_valid_q;
+  logic empty_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_q <= 1'b0;
+    end else begin
+      empty_q <= ~head_valid_q & ~skid_valid_q;
+    end
+  end
+
+  assign empty = empty_q;
 
 endmodule

@@ -250,6 +250,17 @@ module age_ingress
   // Idle
   // ====================================================================
 
-  assign empty = ~capture_valid_q & fifo_empty & (&credit_home);
+  // every slice credit home also covers S0 and the slice queues
+  logic empty_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_q <= 1'b0;
+    end else begin
+      empty_q <= ~capture_valid_q & fifo_empty & (&credit_home);
+    end
+  end
+
+  assign empty = empty_q;
 
 endmodule

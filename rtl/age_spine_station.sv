@@ -78,14 +78,18 @@ module age_spine_station
 
   // A flit that left S0 last cycle sits in a slice input register whose
   // registered idle does not show it yet, so S0 stays busy one more cycle.
+  logic busy_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_last_q <= 1'b0;
+      busy_q       <= 1'b1;
     end else begin
       valid_last_q <= |valid_q;
+      busy_q       <= (|valid_q) | valid_last_q;
     end
   end
 
-  assign busy = (|valid_q) | valid_last_q;
+  assign busy = busy_q;
 
 endmodule
