@@ -30,8 +30,8 @@ module age_ingress
   output logic                   empty
 );
 
-  localparam int FIFO_DEPTH  = LINK_CREDITS - 1;
-  localparam int COUNT_BITS  = 2;
+  localparam int FIFO_DEPTH = LINK_CREDITS - 1;
+  localparam int COUNT_BITS = 2;
 
   // ====================================================================
   // Link enable
@@ -51,20 +51,19 @@ module age_ingress
   // Capture register, edge 1
   // ====================================================================
 
-  logic                   capture_valid_q;
-  logic [SLICES-1:0]      capture_slice_q;
-  logic [LINE_BITS-1:0]   capture_line_q;
-  logic [DATA_BITS-1:0]   capture_data_q;
-  logic [SLICES-1:0]      rx_slice;
-  logic                   capture_clk;
+  logic                 capture_valid_q;
+  logic [SLICES-1:0]    capture_slice_q;
+  logic [LINE_BITS-1:0] capture_line_q;
+  logic [DATA_BITS-1:0] capture_data_q;
+  logic [SLICES-1:0]    rx_slice;
+  logic                 capture_held;
+  logic                 capture_clk;
 
   // slice decoded ahead of the capture flops, off the dispatch path
   always_comb begin
     rx_slice = '0;
     rx_slice[rx_line[2:0]] = 1'b1;
   end
-
-  logic capture_held;
 
   // The capture register is the fourth ingress entry and keeps its flit
   // while the FIFO is full. The link has no credit left then, so no new
@@ -94,17 +93,17 @@ module age_ingress
   // FIFO behind the capture register
   // ====================================================================
 
-  logic [FIFO_DEPTH-1:0]  read_select_q;
-  logic [FIFO_DEPTH-1:0]  write_select_q;
-  logic [COUNT_BITS-1:0]  fifo_count_q;
-  logic [FIFO_DEPTH-1:0][SLICES-1:0]      fifo_slice;
-  logic [FIFO_DEPTH-1:0][LINE_BITS-1:0]   fifo_line;
-  logic [FIFO_DEPTH-1:0][DATA_BITS-1:0]   fifo_data;
-  logic                   fifo_empty;
-  logic                   fifo_full;
-  logic                   entry_load;
-  logic                   push;
-  logic                   pop;
+  logic [FIFO_DEPTH-1:0]                read_select_q;
+  logic [FIFO_DEPTH-1:0]                write_select_q;
+  logic [COUNT_BITS-1:0]                fifo_count_q;
+  logic [FIFO_DEPTH-1:0][SLICES-1:0]    fifo_slice;
+  logic [FIFO_DEPTH-1:0][LINE_BITS-1:0] fifo_line;
+  logic [FIFO_DEPTH-1:0][DATA_BITS-1:0] fifo_data;
+  logic                                 fifo_empty;
+  logic                                 fifo_full;
+  logic                                 entry_load;
+  logic                                 push;
+  logic                                 pop;
 
   assign fifo_empty = fifo_count_q == '0;
   assign fifo_full  = fifo_count_q == COUNT_BITS'(FIFO_DEPTH);
@@ -114,10 +113,10 @@ module age_ingress
   assign entry_load = capture_valid_q & ~fifo_full;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
-    logic                   entry_clk;
-    logic [SLICES-1:0]      slice_q;
-    logic [LINE_BITS-1:0]   line_q;
-    logic [DATA_BITS-1:0]   data_q;
+    logic                 entry_clk;
+    logic [SLICES-1:0]    slice_q;
+    logic [LINE_BITS-1:0] line_q;
+    logic [DATA_BITS-1:0] data_q;
 
     age_clock_gate u_entry_gate (
       .clk         (clk),
@@ -134,7 +133,7 @@ module age_ingress
 
     assign fifo_slice[i] = slice_q;
     assign fifo_line[i]  = line_q;
-    assign fifo_data[i] = data_q;
+    assign fifo_data[i]  = data_q;
   end
 
   always_ff @(posedge clk) begin
@@ -157,11 +156,11 @@ module age_ingress
   // Dispatch candidate
   // ====================================================================
 
-  logic [SLICES-1:0]      fifo_head_slice;
-  logic [LINE_BITS-1:0]   fifo_head_line;
-  logic [DATA_BITS-1:0]   fifo_head_data;
-  logic                   head_valid;
-  logic [SLICES-1:0]      head_slice;
+  logic [SLICES-1:0]    fifo_head_slice;
+  logic [LINE_BITS-1:0] fifo_head_line;
+  logic [DATA_BITS-1:0] fifo_head_data;
+  logic                 head_valid;
+  logic [SLICES-1:0]    head_slice;
 
   always_comb begin
     fifo_head_slice = '0;
@@ -250,9 +249,9 @@ module age_ingress
   // Idle
   // ====================================================================
 
-  // every slice credit home also covers S0 and the slice queues
   logic empty_q;
 
+  // every slice credit home also covers S0 and the slice queues
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       empty_q <= 1'b0;
