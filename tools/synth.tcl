@@ -31,7 +31,11 @@ set_design_rules -same_polarity
 
 # ---- constraints --------------------------------------------------------
 
-read_sdc $env(SDC_FILE)
+if {[info exists env(SDC_READ_DIR)] && $env(SDC_READ_DIR) ne ""} {
+  read_sdc -read_dir $env(SDC_READ_DIR) $env(SDC_FILE)
+} else {
+  read_sdc $env(SDC_FILE)
+}
 
 # ---- build ---------------------------------------------------------------
 
