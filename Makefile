@@ -20,12 +20,15 @@ SLICE_RTL    ?= $(if $(wildcard $(SLICE_JSON)),$(call design_files,$(SLICE_JSON)
 SLICE_SDC    ?= constraints/age_slice.sdc
 SLICE_ENV     = DESIGN=age_slice BUILD_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS)
 
+# constraints take the port budget helper of the sign-off command
+export SDC_READ_DIR := /opt/signoff
+
 # inputs of a slice stage: its own files, by content, and the flow library
 slice_inputs  = $(addprefix $(SLICE)/stamps/,$(addsuffix .sha,$(1) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_slice/setup.tcl))
 slice_stage   = mkdir -p $(SLICE)/logs && $(SLICE_ENV) $(LAYOUT) flow/age_slice/$(1).tcl 2>&1 | tee $(SLICE)/logs/$(2).log
 
-.PHONY: slice synth floorplan place
+.PHONY: slice synth floorplan place eqcheck picture ci-slice
 
 slice: place
 synth: $(SLICE)/1_synth.v
@@ -67,6 +70,24 @@ $(SLICE)/3_3_detail_place.odb: $(call slice_inputs,$(SLICE)/3_2_scan_chains.odb 
 	$(call slice_stage,detail_place,3_3_detail_place)
 
 $(SLICE)/3_place.def $(SLICE)/3_place.v: $(SLICE)/3_3_detail_place.odb
+
+# ---- equivalence and picture ------------------------------------------------------
+
+eqcheck: $(SLICE)/eqcheck.pass
+
+$(SLICE)/eqcheck.pass: $(call slice_inputs,$(SLICE)/3_place.v $(SLICE)/1_synth.v $(SLICE_RTL) tools/eqcheck.tcl)
+	rm -f $@
+	$(SLICE_ENV) NETLIST=$(SLICE)/3_place.v RTL_FILES="$(SLICE_RTL)" CLOCKS=clk \
+	  SCAN_ENABLE=scan_en SCAN_OUT=scan_out BUDGET_S=900 $(PROVE) 2>&1 | tee $(SLICE)/logs/eqcheck.log
+	touch $@
+
+picture: $(SLICE)/3_place.png
+
+$(SLICE)/3_place.png: $(call slice_inputs,$(SLICE)/3_place.def flow/age_slice/picture.tcl)
+	BUILD_DIR=$(SLICE) PICTURE=$@ $(PICTURE) flow/age_slice/picture.tcl 2>&1 | tee $(SLICE)/logs/picture.log
+
+# the flow that every landing runs
+ci-slice: $(SLICE)/3_1_global_place.odb eqcheck
 
 # ==== content stamps ===============================================================
 

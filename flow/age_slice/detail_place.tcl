@@ -13,8 +13,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---- repair --------------------------------------------------------------
 
+# Setup is repaired here already, ahead of the tree, because the write data
+# paths into the far banks come out of global placement well short.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 
 # ---- legal placement ----------------------------------------------------
 

@@ -10,6 +10,7 @@ open_stage 2_3_scan_swap
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constraints global_place
+check_macros [list $macro_orientation]
 
 global_placement -timing_driven -density $place_density
 

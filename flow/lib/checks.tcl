@@ -45,6 +45,12 @@ proc check_macros {orientations} {
         error "macros $name and $other overlap"
       }
     }
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$x0 < [$row_box xMax] && [$row_box xMin] < $x1 && $y0 < [$row_box yMax] && [$row_box yMin] < $y1} {
+        error "macro $name lies over the row [$row getName]"
+      }
+    }
     lappend boxes $name $x0 $y0 $x1 $y1
   }
   puts "macros checked: [expr {[llength $boxes] / 5}]"
