@@ -38,18 +38,15 @@ module age_slice
 );
 
   // ------------------------------------------------------------------
-  // Local reset and configuration copy
+  // Configuration copy
   // ------------------------------------------------------------------
   // The configuration is quasi-static, so a plain register copy cuts
-  // the spine from every path that uses it.
-  logic         reset_n;
+  // the spine from every path that uses it. The load pulse is delayed
+  // with it, so that the pointers restart on the new regions.
+  logic         load;
   logic [69:0]  region_base;
   logic [48:0]  region_mask;
   logic [6:0]   chunk_mask;
-
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
-  end
 
   always_ff @(posedge clk) begin
     region_base <= cfg_base;
@@ -57,95 +54,100 @@ module age_slice
     chunk_mask  <= cfg_chunk_mask;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load <= 1'b0;
+    end else begin
+      load <= cfg_load;
+    end
+  end
+
   // ------------------------------------------------------------------
   // Source queues
   // ------------------------------------------------------------------
-  logic [6:0]   head_valid;
-  logic [69:0]  head_line;
+  logic [6:0]   want;
+  logic [6:0]   duplicate;
+  logic [6:0]   granted;
   logic [48:0]  head_slot;
   logic [13:0]  head_bank;
   logic [55:0]  head_row;
   logic [895:0] head_data;
+  logic [48:0]  lane_slot;
+  logic [6:0]   lane_marked;
   logic [6:0]   queue_empty;
-  logic [6:0]   pop;
+  logic [6:0]   advance;
+  logic [69:0]  drain_next_line;
+  logic [48:0]  drain_next_slot;
 
   for (genvar s = 0; s < SOURCES; s++) begin : gen_source
     age_slice_queue #(
       .SOURCE (s)
     ) u_queue (
-      .clk        (clk),
-      .rst_n      (reset_n),
-      .scan_en    (scan_en),
-      .bc_valid   (bc_valid[s]),
-      .bc_line    (bc_line[10*s +: 10]),
-      .bc_data    (bc_data[128*s +: 128]),
-      .base       (region_base[10*s +: 10]),
-      .mask       (region_mask[7*s +: 7]),
-      .pop        (pop[s]),
-      .head_valid (head_valid[s]),
-      .head_line  (head_line[10*s +: 10]),
-      .head_slot  (head_slot[7*s +: 7]),
-      .head_bank  (head_bank[2*s +: 2]),
-      .head_row   (head_row[8*s +: 8]),
-      .head_data  (head_data[128*s +: 128]),
-      .empty      (queue_empty[s])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .bc_valid       (bc_valid[s]),
+      .bc_line        (bc_line[10*s +: 10]),
+      .bc_data        (bc_data[128*s +: 128]),
+      .base           (region_base[10*s +: 10]),
+      .mask           (region_mask[7*s +: 7]),
+      .pointer        (drain_next_line[10*s +: 10]),
+      .drain_slot     (drain_next_slot[7*s +: 7]),
+      .advance        (advance[s]),
+      .lane_slot      (lane_slot[7*s +: 7]),
+      .lane_marked    (lane_marked[s]),
+      .grant          (granted[s]),
+      .head_want      (want[s]),
+      .head_duplicate (duplicate[s]),
+      .head_slot      (head_slot[7*s +: 7]),
+      .head_bank      (head_bank[2*s +: 2]),
+      .head_row       (head_row[8*s +: 8]),
+      .head_data      (head_data[128*s +: 128]),
+      .empty          (queue_empty[s])
     );
   end
 
   // ------------------------------------------------------------------
   // Pointers and scoreboard
   // ------------------------------------------------------------------
-  logic [6:0]   head_in_ring;
-  logic [6:0]   head_drained;
-  logic [6:0]   head_marked;
-  logic [6:0]   advance;
-  logic [69:0]  drain_next_line;
-  logic [48:0]  drain_next_slot;
   logic [13:0]  drain_next_bank;
   logic [55:0]  drain_next_row;
   logic [6:0]   drain_marked;
-  logic [6:0]   granted;
+  logic [48:0]  ahead_slot;
+  logic [6:0]   ahead_marked;
   logic         any_marked;
 
   age_slice_pointers u_pointers (
     .clk          (clk),
-    .rst_n        (reset_n),
-    .cfg_load     (cfg_load),
+    .rst_n        (rst_n),
+    .cfg_load     (load),
     .base         (region_base),
     .mask         (region_mask),
-    .head_line    (head_line),
-    .head_in_ring (head_in_ring),
-    .head_drained (head_drained),
+    .mark         (granted),
+    .mark_slot    (head_slot),
+    .ahead_slot   (ahead_slot),
+    .ahead_marked (ahead_marked),
     .advance      (advance),
     .drain_line   (drain_next_line),
     .drain_slot   (drain_next_slot),
     .drain_bank   (drain_next_bank),
-    .drain_row    (drain_next_row)
+    .drain_row    (drain_next_row),
+    .drain_marked (drain_marked)
   );
 
   age_slice_scoreboard u_scoreboard (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (rst_n),
     .mark         (granted),
     .mark_slot    (head_slot),
     .clear        (advance),
     .clear_slot   (drain_next_slot),
-    .head_slot    (head_slot),
-    .head_marked  (head_marked),
-    .drain_slot   (drain_next_slot),
-    .drain_marked (drain_marked),
+    .lane_slot    (lane_slot),
+    .lane_marked  (lane_marked),
+    .ahead_slot   (ahead_slot),
+    .ahead_marked (ahead_marked),
     .any_marked   (any_marked)
   );
-
-  // ------------------------------------------------------------------
-  // Head outcome
-  // ------------------------------------------------------------------
-  logic [6:0] want;
-  logic [6:0] duplicate;
-
-  assign want      = head_valid & head_in_ring & ~head_marked;
-  assign duplicate = head_valid & ((head_in_ring & head_marked) | head_drained);
-  assign pop       = granted | duplicate;
 
   // ------------------------------------------------------------------
   // Drain read command
@@ -160,7 +162,7 @@ module age_slice
 
   age_slice_drain_select u_drain_select (
     .clk          (clk),
-    .rst_n        (reset_n),
+    .rst_n        (rst_n),
     .drain_marked (drain_marked),
     .drain_line   (drain_next_line),
     .drain_bank   (drain_next_bank),
@@ -187,7 +189,7 @@ module age_slice
 
   age_slice_bank_arbiter u_bank_arbiter (
     .clk        (clk),
-    .rst_n      (reset_n),
+    .rst_n      (rst_n),
     .want       (want),
     .want_bank  (head_bank),
     .read_valid (read_valid),
@@ -253,7 +255,7 @@ module age_slice
 
   age_slice_drain_buffer u_drain_buffer (
     .clk             (clk),
-    .rst_n           (reset_n),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .chunk_mask      (chunk_mask),
     .issue           (issue),
@@ -276,16 +278,19 @@ module age_slice
   // Credits, errors and idle
   // ------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       credit_return <= '0;
       err_duplicate <= '0;
       idle          <= 1'b0;
     end else begin
-      credit_return <= pop;
+      credit_return <= granted | duplicate;
       err_duplicate <= duplicate;
       idle          <= !(|bc_valid) && &queue_empty && !any_marked && !read_valid && drain_empty;
     end
   end
+
+  // a LOAD is taken only while the slice is idle
+  assert property (@(posedge clk) disable iff (!rst_n) !(load && !(&queue_empty)));
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;

@@ -14,10 +14,10 @@ module age_slice_scoreboard
   input  logic [SOURCES*7-1:0]   clear_slot,
 
   // lookups
-  input  logic [SOURCES*7-1:0]   head_slot,
-  output logic [SOURCES-1:0]     head_marked,
-  input  logic [SOURCES*7-1:0]   drain_slot,
-  output logic [SOURCES-1:0]     drain_marked,
+  input  logic [SOURCES*7-1:0]   lane_slot,
+  output logic [SOURCES-1:0]     lane_marked,
+  input  logic [SOURCES*7-1:0]   ahead_slot,
+  output logic [SOURCES-1:0]     ahead_marked,
 
   output logic                   any_marked
 );
@@ -29,16 +29,16 @@ module age_slice_scoreboard
   for (genvar s = 0; s < SOURCES; s++) begin : gen_source
     logic [SLOTS-1:0] set_bits;
     logic [SLOTS-1:0] clear_bits;
-    logic [SLOTS-1:0] head_select;
-    logic [SLOTS-1:0] drain_select;
+    logic [SLOTS-1:0] lane_select;
+    logic [SLOTS-1:0] ahead_select;
 
     // Lookups are AND-OR trees rather than indexed reads, so that an
     // unknown ring mask before the first LOAD reads as unmarked.
     for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
       assign set_bits[i]     = mark[s] && mark_slot[7*s +: 7] == 7'(i);
       assign clear_bits[i]   = clear[s] && clear_slot[7*s +: 7] == 7'(i);
-      assign head_select[i]  = head_slot[7*s +: 7] == 7'(i);
-      assign drain_select[i] = drain_slot[7*s +: 7] == 7'(i);
+      assign lane_select[i]  = lane_slot[7*s +: 7] == 7'(i);
+      assign ahead_select[i] = ahead_slot[7*s +: 7] == 7'(i);
     end
 
     always_ff @(posedge clk) begin
@@ -49,8 +49,8 @@ module age_slice_scoreboard
       end
     end
 
-    assign head_marked[s]  = |(marks[s] & head_select);
-    assign drain_marked[s] = |(marks[s] & drain_select);
+    assign lane_marked[s]  = |(marks[s] & lane_select);
+    assign ahead_marked[s] = |(marks[s] & ahead_select);
   end
 
   // any line landed and not drained
