@@ -16,4 +16,4 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 900 {*}$options $::env(PICTURE)
+save_image -width 640 {*}$options $::env(PICTURE)

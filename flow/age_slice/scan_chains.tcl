@@ -8,7 +8,7 @@ source flow/age_slice/setup.tcl
 
 open_stage 3_1_global_place
 
-stitch_scan_chains $scan_chains $scan_band $scan_in_bus $scan_out_bus \
+stitch_scan_chains $scan_chains $scan_row $scan_in_bus $scan_out_bus \
   $buffer_cell $first_sync_stages $build_dir/scan_chains.txt
 global_connect
 

@@ -42,5 +42,5 @@ set scan_chains         8
 set scan_enable         scan_en
 set scan_in_bus         scan_in
 set scan_out_bus        scan_out
-set scan_band           5.4
+set scan_row            5.4
 set first_sync_stages   {}

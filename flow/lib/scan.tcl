@@ -55,13 +55,14 @@ proc swap_scan_flops {twins scan_enable} {
   return $swapped
 }
 
-# Orders the scan flops along a serpentine of horizontal bands, cuts the
-# order into chains of equal length and wires scan_in[i] through chain i to
-# scan_out[i]. A chain never ends on a flop that matches avoid_last.
-proc stitch_scan_chains {chain_count band in_bus out_bus buffer avoid_last list_file} {
+# Cuts the scan flops, sorted from south to north, into chains of equal
+# length, so that each chain holds one horizontal band. Inside its band a
+# chain runs a serpentine of an even number of rows, which starts and ends
+# at the west end, next to the scan pins. Chain i runs from scan_in[i] to
+# scan_out[i], and never ends on a flop that matches avoid_last.
+proc stitch_scan_chains {chain_count row_height in_bus out_bus buffer avoid_last list_file} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set band_dbu [expr {round($band * $dbu)}]
 
   set flops {}
   foreach inst [$block getInsts] {
@@ -72,24 +73,22 @@ proc stitch_scan_chains {chain_count band in_bus out_bus buffer avoid_last list_
       error "scan flop [$inst getName] is not placed"
     }
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band_dbu}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key [$inst getName] $inst]
+    lappend flops [list $x $y [$inst getName] $inst]
   }
   set flops [lsort -integer -index 1 $flops]
-  set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
   if {$total < $chain_count} {
     error "$total scan flops for $chain_count chains"
   }
 
   set list_channel [open $list_file w]
-  puts $list_channel "# chain position instance, from scan_in to scan_out"
+  puts $list_channel "# chain position instance, from scan_in to scan_out; QN feeds the next SI, so data inverts at each flop"
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
     set members [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
+    set members [serpentine $members [expr {round($row_height * $dbu)}]]
 
     # keep the end off a synchronizer's first stage
     set last [expr {$length - 1}]
@@ -137,6 +136,28 @@ proc stitch_scan_chains {chain_count band in_bus out_bus buffer avoid_last list_
     puts "chain $chain: $length flops"
   }
   close $list_channel
+}
+
+# Orders flops {x y name inst} along rows of about the given height, an even
+# number of them, west to east in the first row and back in the next.
+proc serpentine {flops row_height} {
+  set low  [lindex $flops 0 1]
+  set high [lindex $flops end 1]
+  set rows [expr {2 * max(1, round(double($high - $low) / $row_height / 2))}]
+  set pitch [expr {double($high - $low + 1) / $rows}]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop x y
+    set row [expr {min($rows - 1, int(($y - $low) / $pitch))}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] {*}$flop]
+  }
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  set ordered {}
+  foreach item $keyed {
+    lappend ordered [lrange $item 2 end]
+  }
+  return $ordered
 }
 
 proc matches_any {name patterns} {
