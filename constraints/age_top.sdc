@@ -73,15 +73,18 @@ set_output_delay {*}$fabric -min 0    $ahb_outputs
 
 # scan_en stays free here so that placement and the tree repair the
 # shift paths as well. The sign-off modes hold it by case analysis.
-# The scan ports carry nothing at clk, and they are timed with no
-# outside delay only so that the long wires to the upper slices fit.
-set scan_inputs  [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$core -max 0 [get_ports scan_en]
+set_input_delay  {*}$core -min 0 [get_ports scan_en]
+
+# Scan data carries nothing at clk. It is held to 100 ps outside so
+# that the wires up the spine to the slices' chains fit in the period.
+set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}$core -max 0 $scan_inputs
-set_input_delay  {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 0 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay  {*}$core -max 100 $scan_inputs
+set_input_delay  {*}$core -min 0   $scan_inputs
+set_output_delay {*}$core -max 100 $scan_outputs
+set_output_delay {*}$core -min 0   $scan_outputs
 
 # ======================================================================
 # Crossings and asynchronous reset

@@ -25,6 +25,18 @@ name = "shift"
 sdc  = ["constraints/age_top_shift.sdc"]
 
 # ==================================================================
+# Port budgets
+# ==================================================================
+
+# Scan data carries nothing while scan_en is low. The functional mode
+# keeps 100 ps outside, so that the wires up the spine fit.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+# ==================================================================
 # Macros and hardened slices
 # ==================================================================
 
