@@ -28,7 +28,7 @@ slice_inputs  = $(addprefix $(SLICE)/stamps/,$(addsuffix .sha,$(1) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_slice/setup.tcl))
 slice_stage   = mkdir -p $(SLICE)/logs && $(SLICE_ENV) $(LAYOUT) flow/age_slice/$(1).tcl 2>&1 | tee $(SLICE)/logs/$(2).log
 
-.PHONY: slice synth floorplan place eqcheck picture ci-slice
+.PHONY: slice synth floorplan place eqcheck picture slice-early ci-slice
 
 slice: place
 synth: $(SLICE)/1_synth.v
@@ -84,7 +84,13 @@ $(SLICE)/eqcheck.pass: $(call slice_inputs,$(SLICE)/3_place.v $(SLICE)/1_synth.v
 picture: $(SLICE)/3_place.png
 
 $(SLICE)/3_place.png: $(call slice_inputs,$(SLICE)/3_place.def flow/age_slice/picture.tcl)
-	BUILD_DIR=$(SLICE) PICTURE=$@ $(PICTURE) flow/age_slice/picture.tcl 2>&1 | tee $(SLICE)/logs/picture.log
+	BUILD_DIR=$(SLICE) PICTURE=$(SLICE)/3_place_full.png $(PICTURE) flow/age_slice/picture.tcl 2>&1 \
+	  | tee $(SLICE)/logs/picture.log
+	magick $(SLICE)/3_place_full.png -colors 64 $@
+
+# constraints and taps of the placed slice, judged by the sign-off command
+slice-early: $(SLICE)/3_place.def
+	signoff run signoff/age_slice.toml --early $< -j 4 --out $(SLICE)/signoff-early
 
 # the flow that every landing runs
 ci-slice: $(SLICE)/3_1_global_place.odb eqcheck
