@@ -51,6 +51,19 @@ module age_ahb_slave
   // asserted two edges after hresetn falls, released at once
   assign fabric_reset = ~hresetn & ~hresetn_sync;
 
+  logic hresetn_q;
+  logic outputs_idle;
+
+  always_ff @(posedge hclk) begin
+    hresetn_q <= hresetn;
+  end
+
+  // The outputs go idle at the second edge with hresetn low, one edge
+  // before the registers take the synchronized reset. A plain flop of
+  // hresetn ends the hold at release, since its raw level would leave
+  // no time on the path from input to output.
+  assign outputs_idle = ~hresetn_q & ~hresetn_sync;
+
   // ====================================================================
   // Core state in the fabric clock
   // ====================================================================
@@ -319,8 +332,8 @@ module age_ahb_slave
 
   assign unused_bits = ^{htrans[0], hwdata[31:19], hwdata[15:13]};
 
-  assign hreadyout = hreadyout_q;
-  assign hresp     = hresp_q;
-  assign hrdata    = hrdata_q;
+  assign hreadyout = hreadyout_q | outputs_idle;
+  assign hresp     = hresp_q & ~outputs_idle;
+  assign hrdata    = hrdata_q & ~{32{outputs_idle}};
 
 endmodule
