@@ -90,15 +90,23 @@ module age_slice_drain_buffer
   // Credits for buffer room
   // ------------------------------------------------------------------
   logic [2:0] credits;
+  logic [2:0] credits_kept;
+  logic [2:0] credits_returned;
   logic       taken;
 
   assign taken = drain_valid && drain_ready;
 
+  // drain_ready arrives late from the spine, so it only picks the sum
+  assign credits_kept     = credits - {2'b00, issue};
+  assign credits_returned = credits_kept + 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 3'(LINES);
+    end else if (taken) begin
+      credits <= credits_returned;
     end else begin
-      credits <= credits - {2'b00, issue} + {2'b00, taken};
+      credits <= credits_kept;
     end
   end
 

@@ -65,8 +65,9 @@ module age_slice_pointers
       end
     end
 
-    // place of the next line to drain
-    assign place = base[LINE_BITS*s +: LINE_BITS] + {3'b000, slot};
+    // Place of the next line to drain. The top clears the base bits
+    // under the mask, so OR gives the sum without a carry chain.
+    assign place = base[LINE_BITS*s +: LINE_BITS] | {3'b000, slot};
 
     assign drain_line[LINE_BITS*s +: LINE_BITS] = pointer;
     assign drain_slot[7*s +: 7]                 = slot;

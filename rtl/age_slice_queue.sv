@@ -82,7 +82,8 @@ module age_slice_queue
   entry_t               lane_entry;
 
   assign lane_slot  = lane_line[6:0] & mask;
-  assign lane_place = base + {3'b000, lane_slot};
+  // The top clears the base bits under the mask, so OR gives the sum.
+  assign lane_place = base | {3'b000, lane_slot};
 
   assign lane_entry.data = lane_data;
   assign lane_entry.slot = lane_slot;
