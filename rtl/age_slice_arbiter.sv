@@ -11,12 +11,14 @@ module age_slice_arbiter #(
 );
 
   logic [WIDTH-1:0] above_last;
+  logic [WIDTH-1:1] after_grant;
   logic [WIDTH-1:0] upper_request;
   logic [WIDTH-1:0] upper_grant;
   logic [WIDTH-1:0] lower_grant;
   logic             upper_any;
 
   // lowest requester above the last grant, else lowest overall
+  assign above_last    = {after_grant, 1'b0};
   assign upper_request = request & above_last;
   assign upper_any     = |upper_request;
   assign upper_grant   = upper_request & (~upper_request + WIDTH'(1));
@@ -26,9 +28,9 @@ module age_slice_arbiter #(
   // priority moves past the winner
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      above_last <= '0;
+      after_grant <= '0;
     end else if (|request) begin
-      above_last <= ~((grant << 1) - WIDTH'(1));
+      after_grant <= ~(grant[WIDTH-2:0] - (WIDTH-1)'(1));
     end
   end
 
