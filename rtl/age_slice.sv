@@ -138,6 +138,7 @@ module age_slice
   age_slice_scoreboard u_scoreboard (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .mark         (granted),
     .mark_slot    (head_slot),
     .clear        (advance),

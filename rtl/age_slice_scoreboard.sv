@@ -6,6 +6,7 @@ module age_slice_scoreboard
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // set at the SRAM write, cleared at the drain read
   input  logic [SOURCES-1:0]     mark,
@@ -41,13 +42,26 @@ module age_slice_scoreboard
       assign ahead_select[i] = ahead_slot[7*s +: 7] == 7'(i);
     end
 
-    always_ff @(posedge clk) begin
+    // clocked only on a set or a clear
+    logic             row_clk;
+    logic [SLOTS-1:0] row;
+
+    age_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (!rst_n || mark[s] || clear[s]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       if (!rst_n) begin
-        marks[s] <= '0;
+        row <= '0;
       end else begin
-        marks[s] <= (marks[s] & ~clear_bits) | set_bits;
+        row <= (row & ~clear_bits) | set_bits;
       end
     end
+
+    assign marks[s] = row;
 
     assign lane_marked[s]  = |(marks[s] & lane_select);
     assign ahead_marked[s] = |(marks[s] & ahead_select);
