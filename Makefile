@@ -66,7 +66,8 @@ $(SLICE)/3_2_scan_chains.odb: $(call slice_inputs,$(SLICE)/3_1_global_place.odb 
 	$(call slice_stage,scan_chains,3_2_scan_chains)
 
 $(SLICE)/3_3_detail_place.odb: $(call slice_inputs,$(SLICE)/3_2_scan_chains.odb $(SLICE_SDC) \
-                                 flow/age_slice/detail_place.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+                                 flow/age_slice/detail_place.tcl flow/lib/checks.tcl flow/lib/reports.tcl \
+                                 flow/lib/scan.tcl)
 	$(call slice_stage,detail_place,3_3_detail_place)
 
 $(SLICE)/3_place.def $(SLICE)/3_place.v: $(SLICE)/3_3_detail_place.odb

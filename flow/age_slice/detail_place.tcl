@@ -5,6 +5,7 @@
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/scan.tcl
 source flow/age_slice/setup.tcl
 
 open_stage 3_2_scan_chains
@@ -25,6 +26,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_supplies {VDD VSS}
+check_scan_chains $build_dir/scan_chains.txt $scan_in_bus $scan_out_bus \
+  $buffer_masters $inverter_masters
 
 # ---- results --------------------------------------------------------------
 

@@ -65,12 +65,14 @@ set scan_twins {
   {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFHx\1_ASAP7_75t_\2}
 }
 
-set site_name      asap7sc7p5t
-set tap_cell       TAPCELL_ASAP7_75t_R
-set tie_high_cell  {TIEHIx1_ASAP7_75t_R H}
-set tie_low_cell   {TIELOx1_ASAP7_75t_R L}
-set buffer_cell    BUFx2_ASAP7_75t_R
-set driver_cell    BUFx4_ASAP7_75t_R
+set site_name         asap7sc7p5t
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tie_high_cell     {TIEHIx1_ASAP7_75t_R H}
+set tie_low_cell      {TIELOx1_ASAP7_75t_R L}
+set buffer_cell       BUFx2_ASAP7_75t_R
+set driver_cell       BUFx4_ASAP7_75t_R
+set buffer_masters    {BUF* HB*}
+set inverter_masters  {INV*}
 
 # ---- grid figures ------------------------------------------------------
 

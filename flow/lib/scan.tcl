@@ -177,3 +177,73 @@ proc tie_is_unused {inst} {
   }
   return 1
 }
+
+# Follows every chain of the list from its scan_in port to its scan_out
+# port, through the buffers and inverter pairs that repair may have added,
+# and stops the flow on a break.
+proc check_scan_chains {list_file in_bus out_bus buffers inverters} {
+  set block [ord::get_db_block]
+  set chains [dict create]
+  set channel [open $list_file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign $line chain position name
+    dict lappend chains $chain [string map {[ \\[ ] \\]} $name]
+  }
+  close $channel
+
+  dict for {chain members} $chains {
+    set net [[$block findBTerm "$in_bus\[$chain\]"] getNet]
+    foreach name $members {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![reaches $net [$inst findITerm SI] $buffers $inverters]} {
+        error "scan chain $chain breaks before $name"
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+    set out_net [[$block findBTerm "$out_bus\[$chain\]"] getNet]
+    if {![reaches $net $out_net $buffers $inverters]} {
+      error "scan chain $chain does not reach $out_bus\[$chain\]"
+    }
+  }
+  puts "scan chains traced: [dict size $chains]"
+}
+
+# True if the target pin or net lies behind the net through buffers and an
+# even number of inverters.
+proc reaches {net target buffers inverters {inverted 0} {depth 0}} {
+  if {$net eq $target && !$inverted} {
+    return 1
+  }
+  if {$depth > 40} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $target && !$inverted} {
+      return 1
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set flip -1
+    if {[matches_any [$master getName] $buffers]} {
+      set flip 0
+    } elseif {[matches_any [$master getName] $inverters]} {
+      set flip 1
+    }
+    if {$flip < 0} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        if {[reaches [$output getNet] $target $buffers $inverters [expr {$inverted ^ $flip}] [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
