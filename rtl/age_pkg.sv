@@ -14,7 +14,7 @@ package age_pkg;
   localparam int LINE_BITS    = 10;
 
   // queue entries per source in each slice
-  localparam int QUEUE_DEPTH  = 2;
+  localparam int QUEUE_DEPTH  = 3;
 
   // ingress entries per receive port
   localparam int LINK_CREDITS = 4;
