@@ -86,6 +86,13 @@ set_input_delay  {*}$core -min 0   $scan_inputs
 set_output_delay {*}$core -max 100 $scan_outputs
 set_output_delay {*}$core -min 0   $scan_outputs
 
+# A chain may start or end on hclk flops, so scan data is timed against
+# hclk as well.
+set_input_delay  {*}$fabric -max 100 -add_delay $scan_inputs
+set_input_delay  {*}$fabric -min 0   -add_delay $scan_inputs
+set_output_delay {*}$fabric -max 100 -add_delay $scan_outputs
+set_output_delay {*}$fabric -min 0   -add_delay $scan_outputs
+
 # ======================================================================
 # Crossings and asynchronous reset
 # ======================================================================

@@ -55,6 +55,16 @@ set_input_delay  {*}$fabric -min 0    $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0    $fabric_outputs
 
+# A chain may start or end on hclk flops, so scan data is timed against
+# hclk as well.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+set_input_delay  {*}$fabric -max 3000 -add_delay $scan_inputs
+set_input_delay  {*}$fabric -min 0    -add_delay $scan_inputs
+set_output_delay {*}$fabric -max 3000 -add_delay $scan_outputs
+set_output_delay {*}$fabric -min 0    -add_delay $scan_outputs
+
 # ======================================================================
 # Crossings and asynchronous reset
 # ======================================================================
