@@ -63,8 +63,23 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[allow]]
 what   = "unread_input"
-names  = ["hburst", "hprot", "hmastlock"]
-reason = "AHB-Lite signals that the slave ignores, as the interface allows"
+names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "AHB-Lite signals that the slave ignores, since htrans[1] alone starts a transfer"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "write data bits that no register holds, which the interface ignores on write"
+
+[[allow]]
+what   = "constant_output"
+names  = ["drain*_line[0]", "drain*_line[1]", "drain*_line[2]"]
+reason = "bits 2 to 0 of each drain offset are the slice number"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes between clk and hclk"
 
 # ==================================================================
 # Crossings
@@ -110,3 +125,10 @@ reason = "four-phase acknowledge and the core's running flag, both held levels"
 scheme = "qualified"
 from   = ["u_config_sync.load_accepted_q", "u_config_sync.snapshot_q"]
 reason = "result bit and status snapshot, held while the acknowledge is high and read by the fabric on its synchronized copy"
+
+# scan chains in shift
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+modes  = ["shift"]
+reason = "a chain changes between clk and hclk only through a lockup latch, and both shift clocks come from the tester at the same 10 ns"
