@@ -112,6 +112,8 @@ foreach macro $macros {
   place_macro -macro_name [$macro getName] -location [list $macro_x $macro_y] \
     -orientation $macro_orientation -exact
   $macro setPlacementStatus FIRM
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBox_create $macro $halo $halo $halo $halo
   puts [format "%-24s %8.3f %8.3f %s" [$macro getName] $macro_x $macro_y $macro_orientation]
   incr index
 }
