@@ -25,6 +25,9 @@ set_thread_count $env(THREADS)
 # Registers keep their names and are never merged, so that the sign-off
 # check of the RTL can pair them with the netlist.
 read_slang -top $design {*}$env(RTL_FILES)
+if {[info exists env(RESET_INPUTS)]} {
+  set_reset_inputs $env(RESET_INPUTS)
+}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
