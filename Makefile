@@ -39,7 +39,7 @@ place: $(SLICE)/3_3_detail_place.odb
 
 $(SLICE)/1_synth.v: $(call slice_inputs,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl)
 	mkdir -p $(SLICE)/logs
-	$(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" NETLIST=$@ $(SYNTHESIZE) 2>&1 | tee $(SLICE)/logs/1_synth.log
+	$(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" RESET_INPUTS=rst_n NETLIST=$@ $(SYNTHESIZE) 2>&1 | tee $(SLICE)/logs/1_synth.log
 
 # ---- floorplan --------------------------------------------------------------------
 
