@@ -57,8 +57,11 @@ credit on a flit that it presents from the next cycle on.
 
 After a core reset the link layer must set its count to zero. The engine
 returns no credit until the first accepted LOAD after that reset (section
-5.3). In the 4 cycles that follow that LOAD, ``rx<s>_credit`` is high on every
-port, which gives each link 4 credits. Later LOADs return no credits.
+5.3). Starting in the cycle after that LOAD, every port returns 4 initial
+credits, one pulse per cycle. A link that spends them at once sees the credit
+of its first flit fall on the cycle of the fourth initial pulse, and one of
+the two pulses then follows a cycle later, so all pulses are returned within
+8 cycles of the LOAD. Later LOADs return no credits.
 
 The engine returns the credit of a flit when the flit leaves the port's
 ingress buffer, which holds 4 flits. Without back-pressure the pulse is high
@@ -199,9 +202,10 @@ Port                 Dir   Description
 ==================== ===== ============================================
 
 A transfer starts in a cycle in which ``hsel``, ``hready`` and ``htrans[1]``
-are high. Configuration registers answer with no wait state. A write to
-CTRL with LOAD set, and a read of a status register, insert wait states
-while the clock-domain handshake runs. An ERROR takes two cycles, the first
+are high. CHUNK and REGION<s> answer with no wait state. A write to CTRL
+takes at least one wait state, because LOAD is known only in the data phase.
+A write to CTRL with LOAD set, and a read of a status register, insert wait
+states while the clock-domain handshake runs. An ERROR takes two cycles, the first
 with ``hreadyout`` low and ``hresp`` high, the second with both high, as
 AHB-Lite requires. ``hrdata`` is 0 in every cycle that does not end an OKAY
 read.
@@ -220,7 +224,7 @@ address that holds no register                                           ERROR
 write to a status register                                               ERROR
 write to CTRL with LOAD set, accepted                                    OKAY after wait states
 write to CTRL with LOAD set, refused                                     ERROR after wait states
-write to CTRL with LOAD clear                                            OKAY, no effect
+write to CTRL with LOAD clear                                            OKAY, one wait state
 read of a status register, core out of reset                             OKAY after wait states
 read of a status register, core in reset at any time during the transfer ERROR
 ======================================================================== ==========================
@@ -316,8 +320,10 @@ a core reset and by an accepted LOAD.
 6.1 Core reset alone
 --------------------
 
-While ``rst_n`` is low, and for up to 8 cycles after it rises, the core
-domain is in reset. In reset, every receive port ignores its flits and
+The core domain enters reset at the fourth rising edge of ``clk`` after
+``rst_n`` falls, because ``rst_n`` passes a two-stage synchronizer and a
+distribution register, and up to that edge the ports work normally. It stays
+in reset while ``rst_n`` is low and for up to 8 cycles after it rises. In reset, every receive port ignores its flits and
 returns no credits, every drain port holds ``drain<k>_valid`` low, and the
 AHB slave answers status reads with ERROR. A core reset empties every buffer,
 queue and scoreboard, so that the data of landed lines is lost, sets every
