@@ -291,7 +291,7 @@ module age_slice
   end
 
   // a LOAD is taken only while the slice is idle
-  assert property (@(posedge clk) disable iff (!rst_n) !(load && !(&queue_empty)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load && !(&queue_empty)));
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;

@@ -209,7 +209,7 @@ module age_slice_drain_buffer
 
   assign empty = !fetch_valid && !drain_valid && !hold_any;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(hold_push && !hold_pop && hold_count == 2'd3));
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue && credits == 3'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hold_push && !hold_pop && hold_count == 2'd3));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue && credits == 3'd0));
 
 endmodule

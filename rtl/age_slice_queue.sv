@@ -202,7 +202,7 @@ module age_slice_queue
 
   // The top's per-slice credits keep the queue from overflowing, and a
   // LOAD is taken only while the slice is idle.
-  assert property (@(posedge clk) disable iff (!rst_n) !(lane_valid && !pop && occupied[QUEUE_DEPTH-1]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant && !head_want));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lane_valid && !pop && occupied[QUEUE_DEPTH-1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant && !head_want));
 
 endmodule
