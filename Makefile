@@ -15,8 +15,7 @@ design_files  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 
 SLICE        := build/age_slice
 SLICE_JSON   := designs/age_slice.json
-SLICE_RTL    ?= $(if $(wildcard $(SLICE_JSON)),$(call design_files,$(SLICE_JSON)),\
-                  rtl/age_pkg.sv rtl/age_clock_gate.sv rtl/age_sram.sv $(sort $(wildcard rtl/age_slice*.sv)))
+SLICE_RTL    ?= $(call design_files,$(SLICE_JSON))
 SLICE_SDC    ?= constraints/age_slice.sdc
 SLICE_ENV     = DESIGN=age_slice BUILD_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS)
 
