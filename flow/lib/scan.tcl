@@ -55,11 +55,13 @@ proc swap_scan_flops {twins scan_enable} {
   return $swapped
 }
 
-# Cuts the scan flops, sorted from south to north, into chains of equal
-# length, so that each chain holds one horizontal band. Inside its band a
-# chain runs a serpentine of an even number of rows, which starts and ends
-# at the west end, next to the scan pins. Chain i runs from scan_in[i] to
-# scan_out[i], and never ends on a flop that matches avoid_last.
+# Each chain opens and closes on the flops nearest its own scan_in and
+# scan_out pins, so that the long way out to its band is a shift path of a
+# whole cycle and not a port path. The other flops, sorted from south to
+# north, are cut into bands of equal count, one for each chain, and each
+# band is run as a serpentine that starts and ends at its west end. Chain i
+# runs from scan_in[i] to scan_out[i] and never ends on a flop that matches
+# avoid_last.
 proc stitch_scan_chains {chain_count row_height in_bus out_bus buffer avoid_last list_file} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -75,34 +77,37 @@ proc stitch_scan_chains {chain_count row_height in_bus out_bus buffer avoid_last
     lassign [$inst getLocation] x y
     lappend flops [list $x $y [$inst getName] $inst]
   }
-  set flops [lsort -integer -index 1 $flops]
-  set total [llength $flops]
-  if {$total < $chain_count} {
-    error "$total scan flops for $chain_count chains"
+  if {[llength $flops] < 3 * $chain_count} {
+    error "[llength $flops] scan flops for $chain_count chains"
   }
 
+  # ends beside the pins
+  set heads {}
+  set tails {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set index [nearest_flop $flops [$block findBTerm "$in_bus\[$chain\]"] {}]
+    lappend heads [lindex $flops $index]
+    set flops [lreplace $flops $index $index]
+    set index [nearest_flop $flops [$block findBTerm "$out_bus\[$chain\]"] $avoid_last]
+    if {$index < 0} {
+      error "no flop may end chain $chain"
+    }
+    lappend tails [lindex $flops $index]
+    set flops [lreplace $flops $index $index]
+  }
+
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
   set list_channel [open $list_file w]
   puts $list_channel "# chain position instance, from scan_in to scan_out; QN feeds the next SI, so data inverts at each flop"
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    set band [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
-    set members [serpentine $members [expr {round($row_height * $dbu)}]]
-
-    # keep the end off a synchronizer's first stage
-    set last [expr {$length - 1}]
-    while {$last >= 0 && [matches_any [lindex $members $last 2] $avoid_last]} {
-      incr last -1
-    }
-    if {$last < 0} {
-      error "chain $chain holds only first synchronizer stages"
-    }
-    if {$last != $length - 1} {
-      set end_flop [lindex $members $last]
-      set members [lreplace $members $last $last]
-      lappend members $end_flop
-    }
+    set members [concat [list [lindex $heads $chain]] \
+                        [serpentine $band [expr {round($row_height * $dbu)}]] \
+                        [list [lindex $tails $chain]]]
 
     set previous [[$block findBTerm "$in_bus\[$chain\]"] getNet]
     set position 0
@@ -133,9 +138,30 @@ proc stitch_scan_chains {chain_count row_height in_bus out_bus buffer avoid_last
     [$end_buffer findITerm Y] connect $out_net
     $end_buffer setLocation {*}[[lindex $members end 3] getLocation]
     $end_buffer setPlacementStatus PLACED
-    puts "chain $chain: $length flops"
+    puts "chain $chain: [llength $members] flops"
   }
   close $list_channel
+}
+
+# Index of the flop {x y name inst} nearest the port's pin, leaving out
+# names that match the patterns; -1 if none is left.
+proc nearest_flop {flops port avoid} {
+  set box [$port getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    lassign $flop x y name
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {($best < 0 || $distance < $best_distance) && ![matches_any $name $avoid]} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
 }
 
 # Orders flops {x y name inst} along rows of about the given height, an even
