@@ -18,4 +18,5 @@ estimate_parasitics -placement
 report_worst_slack -max > $report_dir/global_place_slack.txt
 report_tns            >> $report_dir/global_place_slack.txt
 check_constraints global_place
+check_supplies {VDD VSS} 0
 save_stage 3_1_global_place

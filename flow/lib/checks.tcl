@@ -56,10 +56,13 @@ proc check_macros {orientations} {
   puts "macros checked: [expr {[llength $boxes] / 5}]"
 }
 
-proc check_supplies {nets} {
+# Cells that are not yet legal sit off their rails, so an unplaced or
+# globally placed design is checked with -floorplanning.
+proc check_supplies {nets {legal 1}} {
   set block [ord::get_db_block]
+  set mode [expr {$legal ? {} : {-floorplanning}}]
   foreach net $nets {
-    check_power_grid -net $net -error_file $::report_dir/power_grid_$net.rpt
+    check_power_grid -net $net {*}$mode -error_file $::report_dir/power_grid_$net.rpt
   }
   set open 0
   foreach inst [$block getInsts] {
