@@ -41,7 +41,7 @@ proc report_placed_timing {stage} {
       "setup WNS (ps)"        $wns \
       "setup TNS (ps)"        $tns \
       "hold WNS (ps)"         $hold \
-      "cells"                 $cells \
+      "cells without taps"    $cells \
       "SLVT cells"            $slvt \
       "SLVT share (%)"        [format %.2f [expr {100.0 * $slvt / $cells}]] \
       "cell area (um2)"       [format %.1f $cell_area] \
