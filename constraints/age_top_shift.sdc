@@ -69,8 +69,8 @@ set_output_delay {*}$fabric -min 0    -add_delay $scan_outputs
 # Crossings and asynchronous reset
 # ======================================================================
 
-# The functional crossings keep their bound of one clk period in shift.
-# No scan chain changes clock domain, so only those paths cross.
+# The functional crossings keep their bound of one clk period in shift,
+# and so does a chain that changes clock through a lockup latch.
 set crossing_bound 943
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
