@@ -1,0 +1,5 @@
+# ----------------------------------------------------------------------
+# top.mk             Top synthesis command, slices as hard blocks
+# ----------------------------------------------------------------------
+
+SYNTHESIZE_TOP = gatesyn tools/synth_top.tcl
