@@ -14,11 +14,10 @@ file mkdir $report_dir
 # The slice's timing view, once it exists, goes last among the Liberty
 # files, because the first one sets the time unit.
 set slice_lib [expr {[info exists env(SLICE_LIB)] ? $env(SLICE_LIB) : ""}]
-set slice_timed [expr {$slice_lib ne "" && [file exists $slice_lib]}]
 foreach lib $slow_lib_files {
   read_liberty $lib
 }
-if {$slice_timed} {
+if {$slice_lib ne "" && [file exists $slice_lib]} {
   read_liberty $slice_lib
 }
 read_lef [concat [list $tech_lef] $cell_lef_files [list $env(SLICE_LEF)]]
@@ -29,13 +28,10 @@ set_thread_count $env(THREADS)
 
 # ---- sources ------------------------------------------------------------
 
-# Without the slice's Liberty the slice stays a black box, so its pins
-# count only as wire load and the paths through them are guesses.
-set rtl_options [list -top $design]
-if {!$slice_timed} {
-  lappend rtl_options -blackbox age_slice
-}
-read_rtl {*}$rtl_options {*}$env(RTL_FILES)
+# The slice is a black box, timed by its Liberty once that exists.
+# Without it the slice's pins count only as wire load and the paths
+# through them are guesses.
+read_rtl -top $design -blackbox age_slice {*}$env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
