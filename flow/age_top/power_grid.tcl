@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------
+# power_grid.tcl     M8 and M9 mesh, local straps, slice drops
+# ----------------------------------------------------------------------
+
+source flow/lib/stage.tcl
+source flow/lib/checks.tcl
+source flow/age_top/setup.tcl
+
+open_stage 2_1_floorplan
+
+# ---- supply nets -----------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---- mesh and local straps -------------------------------------------------
+
+# The core grid's M5 and M6 straps stop at the slices' halos, so they lie
+# only where the top has rows. The M8 and M9 mesh covers the whole die.
+# Bumps of each rail stand 50 um apart, and the mesh pitch divides that so
+# that every 16 um pad lands on a strap of its rail.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $cell_strap_width \
+  -pitch $cell_strap_pitch -offset $cell_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $cross_strap_width \
+  -pitch $cross_strap_pitch -offset $cross_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width \
+  -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width \
+  -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
+
+# The generated via arrays above M5 break the kit's V6 and V8 spacing, so
+# those connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---- slices -------------------------------------------------------------------
+
+# Each slice's M5 supply pins reach the M8 mesh through via stacks.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+
+check_supplies {VDD VSS}
+save_stage 2_2_power_grid
