@@ -105,3 +105,86 @@ $(SLICE)/stamps/%.sha: % FORCE
 
 .PHONY: FORCE
 FORCE:
+
+# ==== top ==========================================================================
+
+include tools/top.mk
+
+TOP          := build/age_top
+TOP_JSON     := designs/age_top.json
+TOP_RTL      ?= $(call design_files,$(TOP_JSON))
+TOP_SDC      ?= constraints/age_top.sdc
+TOP_THREADS  ?= 4
+
+# The slice's abstract and, once routed, its slow-corner timing view.
+SLICE_LEF    ?= $(SLICE)/age_slice.lef
+SLICE_LIB    ?=
+
+TOP_ENV       = DESIGN=age_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) \
+                SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+
+# inputs of a top stage: its own files, by content, the flow library and the slice views
+top_inputs    = $(addprefix $(TOP)/stamps/,$(addsuffix .sha,$(1) $(SLICE_LEF) $(SLICE_LIB) \
+                  flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_top/setup.tcl))
+top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(LAYOUT) flow/age_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
+
+$(TOP)/%: THREADS = $(TOP_THREADS)
+
+.PHONY: top top-synth top-floorplan top-place top-picture
+
+top: top-place
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_3_scan_swap.odb
+top-place: $(TOP)/3_3_detail_place.odb
+top-picture: $(TOP)/3_place.png
+
+# ---- synthesis ----------------------------------------------------------------------
+
+$(TOP)/1_synth.v: $(call top_inputs,$(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl)
+	mkdir -p $(TOP)/logs
+	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" NETLIST=$@ $(SYNTHESIZE_TOP) 2>&1 | tee $(TOP)/logs/1_synth.log
+
+# ---- floorplan ------------------------------------------------------------------------
+
+$(TOP)/2_1_floorplan.odb: $(call top_inputs,$(TOP)/1_synth.v $(TOP_SDC) \
+                            flow/age_top/floorplan.tcl flow/lib/checks.tcl flow/lib/pins.tcl)
+	$(call top_stage,floorplan,2_1_floorplan)
+
+$(TOP)/2_2_power_grid.odb: $(call top_inputs,$(TOP)/2_1_floorplan.odb \
+                             flow/age_top/power_grid.tcl flow/lib/checks.tcl)
+	$(call top_stage,power_grid,2_2_power_grid)
+
+$(TOP)/2_3_scan_swap.odb: $(call top_inputs,$(TOP)/2_2_power_grid.odb \
+                            flow/age_top/scan_swap.tcl flow/lib/scan.tcl)
+	$(call top_stage,scan_swap,2_3_scan_swap)
+
+# ---- placement ------------------------------------------------------------------------
+
+$(TOP)/3_1_global_place.odb: $(call top_inputs,$(TOP)/2_3_scan_swap.odb $(TOP_SDC) \
+                               flow/age_top/global_place.tcl flow/age_top/bus_keepouts.tcl \
+                               flow/age_top/checks.tcl flow/lib/checks.tcl)
+	$(call top_stage,global_place,3_1_global_place)
+
+$(TOP)/3_2_scan_chains.odb: $(call top_inputs,$(TOP)/3_1_global_place.odb \
+                              flow/age_top/scan_chains.tcl flow/lib/scan.tcl)
+	$(call top_stage,scan_chains,3_2_scan_chains)
+
+$(TOP)/3_3_detail_place.odb: $(call top_inputs,$(TOP)/3_2_scan_chains.odb $(TOP_SDC) \
+                               flow/age_top/detail_place.tcl flow/age_top/checks.tcl \
+                               flow/lib/checks.tcl flow/lib/reports.tcl)
+	$(call top_stage,detail_place,3_3_detail_place)
+
+$(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_3_detail_place.odb
+
+# ---- picture ----------------------------------------------------------------------------
+
+# The cells vanish below about four pixels per micron, so the picture is
+# drawn large and then scaled down.
+$(TOP)/3_place.png: $(call top_inputs,$(TOP)/3_place.def flow/age_top/picture.tcl)
+	$(TOP_ENV) PICTURE=$(TOP)/3_place_full.png $(PICTURE) -gui flow/age_top/picture.tcl 2>&1 \
+	  | tee $(TOP)/logs/picture.log
+	magick $(TOP)/3_place_full.png -resize 480x -colors 64 $@
+
+$(TOP)/stamps/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
