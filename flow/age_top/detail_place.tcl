@@ -22,6 +22,13 @@ repair_timing -setup -setup_margin $setup_margin
 
 # ---- legal placement ----------------------------------------------------
 
+# Repair puts some buffers over the slices, and legalization then moves
+# them by up to 330 um. A second repair from the legal placement mends the
+# paths that this stretched.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
