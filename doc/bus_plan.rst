@@ -115,8 +115,8 @@ The broadcast holds, for each of the 7 lanes, ``bc_line`` and ``bc_data``
 (56 bits). S0 is placed at the foot of the spine, in a region 60.48 um wide
 and 13.5 um tall at the top of the south band, so that the broadcast leaves
 it straight up. Repeaters are inserted only after global placement, along the
-spine. The placed top has 1,464 buffers and inverters in the spine and 130
-other cells there that legalization moved in from the band.
+spine. With the slice views of section 5, the placed top has 14,357 buffers
+and inverters in the spine and 753 in the row channels.
 
 2.2 Drain buses
 ---------------
@@ -189,26 +189,25 @@ judged by their layer and by the slice outline that they lie over, with
 5 First global route
 ====================
 
-The placed top was routed globally once with the keep-outs, from the
-provisional slice abstract (the planned outline with pins in the slice pin
-order, which the slice flow's abstract replaces). Global routing ended with
-no overflow, and 5.6% of the die was above the share that detailed routing
-can fill, the worst at the west spine edge beside the drain turn of slice 1
-(120%). The guides were held against section 4, as counted below.
+The placed top was routed globally once with the keep-outs. The slice views
+were an abstract and a slow-corner timing model written from the slice's
+placed database, ahead of the views of the slice flow, so the figures are
+estimates. Global routing ended with no overflow, and 4.0% of the die was
+above the share that detailed routing can fill, the worst at the west edge of
+the spine foot beside S0 (136%). The guides were held against section 4, as
+counted below. A net here is one stage of a bus, between repeaters.
 
-=================================== ====== ============
-Nets                                Total  Off the plan
-=================================== ====== ============
-broadcast                           1,456  85
-drain                               1,152  102
-other slice nets                    426    52
-nets of the top alone               23,445 28
-=================================== ====== ============
+=================================== ======= ============
+Nets                                Total   Off the plan
+=================================== ======= ============
+broadcast                           11,604  160
+drain                               4,195   48
+other slice buses                   3,058   43
+nets of the top alone               21,819  30
+=================================== ======= ============
 
-The counts are after repair, so a bus appears as several nets. Capacity
-keep-outs cannot bind a net to its corridor, because a corridor is open to
-every net. Drain nets therefore switch into a neighbouring corridor where
-their station lies nearer it, and some broadcast nets climb in the corridor
-next to the spine edge. The routing stage must give the drain and spine buses
-their own layer and region constraints. These figures rest on the provisional
-abstract and a global route only, and are estimates.
+Capacity keep-outs cannot bind a net to its corridor, because a corridor is
+open to every net. A few broadcast stages climb in the corridor next to the
+spine edge, and a few drain stages change corridor or turn over a
+neighbouring slice. The routing stage must give the drain and spine buses
+their own layer and region constraints.
