@@ -44,14 +44,12 @@ for run in "${runs[@]}"; do
   cc -std=c11 -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread
 
   # check
-  start=$(date +%s)
   status=0
   timeout "$limit" "$work/$name" > "$work/$name.log" 2>&1 || status=$?
-  seconds=$(( $(date +%s) - start ))
   summary=$(grep -E '^[[:space:]]+[0-9]+ states' "$work/$name.log" | tail -n 1 | sed 's/^[[:space:]]*//')
 
   if [ "$status" -eq 0 ] && grep -q 'No error found' "$work/$name.log"; then
-    echo "model: $name passed, ${summary:-no summary} (${seconds} s)"
+    echo "model: $name passed, ${summary:-no summary}"
   elif [ "$status" -eq 124 ]; then
     echo "model: $name ran past ${limit} s" >&2
     failed=1
