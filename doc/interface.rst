@@ -115,9 +115,15 @@ A flit that waits blocks the flits behind it from the same source to the same
 slice, and through the per-slice credits it can, in time, stop the whole
 port. It never blocks another source. The link layer must therefore keep its
 replay distance below the region: for each source, it must not present
-offset o before every offset below o - S has been presented once. With that
-rule every waiting flit is released by the drain, and the engine cannot
-deadlock while the drain ports make progress.
+offset o before every offset up to and including o - S has been presented
+once. A flit of offset o can only wait for the line of offset o - S, so with
+that rule the line it waits for is always ahead of it, every waiting flit is
+released by the drain, and the engine cannot deadlock while the drain ports
+make progress. The weaker rule "every offset below o - S" deadlocks: offset
+S can then arrive before offset 0, wait at the head of its queue, and hold
+offset 0 in the ingress buffer behind it. A replayed copy must not lag the
+lowest offset that has not yet been presented by more than S, so that its
+line number cannot be taken for a later lap.
 
 2.4 Throughput and latency
 --------------------------
