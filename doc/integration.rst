@@ -45,9 +45,10 @@ The link layer of each receive port must meet the requirements below.
 * It may spend a returned credit from the cycle after it samples the pulse. A
   credit then comes back 3 cycles after it was spent, so 4 credits keep one
   flit per cycle if the link adds no more than one cycle of its own.
-* For each source, it presents offset o only after every offset below o - S
-  has been presented once, where S is the region of that source in lines. A
-  larger replay distance can stop the port for good.
+* For each source, it presents offset o only after every offset up to and
+  including o - S has been presented once, where S is the region of that
+  source in lines. A larger replay distance can stop the port for good.
+* A replayed copy lags the lowest offset not yet presented by at most S.
 * Receive port s carries only the flits of source s.
 
 A flit presented while the core is in reset, or before the first LOAD after
