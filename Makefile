@@ -188,3 +188,32 @@ $(TOP)/3_place.png: $(call top_inputs,$(TOP)/3_place.def flow/age_top/picture.tc
 $(TOP)/stamps/%.sha: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+# ==== scan shift and reset checks ==================================================
+
+include tools/checks.mk
+
+CHECKS       := build/checks
+CELL_MODELS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SRAM_MODEL   := tb/models/fakeram_256x128.v
+
+# The netlists and chain lists are not prerequisites: a level that has not
+# been placed fails the check instead of starting its flow.
+scan_shift    = python3 tb/scan/scan_shift.py --cells $(CELL_MODELS) --model $(SRAM_MODEL) \
+                  --bench tb/scan/scan_shift_tb.sv --simulator "$(SIMULATE_SCAN)"
+
+.PHONY: scan-shift-slice scan-shift-top xcheck
+
+scan-shift-slice:
+	$(scan_shift) --level slice --design age_slice --netlist build/age_slice/3_place.v \
+	  --chains build/age_slice/scan_chains.txt --work $(CHECKS)/scan-slice
+
+scan-shift-top:
+	$(scan_shift) --level top --design age_top --netlist build/age_top/3_place.v \
+	  --chains build/age_top/scan_chains.txt --clocks clk,hclk \
+	  --block 'u_slice_{}:build/age_slice/3_place.v:build/age_slice/scan_chains.txt' --block-count 8 \
+	  --work $(CHECKS)/scan-top
+
+xcheck:
+	tb/reset_xcheck.sh $(CHECKS)/xcheck $(CELL_MODELS) "$(SIMULATE_XCHECK)" \
+	  $(call design_files,designs/age_top.json)
