@@ -83,7 +83,7 @@ def is_lockup(cell):
 
 # Resolves one chain list against its module: scan flops count as shift
 # stages, lockup latches are transparent for a whole shift cycle.
-def resolve(chains, cells, prefix, source):
+def resolve(chains, cells, prefix, source, probed=True):
     resolved = []
     listed = set()
     for chain, members in enumerate(chains):
@@ -99,7 +99,7 @@ def resolve(chains, cells, prefix, source):
                 stages.append(prefix + [name])
             elif not is_lockup(cell):
                 raise CheckError(f"{source}: chain {chain} lists {name}, a {cell}")
-        resolved.append(stages)
+        resolved.append((stages, probed))
     missing = [name for name, cell in cells.items() if is_scan_flop(cell) and name not in listed]
     if missing:
         raise CheckError(f"{source}: {len(missing)} scan flops on no chain, first {missing[0]}")
@@ -111,25 +111,27 @@ def escaped_path(path):
 
 
 def write_map(path, probe_path, chains):
-    lengths = [len(stages) for stages in chains]
+    lengths = [len(stages) for stages, _ in chains]
     shift = max(lengths)
     bits = math.ceil(math.log2(shift + 1))
     firsts = []
     total = 0
-    for length in lengths:
-        firsts.append(total)
-        total += length
+    for stages, probed in chains:
+        firsts.append(total if probed else -1)
+        total += len(stages) if probed else 0
     with open(path, "w") as out:
         out.write(f"localparam int CHAINS = {len(chains)};\n")
         out.write(f"localparam int SHIFT  = {shift};\n")
         out.write(f"localparam int BITS   = {bits};\n")
-        out.write(f"localparam int FLOPS  = {total};\n")
+        out.write(f"localparam int FLOPS  = {max(total, 1)};\n")
         out.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
         out.write(f"localparam int FIRST  [CHAINS] = '{{{', '.join(map(str, firsts))}}};\n")
     with open(probe_path, "w") as out:
         out.write("task automatic sample_flops(int pass);\n")
         index = 0
-        for stages in chains:
+        for stages, probed in chains:
+            if not probed:
+                continue
             for stage in stages:
                 out.write(f"  seen[{index}][pass] = dut.{escaped_path(stage)}.QN;\n")
                 index += 1
@@ -208,7 +210,9 @@ def main():
         chains = resolve(read_chains(args.chains), top["cells"], [], args.chains)
         netlists = [args.netlist]
 
-        # chains of each hard block, after the level's own
+        # Chains of each hard block follow the level's own. Their flop order
+        # is proven by the block's own check, so only their pins are judged
+        # here, which keeps the bench small enough to build.
         for block in args.block:
             pattern, netlist, listing = block.split(":")
             block_modules = read_netlist(netlist)
@@ -218,7 +222,7 @@ def main():
                 master = top["cells"].get(instance)
                 if master is None or master not in block_modules:
                     raise CheckError(f"{args.netlist}: no block instance {instance} of {netlist}")
-                chains += resolve(block_chains, block_modules[master]["cells"], [instance], listing)
+                chains += resolve(block_chains, block_modules[master]["cells"], [instance], listing, False)
             netlists.append(netlist)
 
         # bench inputs
@@ -235,13 +239,14 @@ def main():
     # simulation
     log_path = os.path.join(args.work, "simulation.log")
     command = shlex.split(args.simulator) + ["-f", os.path.join(args.work, "files.f")]
-    print(f"{level}: {len(chains)} chains, {flops} scan flops, shift of {max(len(c) for c in chains)}", flush=True)
+    print(f"{level}: {len(chains)} chains, {sum(len(c) for c, _ in chains)} scan flops, "
+          f"{flops} probed, shift of {max(len(c) for c, _ in chains)}", flush=True)
     with open(log_path, "w") as log:
         run = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     lines = open(log_path).read().splitlines()
 
     # verdict
-    names = [".".join(stage) for stages in chains for stage in stages]
+    names = [".".join(stage) for stages, probed in chains if probed for stage in stages]
     results = {}
     done = False
     for line in lines:
@@ -267,10 +272,14 @@ def main():
                 and values["misplaced"] + values["unknown"] + values["stuck"] == 0)
         if not good:
             failed.append(chain)
+        if chains[chain][1]:
+            flops = (f"misplaced {values['misplaced']:4d}  unknown {values['unknown']:4d}  "
+                     f"stuck {values['stuck']:4d}")
+        else:
+            flops = "flop order from the block check"
         print(f"chain {chain:2d}  length {values['length']:5d}  list {values['list']:5d}  "
               f"inversion {values['inversion']}  pin errors {values['pin_errors']:5d}  "
-              f"misplaced {values['misplaced']:4d}  unknown {values['unknown']:4d}  "
-              f"stuck {values['stuck']:4d}  {'ok' if good else 'FAIL'}")
+              f"{flops}  {'ok' if good else 'FAIL'}")
 
     if run.returncode != 0 and not failed:
         fail(level, f"simulator exit {run.returncode}, see {log_path}")

@@ -117,7 +117,7 @@ module scan_shift_tb;
       misplaced = 0;
       unknown   = 0;
       stuck     = 0;
-      for (int position = 0; position < LENGTH[chain]; position++) begin
+      for (int position = 0; FIRST[chain] >= 0 && position < LENGTH[chain]; position++) begin
         flop      = FIRST[chain] + position;
         reference = seen[flop][0];
         if ($isunknown(seen[flop])) begin
