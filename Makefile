@@ -17,6 +17,7 @@ SLICE        := build/age_slice
 SLICE_JSON   := designs/age_slice.json
 SLICE_RTL    ?= $(call design_files,$(SLICE_JSON))
 SLICE_SDC    ?= constraints/age_slice.sdc
+SLICE_FUNC_SDC ?= constraints/age_slice_func.sdc
 SLICE_ENV     = DESIGN=age_slice BUILD_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS)
 
 # constraints take the port budget helper of the sign-off command
@@ -25,14 +26,20 @@ export SDC_READ_DIR := /opt/signoff
 # inputs of a slice stage: its own files, by content, and the flow library
 slice_inputs  = $(addprefix $(SLICE)/stamps/,$(addsuffix .sha,$(1) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_slice/setup.tcl))
-slice_stage   = mkdir -p $(SLICE)/logs && $(SLICE_ENV) $(LAYOUT) flow/age_slice/$(1).tcl 2>&1 | tee $(SLICE)/logs/$(2).log
+slice_stage   = mkdir -p $(SLICE)/logs && $(SLICE_ENV) $(3) $(LAYOUT) flow/age_slice/$(1).tcl 2>&1 | tee $(SLICE)/logs/$(2).log
 
-.PHONY: slice synth floorplan place eqcheck picture slice-early ci-slice
+.PHONY: slice synth floorplan place cts route finish eco views eqcheck picture slice-early ci-slice
 
-slice: place
+slice: views
 synth: $(SLICE)/1_synth.v
 floorplan: $(SLICE)/2_3_scan_swap.odb
 place: $(SLICE)/3_3_detail_place.odb
+cts: $(SLICE)/4_1_clock_tree.odb
+route: $(SLICE)/5_2_detail_route.odb
+finish: $(SLICE)/6_1_fill.odb
+eco: $(SLICE)/final.def
+views: $(SLICE)/final.gds $(SLICE)/age_slice.lef \
+       $(SLICE)/age_slice_slow.lib $(SLICE)/age_slice_typical.lib $(SLICE)/age_slice_fast.lib
 
 # ---- synthesis ------------------------------------------------------------------
 
@@ -71,6 +78,44 @@ $(SLICE)/3_3_detail_place.odb: $(call slice_inputs,$(SLICE)/3_2_scan_chains.odb 
 
 $(SLICE)/3_place.def $(SLICE)/3_place.v: $(SLICE)/3_3_detail_place.odb
 
+# ---- clock tree and routing ----------------------------------------------------------
+
+$(SLICE)/4_1_clock_tree.odb: $(call slice_inputs,$(SLICE)/3_3_detail_place.odb $(SLICE_SDC) \
+                               flow/age_slice/clock_tree.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+	$(call slice_stage,clock_tree,4_1_clock_tree)
+
+$(SLICE)/5_1_global_route.odb: $(call slice_inputs,$(SLICE)/4_1_clock_tree.odb $(SLICE_SDC) \
+                                 flow/age_slice/global_route.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+	$(call slice_stage,global_route,5_1_global_route)
+
+$(SLICE)/5_2_detail_route.odb: $(call slice_inputs,$(SLICE)/5_1_global_route.odb $(SLICE_SDC) \
+                                 flow/age_slice/detail_route.tcl flow/lib/reports.tcl)
+	$(call slice_stage,detail_route,5_2_detail_route)
+
+# ---- fill, ECO and views ----------------------------------------------------------------
+
+$(SLICE)/6_1_fill.odb: $(call slice_inputs,$(SLICE)/5_2_detail_route.odb \
+                         flow/age_slice/fill.tcl flow/lib/checks.tcl)
+	$(call slice_stage,fill,6_1_fill)
+
+# The ECO round repairs against the functional mode as sign-off times it,
+# with scan_en held low, so that it spends nothing on the shift enable.
+$(SLICE)/final.def: $(call slice_inputs,$(SLICE)/6_1_fill.odb $(SLICE_FUNC_SDC) \
+                      flow/age_slice/eco.tcl flow/lib/eco.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+	$(call slice_stage,eco,6_2_eco,SDC_FILE=$(SLICE_FUNC_SDC))
+
+$(SLICE)/final.odb $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.def
+
+$(SLICE)/final.gds: $(call slice_inputs,$(SLICE)/final.def flow/age_slice/stream.tcl flow/lib/merge_gds.py)
+	$(SLICE_ENV) tclsh flow/age_slice/stream.tcl 2>&1 | tee $(SLICE)/logs/stream.log
+
+$(SLICE)/age_slice.lef: $(call slice_inputs,$(SLICE)/final.odb flow/age_slice/abstract.tcl)
+	$(call slice_stage,abstract,abstract)
+
+$(SLICE)/age_slice_%.lib: $(call slice_inputs,$(SLICE)/final.odb $(SLICE_SDC) flow/age_slice/timing_view.tcl)
+	mkdir -p $(SLICE)/logs
+	$(SLICE_ENV) CORNER=$* $(LAYOUT) flow/age_slice/timing_view.tcl 2>&1 | tee $(SLICE)/logs/timing_view_$*.log
+
 # ---- equivalence and picture ------------------------------------------------------
 
 eqcheck: $(SLICE)/eqcheck.pass
@@ -81,12 +126,13 @@ $(SLICE)/eqcheck.pass: $(call slice_inputs,$(SLICE)/3_place.v $(SLICE)/1_synth.v
 	  SCAN_ENABLE=scan_en SCAN_OUT=scan_out BUDGET_S=900 $(PROVE) 2>&1 | tee $(SLICE)/logs/eqcheck.log
 	touch $@
 
-picture: $(SLICE)/3_place.png
+picture: $(SLICE)/3_place.png $(SLICE)/final.png
 
-$(SLICE)/3_place.png: $(call slice_inputs,$(SLICE)/3_place.def flow/age_slice/picture.tcl)
-	BUILD_DIR=$(SLICE) PICTURE=$(SLICE)/3_place_full.png $(PICTURE) flow/age_slice/picture.tcl 2>&1 \
-	  | tee $(SLICE)/logs/picture.log
-	magick $(SLICE)/3_place_full.png -colors 64 $@
+# Both pictures are drawn at twice their size, below which the cells vanish.
+$(SLICE)/%.png: $(call slice_inputs,$(SLICE)/%.def flow/age_slice/picture.tcl)
+	PICTURE_DEF=$(SLICE)/$*.def PICTURE=$(SLICE)/$*_full.png $(PICTURE) flow/age_slice/picture.tcl 2>&1 \
+	  | tee $(SLICE)/logs/picture_$*.log
+	magick $(SLICE)/$*_full.png -resize 640x -colors 64 $@
 
 # constraints and taps of the placed slice, judged by the sign-off command
 slice-early: $(SLICE)/3_place.def

@@ -17,6 +17,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Setup is repaired here already, ahead of the tree, because the write data
 # paths into the far banks come out of global placement well short.
 estimate_parasitics -placement
+buffer_ports
+
+# The nets between ports and their buffers are held, so that no later
+# repair hangs a late clock gate enable straight on a port.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getName] ne "clk"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

@@ -52,7 +52,16 @@ set die_height   [round_up [expr {$pin_span + 2 * $pin_margin}] $height_step]
 set core_height  [expr {$die_height - 2 * $core_margin_y}]
 set core_need    [expr {($cell_area + $macro_area) / $utilization}]
 set area_width   [expr {$core_need / $core_height + 2 * $core_margin_x}]
-set row_width    [expr {$macro_count * ($macro_width + $narrowest_row + 2 * $macro_halo) + 2 * $core_margin_x}]
+
+# The banks block M1 to M4 and M5 runs north to south, so the wires of the
+# pins beside the bank row can only run south, down a channel west of the
+# first bank. It is sized for them on M3 and M5 at the fill given.
+set pin_start    [expr {($die_height - $pin_span) / 2}]
+set row_bottom   [expr {$die_height - $core_margin_y - $north_channel - $macro_height - $macro_halo}]
+set pins_beside  [expr {$pin_count - int(ceil(($row_bottom - $pin_start) / $pin_pitch))}]
+set channel      [expr {$pins_beside / (1 / $m3_pitch + 1 / $m5_pitch) / $channel_fill}]
+set gap          [expr {$narrowest_row + 2 * $macro_halo}]
+set row_width    [expr {$channel + $macro_count * $macro_width + ($macro_count - 1) * $gap + 2 * $core_margin_x}]
 set die_width    [round_up [expr {max($area_width, $row_width)}] $width_step]
 set core_width   [expr {$die_width - 2 * $core_margin_x}]
 
@@ -63,6 +72,8 @@ foreach {label value unit} [list \
     "utilization target"   $utilization {} \
     "core area needed"     $core_need   um2 \
     "width for area"       $area_width  um \
+    "pins beside banks"    $pins_beside {} \
+    "west channel"         $channel     um \
     "width for bank row"   $row_width   um \
     "ports"                $pin_count   {} \
     "pin pitch"            $pin_pitch   um \
@@ -88,23 +99,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ---- SRAM row --------------------------------------------------------------
 
-# The four banks sit in one row against the north edge of the core. Each
-# has its pin edge to the west, facing a strip of logic of equal width on
-# its spine side, and the last one closes the row at the east edge.
+# The four banks sit in one row near the north edge of the core. Each
+# has its pin edge to the west, facing a strip of logic on its spine side,
+# and the last one closes the row at the east edge. Width beyond the row's
+# need is shared equally between the west channel and the strips.
 set core_x0      $core_margin_x
 set core_x1      [expr {$die_width - $core_margin_x}]
 set core_y1      [expr {$die_height - $core_margin_y}]
-set strip        [expr {$core_width / $macro_count - $macro_width}]
-set strip_row    [expr {$strip - 2 * $macro_halo}]
-if {$strip_row < $narrowest_row} {
-  error "logic strips of [format %.2f $strip_row] um between banks would get no taps"
+set spare        [expr {($core_width - ($row_width - 2 * $core_margin_x)) / $macro_count}]
+set west_strip   [expr {$channel + $spare}]
+set strip        [expr {$gap + $spare}]
+if {$strip - 2 * $macro_halo < $narrowest_row - 1e-6} {
+  error "logic strips of [format %.2f [expr {$strip - 2 * $macro_halo}]] um between banks would get no taps"
 }
 
-# The bottom edge stays on the M4 pitch, so the bank pins sit on tracks.
-set macro_y [expr {floor(($core_y1 - $macro_height) / $m4_pitch) * $m4_pitch}]
+# A channel above the row opens each strip at its north end too, where
+# the address and control pins of the banks sit. The bottom edge stays on
+# the M4 pitch, so the bank pins sit on tracks.
+set macro_y [expr {floor(($core_y1 - $north_channel - $macro_height) / $m4_pitch) * $m4_pitch}]
 set index 0
 foreach macro $macros {
-  set macro_x [expr {$core_x0 + ($index + 1) * $strip + $index * $macro_width}]
+  set macro_x [expr {$core_x0 + $west_strip + $index * ($strip + $macro_width)}]
   set macro_x [expr {$core_x0 + floor(($macro_x - $core_x0) / $site_width) * $site_width}]
   if {$index == $macro_count - 1} {
     set macro_x [expr {$core_x0 + floor(($core_x1 - $macro_width - $core_x0) / $site_width) * $site_width}]
@@ -138,7 +153,6 @@ lappend order clk rst_n scan_en {*}[bus_bits scan_in 0 7] {*}[bus_bits scan_out 
 if {[llength $order] != $pin_count || [llength [lsort -unique $order]] != $pin_count} {
   error "pin order holds [llength $order] names for $pin_count ports"
 }
-set pin_start [expr {($die_height - $pin_span) / 2}]
 place_edge_pins $order west $pin_layer $pin_start $pin_pitch $pin_length
 
 # ---- taps ------------------------------------------------------------------

@@ -20,6 +20,8 @@ set macro_master        fakeram_256x128
 set macro_orientation   R0
 set macro_halo          1.08
 set narrowest_row       14.0
+set channel_fill        0.5
+set north_channel       8.1
 set tap_distance        25.0
 
 # ---- power grid ----------------------------------------------------------
@@ -33,8 +35,33 @@ set strap_offset        2.700
 
 # ---- placement -------------------------------------------------------------
 
-set place_density       0.60
+set place_density       0.45
+set channel_density     0
 set setup_margin        0
+
+# ---- clock tree --------------------------------------------------------
+
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew      30
+set clock_cluster_size  30
+set clock_cluster_span  40
+set clock_setup_margin  10
+set hold_margin         5
+set hold_buffer_percent 90
+set timing_corners      {slow fast}
+
+# ---- routing -------------------------------------------------------------
+
+set route_adjustment    0.15
+set route_setup_margin  5
+set route_iterations    64
+
+# ---- ECO -------------------------------------------------------------------
+
+set eco_setup_margin    0
+set eco_hold_margin     10
 
 # ---- scan -------------------------------------------------------------------
 

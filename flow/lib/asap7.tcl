@@ -15,18 +15,23 @@ if {[info exists ::env(USE_SLVT)] && $::env(USE_SLVT)} {
   lappend vt_flavours SLVT
 }
 
-# ---- Liberty at the slow corner --------------------------------------
+# ---- Liberty by corner ------------------------------------------------
 
-set slow_lib_files {}
-foreach vt $vt_flavours {
-  lappend slow_lib_files \
-    $nldm_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-    $nldm_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $nldm_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $nldm_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $nldm_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# The slow corner is the one that synthesis and placement read. Stages
+# from the clock tree on load the fast one beside it for hold.
+foreach {corner_name corner_tag} {slow SS typical TT fast FF} {
+  set ${corner_name}_lib_files {}
+  foreach vt $vt_flavours {
+    lappend ${corner_name}_lib_files \
+      $nldm_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib \
+      $nldm_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
+      $nldm_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
+      $nldm_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz \
+      $nldm_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
+  }
 }
 
+# The SRAM has one typical view, which serves every corner.
 set macro_lib_files [list $nldm_dir/fakeram_256x128.lib]
 
 # ---- LEF --------------------------------------------------------------
@@ -40,6 +45,17 @@ foreach vt $vt_flavours {
 }
 
 set macro_lef_files [list $platform_dir/lef/fakeram_256x128.lef]
+
+# ---- layout views ---------------------------------------------------------
+
+set extraction_rules $platform_dir/rcx_patterns.rules
+set klayout_tech     $platform_dir/KLayout/asap7.lyt
+set cell_gds_files   {}
+set fill_cells       {}
+foreach vt $vt_flavours {
+  lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_$vt_lef_tag($vt)_220121a.gds
+  lappend fill_cells FILLER_ASAP7_75t_$vt_lef_tag($vt) FILLERxp5_ASAP7_75t_$vt_lef_tag($vt)
+}
 
 # ---- cell choices -------------------------------------------------------
 
@@ -78,6 +94,7 @@ set inverter_masters  {INV*}
 
 set row_height     0.270
 set site_width     0.054
+set m3_pitch       0.036
 set m4_pitch       0.048
 set m5_pitch       0.048
 set m7_pitch       0.064

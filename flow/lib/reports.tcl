@@ -20,6 +20,9 @@ proc report_placed_timing {stage} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} {
       continue
@@ -68,4 +71,57 @@ proc report_placed_timing {stage} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $::report_dir/${stage}_setup_paths.txt
   report_checks -path_delay min -group_path_count 5 -digits 1 > $::report_dir/${stage}_hold_paths.txt
+}
+
+# Insertion delay of the registers at every corner, with the spread of the
+# registers on port paths, as the port budgets count it.
+proc report_clock_arrivals {stage clock} {
+  set arrivals [register_arrivals $clock]
+  set port_cells {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    dict set port_cells [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {[$pin instance] ne "NULL"} {
+      dict set port_cells [get_full_name [$pin instance]] 1
+    }
+  }
+
+  set out [open $::report_dir/${stage}_clock.txt w]
+  set header [format "%-8s %9s %9s %9s %9s %9s %9s" corner registers mean min max "port min" "port max"]
+  puts $header
+  puts $out $header
+  dict for {corner pins} $arrivals {
+    set all [dict values $pins]
+    set ports {}
+    dict for {pin time} $pins {
+      if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
+        lappend ports $time
+      }
+    }
+    set line [format "%-8s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $corner [llength $all] \
+      [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
+      [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+      [tcl::mathfunc::min {*}$ports] [tcl::mathfunc::max {*}$ports]]
+    puts $line
+    puts $out $line
+  }
+  close $out
+}
+
+# {corner {register clock pin, latency}} in the session's time unit, from
+# the sign-off helper that the constraints source. The layout tool gets
+# the helper's own reading of it, OpenSTA the full one.
+proc register_arrivals {clock} {
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    return [::clock_arrival::sinks $clock]
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict for {corner seconds} $corners {
+      dict set arrivals $corner $pin [sta::time_sta_ui $seconds]
+    }
+  }
+  return $arrivals
 }

@@ -12,9 +12,20 @@ file mkdir $report_dir
 
 # ---- views and databases -----------------------------------------------
 
-proc read_libraries {} {
-  foreach lib [concat $::slow_lib_files $::macro_lib_files] {
-    read_liberty $lib
+# With no corners named, only the slow views are read, as one unnamed
+# corner. Named corners each get their own views.
+proc read_libraries {{corners {}}} {
+  if {![llength $corners]} {
+    foreach lib [concat $::slow_lib_files $::macro_lib_files] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [set ::${corner}_lib_files] $::macro_lib_files] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -28,8 +39,8 @@ proc open_netlist {netlist} {
   link_design $::design
 }
 
-proc open_stage {name} {
-  read_libraries
+proc open_stage {name {corners {}}} {
+  read_libraries $corners
   read_db $::build_dir/$name.odb
 }
 
@@ -37,6 +48,17 @@ proc save_stage {name} {
   write_db $::build_dir/$name.odb
   set seconds [expr {[clock seconds] - $::stage_start}]
   puts [format "stage %-20s %6d s" $name $seconds]
+}
+
+# Extracts the routed wires and hands them to the timer at every corner
+# through a SPEF file, since extraction alone leaves timing on its
+# estimates. The kit has one set of rules, so one file serves all corners.
+proc read_routed_parasitics {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
 }
 
 # ---- constraints ---------------------------------------------------------
