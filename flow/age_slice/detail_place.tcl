@@ -22,7 +22,7 @@ buffer_ports
 # The nets between ports and their buffers are held, so that no later
 # repair hangs a late clock gate enable straight on a port.
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getName] ne "clk"} {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "clk"} {
     [$bterm getNet] setDoNotTouch 1
   }
 }
