@@ -1,0 +1,16 @@
+====
+Runs
+====
+
+The table below lists the runs that decided something, with a record of
+each beside this file. Timing is sign-off's, in the functional mode, with
+setup at SS and hold at FF. Overflow is the global router's, and the DRC
+count is the detailed router's. Area is the standard cell area with taps,
+without fill, and the utilization of the core.
+
+======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
+Run                      Commit  Level Stage reached        WNS (ps) TNS (ps) Hold (ps) Overflow                     DRC Area
+======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
+slice_route_channels (1) 404a7a7 slice global route, failed -        -        -         35% of the die, 15,027 edges -   4,680 um2, 60.2%
+slice_route_first (3)    0d2c5e7 slice views                -42.2    -282     +8.6      none                         0   4,945 um2, 52.9%
+======================== ======= ===== ==================== ======== ======== ========= ============================ === ================

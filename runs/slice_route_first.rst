@@ -1,0 +1,66 @@
+=================================
+Slice routed timing: first rounds
+=================================
+
+The slice routed clean on the channel floorplan, and three runs of the
+sign-off slack, electrical and clocks checks then set how the ECO round
+times and what the ports keep. Each run below is of a whole layout from
+the floorplan on.
+
+1 Runs and fixes
+================
+
+The first run found setup and hold misses that the flow's own final
+report had not shown. The layout tool's extraction does not reach the
+timer until the SPEF is written and read back, so the ECO round had
+repaired on pin loads alone. It had also chased the scan enable, which the
+implementation constraints leave free with a 550 ps budget, and resized
+6,660 cells for paths that sign-off holds at 0. Sign-off reported::
+
+  fail setup/func/SS: -0.031122 ns (at least 0), scan_in[3] to
+       gen_source[6].u_queue.lane_data[70]$_DFF_P_/SI; 16 of 12659 endpoints miss
+  fail hold/func/FF: -0.005436 ns (at least 0), gen_source[0].u_queue.gen_entry[0]
+       .stored[3]$_DFF_P_/QN to gen_source[6].u_queue.gen_entry[2].stored[0]$_DFF_P_/SI
+  fail port_buffers: 8 ports meet logic with no buffer or pad between: bc_valid[0], ...
+
+Every routed stage now reads its extraction back through a SPEF file at
+each corner. The ECO round takes the functional constraints of sign-off,
+with ``scan_en`` held low, and repairs hold to a margin of 10 ps. The
+detailed placement stage buffers every port.
+
+In the second run hold passed, but repair had split the nets of
+``bc_valid[5]`` and ``bc_valid[6]`` to drive a late clock gate enable
+straight from the port. The nets between the ports and their buffers are
+now held from the detailed placement stage on. The third run passed the
+electrical check.
+
+2 Results
+=========
+
+The table below gives the sign-off figures of the three runs at the slow
+corner for setup and the fast corner for hold, in the functional mode.
+
+====================================== ========= ========= ========= ==============
+Run                                    WNS (ps)  TNS (ps)  Hold (ps) Electrical
+====================================== ========= ========= ========= ==============
+1 ECO on pin loads, flow constraints   -31.1     -293      -5.4      8 ports bare
+2 ECO on the SPEF, functional mode     -7.5      -26       pass      2 ports bare
+3 port nets held                       -42.2     -282      +8.6      pass
+====================================== ========= ========= ========= ==============
+
+3 Open
+======
+
+In run 3, eight of the eleven setup misses are the scan data inputs into
+the first flop of each chain, from -24.6 to -42.2 ps. Their budget leaves
+943 - 750 - 28 ps of uncertainty, less the setup time, for a path that
+must also hold against a minimum delay of 0 ps. At FF the first flop of
+each chain is clocked about 45 ps after the reference register, with the
+derates, so five hold buffers are needed there, and at SS they cost about
+140 ps. Between runs 2 and 3 only the held port nets changed, and the
+hold repair then left more of those buffers on the chain inputs. The other three misses are near, from -0.3 to -3.6 ps, on
+``drain_ready`` and ``rst_n`` into clock gate enables, which are clocked
+before the registers.
+
+The clocks check had not finished when this record was written, and the
+routing, DRC and LVS checks were not run.
