@@ -15,15 +15,18 @@ if ! command -v rumur >/dev/null; then
   exit 1
 fi
 
-# Each run is a model and the constants it overrides.
+# Each run is a model, its deadlock check and the constants it overrides.
+# The pipeline model has a clock rule that is always enabled, so a
+# deadlock there is a state that every cycle leaves unchanged.
 runs=(
-  "messages_q1  age_messages.m  QUEUE_DEPTH=1"
-  "messages_q2  age_messages.m  QUEUE_DEPTH=2"
+  "messages_q1  age_messages.m        stuck       QUEUE_DEPTH=1"
+  "messages_q2  age_messages.m        stuck       QUEUE_DEPTH=2"
+  "pipeline_q1  age_slice_pipeline.m  stuttering  QUEUE_DEPTH=1"
 )
 
 failed=0
 for run in "${runs[@]}"; do
-  read -r name model overrides <<< "$run"
+  read -r name model deadlock overrides <<< "$run"
 
   # constants
   source_file=$work/$name.m
@@ -39,7 +42,7 @@ for run in "${runs[@]}"; do
   done
 
   # generate and compile
-  rumur --quiet --threads "$threads" --deadlock-detection stuck \
+  rumur --quiet --threads "$threads" --deadlock-detection "$deadlock" \
         --output "$work/$name.c" "$source_file"
   cc -std=c11 -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread
 
