@@ -2,8 +2,9 @@
 Pyroxenite-AGE protocol model
 =================================
 
-The landing protocol of the engine is checked with an explicit-state model
-in Murphi (model/age_messages.m), run by rumur. The model holds the link
+The landing protocol of the engine is checked with two explicit-state
+models in Murphi, run by rumur. The message model (model/age_messages.m) is
+described here first, and the slice pipeline model in section 2. The model holds the link
 layer of each source, the top's ingress buffer and per-slice credits, the
 source queues, arrival scoreboard and drain pointers of the slices, the drain
 path to the pins with its chunk tracker, and both sides of the LOAD
@@ -116,12 +117,202 @@ Status reads, DUP_COUNT and CHUNK_COUNT are not modelled.
 2 Slice pipeline model
 ======================
 
-The cycle-by-cycle model of the slice (input register, source queues, queue
-head decision, scoreboard marks at the SRAM write, bank arbitration with the
-drain read first, head and drain pointers, registered read data) is not
-written yet. Until it is, the head pointer's guard against a full ring, the
-registered ``idle`` output and the same-cycle interaction of a drain read
-and a write to the same slot are covered by the testbench only.
+2.1 Cycles
+----------
+
+The second model (model/age_slice_pipeline.m) follows one slice of the RTL
+cycle by cycle. One rule is the clock edge. Its parameters are the inputs
+of the cycle: the action of each source's link, ``drain_ready`` and the
+software action (stop the peers or accept a LOAD). Every register of the
+slice pipeline is a state variable, and the rule computes the next value
+of each from the current values only, as the RTL does. The stalls and
+bypasses are those of the RTL and no others.
+
+The table below lists the registers that the model holds and the RTL
+module that each follows.
+
+========================================== ================================
+Register or table                          RTL
+========================================== ================================
+per-slice credit counter, returned pulse   age_ingress
+spine station S0                           age_spine_station
+input register (lane)                      age_slice_queue
+queue entries with distance D and mark     age_slice_queue
+scoreboard marks                           age_slice_scoreboard
+drain pointer and mark under it            age_slice_pointers
+bank round robin, drain read first         age_slice_bank_arbiter
+drain round robin, read command register   age_slice_drain_select
+SRAM slots, read data register             age_sram, age_slice_drain_buffer
+drain credits, hold entries, output        age_slice_drain_buffer
+``credit_return``, ``idle``                age_slice
+idle views and LOAD accept                 age_config_sync
+========================================== ================================
+
+A flit dispatched in cycle t is in S0 in t + 1, in the input register in
+t + 2 and in the queue in t + 3. The queue head decides on its registered
+distance D and mark: it asks for its bank if D < R and the slot is not
+marked, it is dropped if D < R and the slot is marked or if D is at least
+LINES/2, and it waits otherwise. The write marks the slot at the same
+edge. The drain pointer's registered mark lets the drain choose that line
+from the next cycle on. The chosen line clears its mark, its read command
+is registered, the read is at the SRAM in the following cycle, and the read
+data is registered after it. The bank arbiter takes the read's bank away
+from the queue heads in the cycle in which the read is at the SRAM, and
+gives each other bank to the heads in round robin.
+
+2.2 Properties
+--------------
+
+The table below lists what the pipeline model checks.
+
+================================== ==========================================
+Property                           Check
+================================== ==========================================
+ownership                          a slot holds a line from its write until
+                                   its SRAM read, and never two lines; a
+                                   write never finds its slot still holding
+                                   a line; a marked slot holds a line of its
+                                   own ring window
+port                               a write never meets the drain read on one
+                                   bank
+data                               a drained line carries the first copy of
+                                   its own flit
+order                              per source, lines reach the pin in offset
+                                   order, each once
+first copies                       a first copy is never dropped
+bookkeeping                        every queue entry's D and mark, and the
+                                   drain pointer's mark, equal the values
+                                   that the pointer and scoreboard give
+slice credits                      credits, returned pulses, S0, input
+                                   register and queue entries add up to
+                                   QUEUE_DEPTH for each source
+drain credits                      drain credits, read command, read data,
+                                   hold entries and output add up to the
+                                   credit count; no hold entry overflows
+LOAD                               ``cfg_load`` reaches the slice only while
+                                   it holds no flit and no line
+progress                           from every state a state is reachable in
+                                   which every presented flit has drained and
+                                   every credit is home
+================================== ==========================================
+
+A clock edge is always enabled, so rumur's stuttering check is used: a
+state that every cycle leaves unchanged fails as a deadlock.
+
+2.3 Size
+--------
+
+The checked size is given below. Two sources share both banks, and with
+bank = (p[0] + s) mod 2 the heads of source 0 at slot 0 and source 1 at
+slot 1 compete for bank 0, where the drain read also falls.
+
+=================== ========= =============================================
+Constant            Value     Stands for
+=================== ========= =============================================
+SOURCES             2         7 sources
+RING                2         R slots per source, one slice
+QUEUE_DEPTH         1         QUEUE_DEPTH (3 in the RTL)
+BANKS               2         4 banks
+DRAIN_CREDITS       2         4 drain credits
+HOLD_DEPTH          1         3 hold entries
+LINES               16        1,024 slice line numbers
+LOAD_GAP            0         cycles from stopping the peers to the accept
+=================== ========= =============================================
+
+Line numbers are kept in the first ring after every cycle: all lines of a
+source are moved back by whole rings, which no rule can tell apart because
+every rule reads a line only through its slot and its distance to the
+drain pointer. The link runs on without end, so line numbers wrap.
+
+2.4 Left out
+------------
+
+The checked size leaves out the following, because each ran past five
+minutes:
+
+* a queue depth of 2 or 3,
+* replayed copies (the link presents each offset once, up to R - 1 above
+  the lowest one not yet presented),
+* the full drain buffer of four credits and three hold entries.
+
+The hold entries are a shifting FIFO in the model and a ring with read and
+write pointers in the RTL, which gives the same order. Core reset, scan,
+error counters and ``drain_chunk_end`` are not modelled. The top's ingress
+FIFO and link credits are folded into the dispatch: the link presents a
+flit only when the per-slice credit is free.
+
+2.5 Decisions
+-------------
+
+The points below were decided for the model, and the RTL and the
+specification rest on them.
+
+* LINES/2 must exceed the largest distance of a first copy from its drain
+  pointer, which is 2R + QUEUE_DEPTH - 2, because that flit and every line
+  between R above the pointer and the lowest open offset are all held in
+  the QUEUE_DEPTH entries of the source's credit. In the engine the bound
+  is 2 x 128 + 3 - 2 = 257, below 512. LINES = 8 passes at
+  QUEUE_DEPTH = 1 and is too small from QUEUE_DEPTH = 2 on, so the model
+  uses 16.
+* Software stops the peers with no offset presented out of order before
+  the LOAD, and the accept may fall in the next cycle. The top's idle view
+  passes the slice's ``idle`` register and two registers of its own, and
+  still sees every flit dispatched before the stop, because the ingress
+  empty flag covers the cycle in which the flit leaves the capture
+  register.
+* The link restarts at offset 0 in the cycle after the slice's pointers
+  are reset, which is earlier than software can restart it.
+* A flit dropped at the head, and a write, both return one credit through
+  ``credit_return`` and the top's returned-pulse register.
+
+2.6 Findings
+------------
+
+The real rules gave no counterexample at the checked size, so no
+testbench case came out of this model. It confirms at that size what the
+testbench alone covered before: the
+drain read first keeps a write off a slot between the clearing of its mark
+and its SRAM read, a head never writes over the previous lap's line, the
+incremental D and mark of every queue entry stay exact through pops,
+writes and drain moves in one cycle, and a LOAD reaches a slice only while
+it is empty.
+
+2.7 Fault detection
+-------------------
+
+A copy of the model in which the queue head asks to write at D <= R
+instead of D < R, so that a head decides while its slot still holds the
+previous lap's undrained line, fails after 14 cycles: line 3 of source 1
+finds slot 1 marked by line 1, is taken for a duplicate and its first copy
+is dropped. A copy in which the queue heads are served on the drain read's
+bank fails after 6 cycles with a write and a read on one bank. Neither copy
+is kept.
+
+2.8 Results
+-----------
+
+The runs below were made with rumur 2025.02.02, with the verifier compiled
+with -O2 -mcx16.
+
+The runs below used one thread each, except the first. Each cut run was
+stopped by its time limit, while still exploring or while proving the
+progress property.
+
+========================================== ============ ============ =========
+Run                                        States       Time         Result
+========================================== ============ ============ =========
+checked size, QUEUE_DEPTH 1, two threads   204,124      53 s         pass
+checked size, QUEUE_DEPTH 1                204,124      73 s         pass
+LOAD_GAP 2                                 233,866      82 s         pass
+LOAD_GAP 2, LINES 8                        233,866      83 s         pass
+checked size, QUEUE_DEPTH 2                over 0.9 M   over 200 s   cut
+replayed copies                            about 1.0 M  over 280 s   cut
+replayed copies, QUEUE_DEPTH 2             over 2.2 M   over 280 s   cut
+full drain buffer                          about 0.7 M  over 240 s   cut
+full drain buffer, replayed copies         over 1.35 M  over 240 s   cut
+head writes at D <= R                      17,802       2 s          fails
+heads served on the read's bank            203          0.1 s        fails
+========================================== ============ ============ =========
 
 3 Decisions
 ===========
@@ -211,6 +402,7 @@ has not written the staging registers instead.
 =========
 
 ``make model`` calls model/run.sh, which writes its files to build/model/.
-The script fails when rumur is missing, when a model does not compile, when
+It runs the message model at QUEUE_DEPTH 1 and 2 and the pipeline model at
+its checked size. The script fails when rumur is missing, when a model does not compile, when
 a property fails and when a run passes 300 s. The limit and the thread count
 can be changed with MODEL_LIMIT and MODEL_THREADS.
