@@ -168,11 +168,11 @@ The table below lists what the pipeline model checks.
 ================================== ==========================================
 Property                           Check
 ================================== ==========================================
-ownership                          a slot holds a line from its write until
-                                   its SRAM read, and never two lines; a
-                                   write never finds its slot still holding
-                                   a line; a marked slot holds a line of its
-                                   own ring window
+ownership                          a slot holds one line from its write
+                                   until its SRAM read, a write never finds
+                                   its slot still holding a line, and a
+                                   marked slot holds a line of the ring
+                                   window
 port                               a write never meets the drain read on one
                                    bank
 data                               a drained line carries the first copy of
