@@ -239,6 +239,10 @@ $(TOP)/stamps/%.sha: % FORCE
 
 include tools/checks.mk
 
+# ==== protocol models ============================================================
+
+include model/model.mk
+
 CHECKS       := build/checks
 CELL_MODELS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODEL   := tb/models/fakeram_256x128.v
