@@ -6,7 +6,7 @@ The top of Pyroxenite-AGE connects eight hardened slices to one short south
 edge. Every bus between the south band and the slices either rises in the
 60 um spine between the two slice columns or, for the drain buses of rows 1
 to 3, runs south over the slices below on M7. The figures here are those of
-the first placed top, and they refine section 6.5 of the Pyroxenite-AGE
+the routed top, and they refine section 6.5 of the Pyroxenite-AGE
 design specification.
 
 .. image:: images/age_top_place.png
@@ -27,9 +27,9 @@ follows.
 Item                            Size (um)
 =============================== ============
 edge margin, each side          5.184
-slice width                     134.784
+slice width                     157.248
 spine                           60.480
-**die width**                   **340.416**
+**die width**                   **385.344**
 south band                      41.040
 slice height                    129.600
 row channel                     8.640
@@ -60,10 +60,10 @@ u_slice_0   0     MY            5.184     41.040
 u_slice_1   1     MY            5.184     179.280
 u_slice_2   2     MY            5.184     317.520
 u_slice_3   3     MY            5.184     455.760
-u_slice_4   0     R0            200.448   41.040
-u_slice_5   1     R0            200.448   179.280
-u_slice_6   2     R0            200.448   317.520
-u_slice_7   3     R0            200.448   455.760
+u_slice_4   0     R0            222.912   41.040
+u_slice_5   1     R0            222.912   179.280
+u_slice_6   2     R0            222.912   317.520
+u_slice_7   3     R0            222.912   455.760
 =========== ===== ============= ========= =========
 
 1.3 Pins
@@ -81,7 +81,7 @@ Item                            Value
 layers                          M5 and M7, alternating
 pitch on each layer             0.192 um (4 M5 or 3 M7 tracks)
 pin pitch                       0.096 um
-span                            52.608 to 283.296 um
+span                            75.072 to 305.760 um
 =============================== ================================
 
 Alternating the layers leaves three of every four M5 tracks and two of every
@@ -91,32 +91,42 @@ fan into the south band.
 2 Buses
 =======
 
+Every bus between the south band and the slices is listed below, one line
+for each. The check of section 4 reads this table from the same file, so it
+holds the figures exactly once. The columns are as follows.
+
+* The slices are those whose pins the bus reaches, and the slice pins are
+  the prefixes of those pins.
+* The width counts the distinct signals at the slice pins, after repeaters.
+  An input that several slices share counts once, by its driver in the top.
+* The stations name where the bus ends in the top, past its repeaters: a
+  register or port pattern, ``foot`` for the band below the spine, ``band``
+  for the south band, or ``logic`` for gates that hold no state.
+* The layers, the corridor and the turn strip apply over the slices. A bus
+  without them must not lie over a slice at all.
+
+.. csv-table::
+   :file: bus_plan.csv
+   :header-rows: 1
+
 2.1 Spine buses
 ---------------
 
 The spine carries every bus between the south band and the slices except the
 drain buses. Each rises on M5 and M7 and turns into the slice pins on M4 and
-M6 inside the spine, so none of them crosses a slice. The widths are those of
-the synthesized netlist, before repeaters.
-
-======================== ======= ============================== ==============
-Bus                      Width   Stations                       Slices crossed
-======================== ======= ============================== ==============
-broadcast                1,022   S0, slice input register       none
-configuration            127     none                           none
-credit return            56      none                           none
-duplicate error, idle    64      none                           none
-slice scan in and out    128     none                           none
-slice reset, scan enable 9       none                           none
-======================== ======= ============================== ==============
+M6 inside the spine, so none of them crosses a slice.
 
 The broadcast holds, for each of the 7 lanes, ``bc_line`` and ``bc_data``
 (138 bits, shared by all slices), and ``bc_valid`` for each lane and slice
 (56 bits). S0 is placed at the foot of the spine, in a region 60.48 um wide
 and 13.5 um tall at the top of the south band, so that the broadcast leaves
 it straight up. Repeaters are inserted only after global placement, along the
-spine. With the slice views of section 5, the placed top has 14,357 buffers
-and inverters in the spine and 753 in the row channels.
+spine. The routed top has 15,524 buffers and inverters in the spine and 457 in the
+row channels. The configuration
+registers of the core domain (``u_config_sync``) stand partly in the spine
+and drive the configuration bus directly. The duplicate error and idle
+outputs of the slices are gathered by gates in the spine before they reach
+their counters and the idle register in the band.
 
 2.2 Drain buses
 ---------------
@@ -127,27 +137,13 @@ wires. Its station is the drain skid buffer in the south band beside its
 drain pins. The buses of row 0 leave the slice's south corner at the spine
 edge and go straight down into the band. The buses of rows 1 to 3 turn out of
 the spine on M6 over the south end of their own slice, where the drain pins
-are, and run south on M7 in a corridor over the slices below, as listed
-below.
-
-=========== ====== =================== ====================== ==============
-Bus         Row    Corridor x (um)     Turn strip top y (um)  Slices crossed
-=========== ====== =================== ====================== ==============
-drain0      0      none                none                   none
-drain1      1      115.968 to 135.968  197.160                0
-drain2      2      95.968 to 115.968   335.400                1, 0
-drain3      3      75.968 to 95.968    473.640                2, 1, 0
-drain4      0      none                none                   none
-drain5      1      204.448 to 224.448  197.160                4
-drain6      2      224.448 to 244.448  335.400                5, 4
-drain7      3      244.448 to 264.448  473.640                6, 5, 4
-=========== ====== =================== ====================== ==============
+are, and run south on M7 in a corridor over the slices below.
 
 The corridors step outward from the spine edge in row order, with 4 um left
 free at the spine edge. A bus that turns out of the spine then meets its own
 corridor first. Each corridor is 20 um wide, 312 M7 tracks, so a bus takes
 46% of it. Over a slice of row 0 the three corridors of its column take 60 um
-of the 134.8 um width.
+of the 157.2 um width.
 
 In the west column the corridors run in the opposite order to the drain pins
 (drain1 is the westmost pin group), so the buses of rows 1 to 3 cross each
@@ -180,34 +176,53 @@ judged by their layer and by the slice outline that they lie over, with
 0.6 um of tolerance at the spine edge for pin access.
 
 * No signal wire lies on M8 or M9.
+* Each bus has the width of section 2 and ends at its stations.
 * No wire of a spine bus lies over a slice.
 * A drain bus of row r lies over the slices of rows 0 to r of its column only
   on M7 between the spine edge and the outer edge of its own corridor, and on
-  M6 only over its own slice.
+  M6 only over its own slice, below the top of its turn strip. The slices
+  that it lies over, its own aside, are those of section 2.
 * No other net of the top lies over a slice.
 
-5 First global route
-====================
+``scripts/check_bus_plan.py`` applies these rules to the routed DEF and the
+table of section 2. It traces each bus from the slice pins through
+repeaters, prints PASS or FAIL for each bus and for the other nets, and
+exits with 1 on a miss and with 2 on a line of the table that it cannot
+read or a missing input (``make bus-plan-check``).
 
-The placed top was routed globally once with the keep-outs. The slice views
-were an abstract and a slow-corner timing model written from the slice's
-placed database, ahead of the views of the slice flow, so the figures are
-estimates. Global routing ended with no overflow, and 4.0% of the die was
-above the share that detailed routing can fill, the worst at the west edge of
-the spine foot beside S0 (136%). The guides were held against section 4, as
-counted below. A net here is one stage of a bus, between repeaters.
+5 Routed top
+============
 
-=================================== ======= ============
-Nets                                Total   Off the plan
-=================================== ======= ============
-broadcast                           11,604  160
-drain                               4,195   48
-other slice buses                   3,058   43
-nets of the top alone               21,819  30
-=================================== ======= ============
+The top was routed with the slice's routed abstract and timing views. Over
+the slices, M6 and M7 outside the corridors and turn strips carry routing
+obstructions as well as the capacity keep-outs, because capacity alone left
+wires there at the edges of every keep-out. The detailed route ended with
+no marker. The check of section 4 gave the results below.
 
-Capacity keep-outs cannot bind a net to its corridor, because a corridor is
-open to every net. A few broadcast stages climb in the corridor next to the
-spine edge, and a few drain stages change corridor or turn over a
-neighbouring slice. The routing stage must give the drain and spine buses
-their own layer and region constraints.
+=========================== ========= ========================================
+Bus                         Verdict   Miss
+=========================== ========= ========================================
+broadcast                   FAIL      264 wires in corridors of slices 1, 2, 5, 6
+configuration               FAIL      18 wires in corridors of slices 1, 2, 5
+credit return               FAIL      12 wires in corridors of slices 1, 5
+duplicate error and idle    FAIL      19 wires in corridors of slices 1, 4, 5
+slice scan in and out       FAIL      14 wires in the corridor of slice 1
+slice reset and scan enable PASS
+drain0, drain1, drain4      PASS
+drain2, drain6              FAIL      27 and 52 wires in a corridor of another row
+drain3                      FAIL      114 gates outside the band, 13 wires off its corridor, slice 2 not crossed
+drain5                      FAIL      descends in the spine, slice 4 not crossed
+drain7                      FAIL      4 gates outside the band, 8 wires off its corridor, slices 4 and 6 not crossed
+other nets of the top       FAIL      11 nets in corridors
+=========================== ========= ========================================
+
+Every width matches the plan, and no signal wire lies on M8 or M9. Over the
+slices, wires lie only in the corridors and turn strips that the
+obstructions leave open. The misses are nets that share a
+corridor with a drain bus. Most are spine bus stages that start at a
+repeater in a row channel and climb through the corridor and the turn strip
+of the row above into the spine. Obstructions cannot tell these nets from
+the drain bus that owns the corridor, so the next route needs layer and
+region rules for each bus, or repeaters of the spine buses held to the
+spine.
+
