@@ -4,7 +4,7 @@ Slice routed timing: first rounds
 
 The slice routed clean on the channel floorplan, and three runs of the
 sign-off slack, electrical and clocks checks then set how the ECO round
-times and what the ports keep. Each run below is of a whole layout from
+times, what the ports keep and where the banks take their clock. Each run below is of a whole layout from
 the floorplan on.
 
 1 Runs and fixes
@@ -37,8 +37,8 @@ electrical check.
 2 Results
 =========
 
-The table below gives the sign-off figures of the three runs at the slow
-corner for setup and the fast corner for hold, in the functional mode.
+The table below gives the sign-off figures of the runs at the slow corner
+for setup and the fast corner for hold, in the functional mode.
 
 ====================================== ========= ========= ========= ==============
 Run                                    WNS (ps)  TNS (ps)  Hold (ps) Electrical
@@ -46,6 +46,8 @@ Run                                    WNS (ps)  TNS (ps)  Hold (ps) Electrical
 1 ECO on pin loads, flow constraints   -31.1     -293      -5.4      8 ports bare
 2 ECO on the SPEF, functional mode     -7.5      -26       pass      2 ports bare
 3 port nets held                       -42.2     -282      +8.6      pass
+4 ECO aimed 10 ps past setup           -43.8     -235      +6.9      pass
+5 banks on copies of leaf buffers      -44.8     -1,674    +9.7      pass
 ====================================== ========= ========= ========= ==============
 
 3 Open
@@ -62,5 +64,19 @@ hold repair then left more of those buffers on the chain inputs. The other three
 ``drain_ready`` and ``rst_n`` into clock gate enables, which are clocked
 before the registers.
 
-The clocks check had not finished when this record was written, and the
-routing, DRC and LVS checks were not run.
+The clocks check of run 3 passed the spread of the port registers and
+failed one slew::
+
+  fail slew/func/TT: 68.26 ps (at most 60), region_mask[3]$_DFF_P_/CLK; 1 of 6034 pins over
+
+That register sits on the leaf that also carried the clock pin of bank 1,
+52.8 um away.
+
+Run 4 aimed the ECO round 10 ps past setup, which took TNS to -235 ps
+with the same eleven misses. Run 5 gave each bank a copy of its nearest
+leaf buffer on the leaf's parent net instead. The layout after the tree
+then came out differently, and 146 endpoints missed setup by 1.674 ns in
+all, 116 of them from ``rst_n`` into the scoreboard at up to -28 ps, with
+``drain_ready`` into a clock gate enable at -36.6 ps. The flow went back
+to the leaf nets of run 4, and the one slew miss stays open. The routing,
+DRC and LVS checks were not run.
