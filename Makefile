@@ -162,27 +162,39 @@ TOP_RTL      ?= $(call design_files,$(TOP_JSON))
 TOP_SDC      ?= constraints/age_top.sdc
 TOP_THREADS  ?= 4
 
-# The slice's abstract and, once routed, its slow-corner timing view.
-SLICE_LEF    ?= $(SLICE)/age_slice.lef
-SLICE_LIB    ?=
+# The slice's abstract, its timing view at each corner and its layout.
+SLICE_LEF         ?= $(SLICE)/age_slice.lef
+SLICE_LIB         ?= $(SLICE)/age_slice_slow.lib
+SLICE_LIB_TYPICAL ?= $(SLICE)/age_slice_typical.lib
+SLICE_LIB_FAST    ?= $(SLICE)/age_slice_fast.lib
+SLICE_GDS         ?= $(SLICE)/final.gds
 
 TOP_ENV       = DESIGN=age_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) \
-                SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB)
+                SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
+                SLICE_LIB_FAST=$(SLICE_LIB_FAST) LAYOUT_SETTINGS=$(TOP_LAYOUT_SETTINGS)
 
 # inputs of a top stage: its own files, by content, the flow library and the slice views
 top_inputs    = $(addprefix $(TOP)/stamps/,$(addsuffix .sha,$(1) $(SLICE_LEF) $(SLICE_LIB) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_top/setup.tcl))
+routed_inputs = $(call top_inputs,$(1) $(SLICE_LIB_FAST) flow/age_top/corners.tcl $(TOP_LAYOUT_SETTINGS))
 top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(LAYOUT) flow/age_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
 
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
-.PHONY: top top-synth top-floorplan top-place top-picture
+.PHONY: top top-synth top-floorplan top-place top-picture top-cts top-route top-fill top-final \
+        top-gds top-route-picture bus-plan-check flat-timing
 
-top: top-place
+top: top-gds
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_3_scan_swap.odb
 top-place: $(TOP)/3_3_detail_place.odb
 top-picture: $(TOP)/3_place.png
+top-cts: $(TOP)/4_1_clock_tree.odb
+top-route: $(TOP)/5_2_detail_route.odb
+top-fill: $(TOP)/6_1_fill.odb
+top-final: $(TOP)/final.def
+top-gds: $(TOP)/final.gds
+top-route-picture: $(TOP)/final.png
 
 # ---- synthesis ----------------------------------------------------------------------
 
@@ -222,14 +234,72 @@ $(TOP)/3_3_detail_place.odb: $(call top_inputs,$(TOP)/3_2_scan_chains.odb $(TOP_
 
 $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_3_detail_place.odb
 
+# ---- clock tree and routing -----------------------------------------------------------
+
+$(TOP)/4_1_clock_tree.odb: $(call routed_inputs,$(TOP)/3_3_detail_place.odb $(TOP_SDC) \
+                             flow/age_top/clock_tree.tcl flow/age_top/checks.tcl \
+                             flow/lib/checks.tcl flow/lib/reports.tcl)
+	$(call top_stage,clock_tree,4_1_clock_tree)
+
+$(TOP)/5_1_global_route.odb: $(call routed_inputs,$(TOP)/4_1_clock_tree.odb $(TOP_SDC) \
+                               flow/age_top/global_route.tcl flow/age_top/bus_keepouts.tcl \
+                               flow/age_top/checks.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+	$(call top_stage,global_route,5_1_global_route)
+
+$(TOP)/5_2_detail_route.odb: $(call routed_inputs,$(TOP)/5_1_global_route.odb flow/age_top/detail_route.tcl)
+	$(call top_stage,detail_route,5_2_detail_route)
+
+# ---- fill, ECO and final views --------------------------------------------------------
+
+$(TOP)/6_1_fill.odb $(TOP)/6_route.spef: \
+    $(call routed_inputs,$(TOP)/5_2_detail_route.odb $(TOP_SDC) flow/age_top/finish.tcl \
+      flow/age_top/checks.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+	$(call top_stage,finish,6_1_fill)
+
+# The ECO runs on every build, with nothing to mend or not, and writes the
+# views that are handed on.
+$(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: \
+    $(call routed_inputs,$(TOP)/6_1_fill.odb $(TOP)/6_route.spef $(TOP_SDC) flow/age_top/eco.tcl \
+      flow/age_top/bus_keepouts.tcl flow/age_top/checks.tcl flow/lib/scan.tcl)
+	$(call top_stage,eco,7_1_eco)
+
+# The SRAM has no layout in the kit, so the slice layout holds it as an
+# empty cell, as the slice's own layout does.
+$(TOP)/final.gds: $(call top_inputs,$(TOP)/final.def $(SLICE_GDS) flow/age_top/merge_gds.py)
+	klayout -zz -r flow/age_top/merge_gds.py -rd top_def=$(TOP)/final.def -rd out_gds=$@ \
+	  -rd slice_lef=$(SLICE_LEF) -rd slice_gds=$(SLICE_GDS) 2>&1 | tee $(TOP)/logs/final_gds.log
+
+# ---- checks across the levels ---------------------------------------------------------
+
+bus-plan-check: $(TOP)/final.def
+	python3 scripts/check_bus_plan.py --def $(TOP)/final.def --plan doc/bus_plan.csv --slice-lef $(SLICE_LEF)
+
+SLICE_NETLIST ?= $(SLICE)/final.v
+SLICE_SPEF    ?= $(SLICE)/final.spef
+
+FLAT_ENV      = TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef \
+                SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
+                FLAT_SDC_func=constraints/age_top_func.sdc FLAT_SDC_shift=constraints/age_top_shift.sdc \
+                REPORT_DIR=$(TOP)/flat_timing THREADS=$(TOP_THREADS)
+
+flat-timing: THREADS = $(TOP_THREADS)
+flat-timing:
+	mkdir -p $(TOP)/flat_timing
+	$(FLAT_ENV) $(LAYOUT) scripts/flat_timing.tcl 2>&1 | tee $(TOP)/flat_timing/flat_timing.log
+
 # ---- picture ----------------------------------------------------------------------------
 
 # The cells vanish below about four pixels per micron, so the picture is
 # drawn large and then scaled down.
 $(TOP)/3_place.png: $(call top_inputs,$(TOP)/3_place.def flow/age_top/picture.tcl)
-	$(TOP_ENV) PICTURE=$(TOP)/3_place_full.png $(PICTURE) -gui flow/age_top/picture.tcl 2>&1 \
-	  | tee $(TOP)/logs/picture.log
+	$(TOP_ENV) LAYOUT_DEF=$(TOP)/3_place.def PICTURE=$(TOP)/3_place_full.png $(PICTURE) -gui \
+	  flow/age_top/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
 	magick $(TOP)/3_place_full.png -resize 480x -colors 64 $@
+
+$(TOP)/final.png: $(call top_inputs,$(TOP)/final.def flow/age_top/picture.tcl)
+	$(TOP_ENV) LAYOUT_DEF=$(TOP)/final.def PICTURE=$(TOP)/final_full.png $(PICTURE) -gui \
+	  flow/age_top/picture.tcl 2>&1 | tee $(TOP)/logs/final_picture.log
+	magick $(TOP)/final_full.png -resize 480x -colors 64 $@
 
 $(TOP)/stamps/%.sha: % FORCE
 	@mkdir -p $(@D)

@@ -28,9 +28,26 @@ proc drain_strip {inst} {
   list $low $high
 }
 
+# Capacity alone leaves a few wires over the slices at the edges of the
+# keep-outs, so the routed stages also lay obstructions, once, which the
+# detailed router keeps to as well. They spare the supply vias that drop
+# to the slices.
+set obstruct [expr {[info exists bus_obstructions] && $bus_obstructions}]
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] ne "NULL"} {
+    set obstruct 0
+  }
+}
+
 proc keep_out {layer x0 y0 x1 y1} {
   if {$x1 - $x0 < 0.5 || $y1 - $y0 < 0.5} return
   set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+  if {$::obstruct} {
+    set obstruction [odb::dbObstruction_create $::block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+      [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+    $obstruction setExceptPGNetsObstruction
+  }
   lappend ::keepouts [list $layer $x0 $y0 $x1 $y1]
 }
 

@@ -1,17 +1,10 @@
-# ----------------------------------------------------------------------
-# checks.tcl         Constraint check of the top with slice views
-# ----------------------------------------------------------------------
-
-# As check_constraints, but while the slices have no timing view, an
-# unconstrained endpoint is accepted when every path into it starts at a
-# slice pin. Those endpoints are listed in a report of their own, and any
-# other warning stops the flow.
+# As check_constraints, with two kinds of unconstrained endpoint
+# accepted. Input ports that nothing reads (the AHB-Lite signals that the
+# slave ignores) end no path. While the slices have no timing view, an
+# endpoint is also accepted when every path into it starts at a slice
+# pin. Both kinds are listed in a report of their own, and any other
+# warning stops the flow.
 proc check_top_constraints {stage} {
-  if {[llength $::macro_lib_files]} {
-    check_constraints $stage
-    return
-  }
-
   set report $::report_dir/${stage}_check_setup.txt
   check_setup -verbose > $report
   set channel [open $report]
@@ -30,19 +23,23 @@ proc check_top_constraints {stage} {
     }
     if {$section ne "endpoints" || [string trim $line] eq ""} continue
     set endpoint [string trim $line]
-    if {![starts_at_slices $endpoint]} {
-      error "unconstrained endpoint $endpoint is not behind a slice, see $report"
+    if {[is_unread_input $endpoint]} {
+      lappend untimed $endpoint
+      continue
+    }
+    if {[llength $::macro_lib_files] || ![starts_at_slices $endpoint]} {
+      error "unconstrained endpoint $endpoint, see $report"
     }
     lappend untimed $endpoint
   }
 
   set channel [open $::report_dir/${stage}_untimed_slice_paths.txt w]
-  puts $channel "# endpoints reached only from slice pins, untimed until the slice has Liberty"
+  puts $channel "# unread input ports, and endpoints reached only from slice pins while the slice has no Liberty"
   foreach endpoint $untimed {
     puts $channel $endpoint
   }
   close $channel
-  puts "untimed endpoints behind the slices: [llength $untimed]"
+  puts "accepted unconstrained endpoints: [llength $untimed]"
 }
 
 proc starts_at_slices {endpoint} {
@@ -68,4 +65,13 @@ proc starts_at_slices {endpoint} {
     }
   }
   return 1
+}
+
+proc is_unread_input {name} {
+  set term [[ord::get_db_block] findBTerm $name]
+  if {$term eq "NULL" || [$term getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$term getNet]
+  expr {$net eq "NULL" || [llength [$net getITerms]] == 0}
 }

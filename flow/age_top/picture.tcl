@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# picture.tcl        Picture of the placed top
+# picture.tcl        Picture of the placed or routed top
 # ----------------------------------------------------------------------
 
 source flow/lib/asap7.tcl
@@ -8,7 +8,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lef_files [list $::env(SLICE_LEF)]] {
   read_lef $lef
 }
-read_def $::env(BUILD_DIR)/3_place.def
+read_def $::env(LAYOUT_DEF)
 
 # The supply mesh hides the cells at this scale.
 set hidden {Nets/Power Nets/Ground Misc/Instances/Pins Misc/Instances/Names}

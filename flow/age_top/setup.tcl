@@ -14,12 +14,26 @@ if {[info exists ::env(SLICE_LIB)] && [file exists $::env(SLICE_LIB)]} {
   set macro_lib_files   [list $::env(SLICE_LIB)]
 }
 
+# one slice view a corner, each written in a session of its own
+set slice_lib_files     [dict create \
+  slow    [expr {[info exists ::env(SLICE_LIB)]         ? $::env(SLICE_LIB)         : ""}] \
+  typical [expr {[info exists ::env(SLICE_LIB_TYPICAL)] ? $::env(SLICE_LIB_TYPICAL) : ""}] \
+  fast    [expr {[info exists ::env(SLICE_LIB_FAST)]    ? $::env(SLICE_LIB_FAST)    : ""}]]
+set timing_corners      {slow fast}
+
 # ---- routing layers --------------------------------------------------------
 
 set signal_layers       M2-M7
 set clock_layers        M3-M7
 set corridor_width      20.0
 set corridor_gap        4.0
+set route_adjustment    0.25
+set route_setup_margin  5
+set route_hold_margin   0
+set route_hold_buffer_percent 5
+set mesh_layer_rc       {M8 8.4e-3 M9 8.9e-3}
+set mesh_capacitance    1.47e-01
+set route_iterations    64
 
 # ---- floorplan ---------------------------------------------------------------
 
@@ -68,3 +82,30 @@ set scan_out_bus        scan_out
 set scan_band           5.4
 set first_sync_stages   {*stage1_q*}
 set lockup_cell         DLLx1_ASAP7_75t_R
+
+# ---- clock tree ----------------------------------------------------------------------
+
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_buffers       {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew      30
+set clock_cluster_size  30
+set clock_cluster_span  40
+set trunk_buffer        BUFx16f_ASAP7_75t_L
+set balance_buffer      BUFx4_ASAP7_75t_L
+set balance_limit       16
+set clock_setup_margin  10
+set hold_margin         5
+set hold_buffer_percent 30
+set hold_cells          {HB*_ASAP7_75t_R}
+
+# ---- fill ---------------------------------------------------------------------------
+
+set decap_cells         {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                         DECAPx1_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                         DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set port_buffer_cell    BUFx4_ASAP7_75t_R
+set port_buffer_masters {BUF* HB* INV* CKINV*}
+set tie_masters         {TIEHI* TIELO*}
+set fill_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
