@@ -48,6 +48,7 @@ Run                                    WNS (ps)  TNS (ps)  Hold (ps) Electrical
 3 port nets held                       -42.2     -282      +8.6      pass
 4 ECO aimed 10 ps past setup           -43.8     -235      +6.9      pass
 5 banks on copies of leaf buffers      -44.8     -1,674    +9.7      pass
+6 run 4, scan data at 550 ps           -21.7     -1,094    +8.9      pass
 ====================================== ========= ========= ========= ==============
 
 3 Open
@@ -78,5 +79,15 @@ leaf buffer on the leaf's parent net instead. The layout after the tree
 then came out differently, and 146 endpoints missed setup by 1.674 ns in
 all, 116 of them from ``rst_n`` into the scoreboard at up to -28 ps, with
 ``drain_ready`` into a clock gate enable at -36.6 ps. The flow went back
-to the leaf nets of run 4, and the one slew miss stays open. The routing,
-DRC and LVS checks were not run.
+to the leaf nets of run 4, and the one slew miss stays open.
+
+Run 6 repeated run 4 with the scan data budgets of both slice constraint
+files lowered from 750 to 550 ps, a change not yet committed with them.
+The scan data misses were gone, and 210 endpoints missed by 1.094 ns in
+all. Of these, 201 run from ``rst_n`` into the scoreboard rows and their
+clock gate enables, at up to -21.7 ps, and four from ``drain_ready`` into
+clock gate enables, at up to -15.6 ps. Hold at FF was +8.9 ps. The reset
+reaches about 900 scoreboard registers through 8 to 11 stages within its
+550 ps budget, so these misses move from run to run with the repair.
+
+The routing, DRC and LVS checks were not run.
