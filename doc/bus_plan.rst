@@ -9,7 +9,7 @@ to 3, runs south over the slices below on M7. The figures here are those of
 the routed top, and they refine section 6.5 of the Pyroxenite-AGE
 design specification.
 
-.. image:: images/age_top_place.png
+.. image:: images/age_top_route.png
    :width: 240
 
 1 Floorplan
