@@ -56,15 +56,12 @@ set_output_delay {*}$outside -min 0   $spine_outputs
 # Scan
 # ======================================================================
 
-set_input_delay  {*}$outside -max 550 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0   [get_ports scan_en]
-
-# The top runs the chains up the spine as it does the broadcast, so each
-# chain starts and ends beside its pins and leaves 750 ps outside.
-set scan_inputs  [get_ports scan_in*]
+# The first flop of a chain can sit on a gated branch with a short
+# clock, so scan data takes the spine budget and not a tighter one.
+set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}$outside -max 750 $scan_inputs
+set_input_delay  {*}$outside -max 550 $scan_inputs
 set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 750 $scan_outputs
+set_output_delay {*}$outside -max 550 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs

@@ -26,17 +26,10 @@ sdc  = ["constraints/age_slice_shift.sdc"]
 
 # spine ports, first cut for all eight placements
 [[timing.port]]
-name      = ["rst_n", "bc_*", "cfg_*", "drain_*", "credit_return*", "err_duplicate*", "idle", "scan_en"]
+name      = ["rst_n", "bc_*", "cfg_*", "drain_*", "credit_return*", "err_duplicate*", "idle", "scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.550]
 output_ns = [0.0, 0.550]
-
-# chain ends beside their pins, the rest for the top's spine wires
-[[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.750]
-output_ns = [0.0, 0.750]
 
 # every port in scan shift
 [[timing.port]]
