@@ -38,7 +38,20 @@
     "files": ["tb/age_ref_model.sv", "tb/age_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=replay +seed=3",
+      "+test=stall +seed=5",
+      "+test=full_ring +seed=7",
+      "+test=duplicate +seed=11",
+      "+test=load +seed=13",
+      "+test=core_reset +seed=17",
+      "+test=fabric_reset +seed=19",
+      "+test=handshake_reset +seed=23",
+      "+test=ahb_errors +seed=29",
+      "+test=chunk +seed=31",
+      "+test=idle_gap +seed=37"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/age_ref_model.sv",
