@@ -38,7 +38,7 @@ clock_tree_synthesis \
   -sink_clustering_size         $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_span
 
-# ---- banks onto the nearest leaf -------------------------------------------
+# ---- banks beside the nearest leaf -------------------------------------------
 
 # Only nets reached from the clock port through buffers count, so that a
 # bank never lands behind a clock gate.
@@ -57,27 +57,43 @@ while {[llength $pending]} {
     } elseif {[regexp {^S?DF} [$master getName]] && ![dict exists $leaf_drivers $net]} {
       set driver [$net getFirstOutput]
       if {$driver ne "NULL"} {
-        dict set leaf_drivers $net [lrange [$driver getAvgXY] 1 2]
+        dict set leaf_drivers $net $driver
       }
     }
   }
 }
+
+# Each bank gets a copy of its nearest leaf buffer, on the same parent net,
+# so that it is clocked with the leaf's registers. Hung on the leaf net
+# itself, its clock pin and the long wire to it broke the clock slew
+# limit at the registers of that leaf.
+set index 0
 foreach iterm $bank_clocks {
   lassign [lrange [$iterm getAvgXY] 1 2] x y
   set nearest ""
   set best 1e18
-  dict for {net place} $leaf_drivers {
-    lassign $place leaf_x leaf_y
+  dict for {net driver} $leaf_drivers {
+    lassign [lrange [$driver getAvgXY] 1 2] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best} {
       set best $distance
-      set nearest $net
+      set nearest $driver
     }
   }
-  $iterm connect $nearest
-  puts [format "%-28s on %-32s %7.1f um away" [[$iterm getInst] getName] [$nearest getName] \
+  set leaf_buffer [$nearest getInst]
+  set bank_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_bank_$index]
+  $bank_buffer setLocation {*}[$leaf_buffer getLocation]
+  $bank_buffer setPlacementStatus PLACED
+  set bank_net [odb::dbNet_create $block clknet_bank_$index]
+  $bank_net setSigType CLOCK
+  [$bank_buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$bank_buffer findITerm Y] connect $bank_net
+  $iterm connect $bank_net
+  puts [format "%-28s beside %-32s %7.1f um away" [[$iterm getInst] getName] [$leaf_buffer getName] \
     [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  incr index
 }
+global_connect
 
 # ---- budgets after the tree ------------------------------------------------
 
