@@ -49,6 +49,7 @@ Run                                    WNS (ps)  TNS (ps)  Hold (ps) Electrical
 4 ECO aimed 10 ps past setup           -43.8     -235      +6.9      pass
 5 banks on copies of leaf buffers      -44.8     -1,674    +9.7      pass
 6 run 4, scan data at 550 ps           -21.7     -1,094    +8.9      pass
+7 run 5, scan data at 550 ps           -19.5     -1,669    +7.6      pass
 ====================================== ========= ========= ========= ==============
 
 3 Open
@@ -90,4 +91,11 @@ clock gate enables, at up to -15.6 ps. Hold at FF was +8.9 ps. The reset
 reaches about 900 scoreboard registers through 8 to 11 stages within its
 550 ps budget, so these misses move from run to run with the repair.
 
-The routing, DRC and LVS checks were not run.
+Run 5 had passed the clocks check, all ten items. Run 7 took its bank
+clocking back with the scan data budgets of run 6, and missed setup on
+232 endpoints, 224 of them from ``rst_n``, at up to -19.5 ps. Both ways
+the reset budget sets the worst slack, and only the bank clocking of runs
+5 and 7 passes the clocks check, so the flow keeps it.
+
+The routing, DRC and LVS checks were not run, nor the clocks check of
+run 7.
