@@ -38,6 +38,17 @@ module age_slice
 );
 
   // ------------------------------------------------------------------
+  // Local reset
+  // ------------------------------------------------------------------
+  // The spine's reset arrives with the port budget of 550 ps and fans out
+  // to every register of the slice, so it is registered here first.
+  logic         reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ------------------------------------------------------------------
   // Configuration copy
   // ------------------------------------------------------------------
   // The configuration is quasi-static, so a plain register copy cuts
@@ -55,7 +66,7 @@ module age_slice
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       load <= 1'b0;
     end else begin
       load <= cfg_load;
@@ -84,7 +95,7 @@ module age_slice
       .SOURCE (s)
     ) u_queue (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (reset_n),
       .scan_en        (scan_en),
       .bc_valid       (bc_valid[s]),
       .bc_line        (bc_line[10*s +: 10]),
@@ -119,7 +130,7 @@ module age_slice
 
   age_slice_pointers u_pointers (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .cfg_load     (load),
     .base         (region_base),
     .mask         (region_mask),
@@ -137,7 +148,7 @@ module age_slice
 
   age_slice_scoreboard u_scoreboard (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .mark         (granted),
     .mark_slot    (head_slot),
@@ -163,7 +174,7 @@ module age_slice
 
   age_slice_drain_select u_drain_select (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .drain_marked (drain_marked),
     .drain_line   (drain_next_line),
     .drain_bank   (drain_next_bank),
@@ -190,7 +201,7 @@ module age_slice
 
   age_slice_bank_arbiter u_bank_arbiter (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .want       (want),
     .want_bank  (head_bank),
     .read_valid (read_valid),
@@ -256,7 +267,7 @@ module age_slice
 
   age_slice_drain_buffer u_drain_buffer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .chunk_mask      (chunk_mask),
     .issue           (issue),
@@ -279,7 +290,7 @@ module age_slice
   // Credits, errors and idle
   // ------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       credit_return <= '0;
       err_duplicate <= '0;
       idle          <= 1'b0;
@@ -291,7 +302,7 @@ module age_slice
   end
 
   // a LOAD is taken only while the slice is idle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load && !(&queue_empty)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(load && !(&queue_empty)));
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;
