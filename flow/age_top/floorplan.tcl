@@ -153,12 +153,42 @@ tapcell \
 # only. Soft blockages keep logic out of them in global placement but let
 # repair and legalization put buffers there.
 create_blockage -soft -region [list $spine_x0 $band $spine_x1 $slices_top]
+
+# A channel holds only the repeaters of the drain buses that cross it, in
+# their corridors. Elsewhere it is closed, because a spine bus repeater
+# there climbs back to the spine through the corridor of the row above.
+# The closed parts lose their taps, since no cell may stand there.
+set closed {}
 for {set row 0} {$row < $column_rows - 1} {incr row} {
   set y0 [expr {$band + $row * $row_pitch + $slice_height}]
   set y1 [expr {$y0 + $channel}]
-  create_blockage -soft -region [list $core_x0 $y0 $spine_x0 $y1]
-  create_blockage -soft -region [list $spine_x1 $y0 $core_x1 $y1]
+  set west_x0 [expr {$spine_x0 - $corridor_gap - ($column_rows - 1) * $corridor_width}]
+  set west_x1 [expr {$spine_x0 - $corridor_gap - $row * $corridor_width}]
+  set east_x0 [expr {$spine_x1 + $corridor_gap + $row * $corridor_width}]
+  set east_x1 [expr {$spine_x1 + $corridor_gap + ($column_rows - 1) * $corridor_width}]
+  create_blockage -soft -region [list $west_x0 $y0 $west_x1 $y1]
+  create_blockage -soft -region [list $east_x0 $y0 $east_x1 $y1]
+  lappend closed [list $core_x0 $y0 $west_x0 $y1] [list $west_x1 $y0 $spine_x0 $y1] \
+    [list $spine_x1 $y0 $east_x0 $y1] [list $east_x1 $y0 $core_x1 $y1]
 }
+foreach region $closed {
+  create_blockage -region $region
+}
+set dropped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  set box [$inst getBBox]
+  foreach region $closed {
+    lassign $region x0 y0 x1 y1
+    if {[$box xMax] > round($x0 * $dbu) && [$box xMin] < round($x1 * $dbu) &&
+        [$box yMax] > round($y0 * $dbu) && [$box yMin] < round($y1 * $dbu)} {
+      odb::dbInst_destroy $inst
+      incr dropped
+      break
+    }
+  }
+}
+puts "taps dropped in closed channels: $dropped"
 
 # ======================================================================
 # Pins
