@@ -146,12 +146,15 @@ module age_slice_drain_buffer
     end
   end
 
+  // Every fetched line is written into the entry at hold_write, which
+  // is always free when a read returns, and the pointer moves only if
+  // the line stays. drain_ready then reaches no clock gate enable here.
   for (genvar i = 0; i < 3; i++) begin : gen_hold
     logic hold_clk;
 
     age_clock_gate u_hold_gate (
       .clk         (clk),
-      .enable      (hold_push && hold_write == 2'(i)),
+      .enable      (fetch_valid && hold_write == 2'(i)),
       .test_enable (scan_en),
       .gated_clk   (hold_clk)
     );
@@ -211,5 +214,6 @@ module age_slice_drain_buffer
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hold_push && !hold_pop && hold_count == 2'd3));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue && credits == 3'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fetch_valid && hold_count == 2'd3));
 
 endmodule
