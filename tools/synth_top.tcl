@@ -20,7 +20,12 @@ foreach lib $slow_lib_files {
 if {$slice_lib ne "" && [file exists $slice_lib]} {
   read_liberty $slice_lib
 }
-read_lef [concat [list $tech_lef] $cell_lef_files [list $env(SLICE_LEF)]]
+set slice_lef [expr {[info exists env(SLICE_LEF)] ? $env(SLICE_LEF) : ""}]
+set lef_files [concat [list $tech_lef] $cell_lef_files]
+if {$slice_lef ne "" && [file exists $slice_lef]} {
+  lappend lef_files $slice_lef
+}
+read_lef $lef_files
 flow_source $platform_dir/setRC.tcl
 set_dont_use $synth_dont_use_cells
 set_tie_cells -high $tie_high_cell -low $tie_low_cell -per_port
