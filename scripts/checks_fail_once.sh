@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# checks_fail_once.sh  Each own check run once on a bad input
+# ----------------------------------------------------------------------
+set -u
+
+work=build/checks/fail-once
+rm -rf "$work"
+mkdir -p "$work"
+
+failed=0
+
+# A case passes when its command fails and prints the expected words.
+expect_failure() {
+  local name=$1
+  local expected=$2
+  shift 2
+  local log=$work/$name.log
+  if "$@" > "$log" 2>&1; then
+    echo "FAIL fail-once $name: the check passed on a bad input"
+    failed=$((failed + 1))
+  elif ! grep -q -- "$expected" "$log"; then
+    echo "FAIL fail-once $name: the check failed without '$expected'"
+    tail -n 5 "$log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  else
+    echo "PASS fail-once $name: $(grep -m 1 -- "$expected" "$log")"
+  fi
+}
+
+# ---- SLVT share ----------------------------------------------------------
+
+expect_failure slvt "FAIL slvt" \
+  python3 scripts/check_slvt.py --level case tests/cases/slvt_over_limit.v
+
+# ---- latency bounds ----------------------------------------------------------
+
+expect_failure latency_over_bound "over the bound" \
+  tclsh tb/check_latency.tcl tests/cases/latency_over_bound.log
+expect_failure latency_missing_figure "missing" \
+  tclsh tb/check_latency.tcl tests/cases/latency_missing_figure.log
+
+# ---- floorplan targets -------------------------------------------------------
+
+# The first bank turned upside down and the first bc_data pin moved to the
+# north edge, in a copy of the placed slice.
+placed=build/age_slice/3_place.def
+sed -e '/- u_bank_0.u_ram fakeram_256x128/s/) N /) FS /' \
+    -e '/- bc_data\[0\] + NET/,/;/s/+ FIXED ( [0-9]* [0-9]* )/+ FIXED ( 60000 129600 )/' \
+    "$placed" > "$work/bad_place.def"
+expect_failure floorplan "FAIL macro u_bank_0.u_ram is FS" \
+  python3 scripts/check_floorplan.py --level age_slice --def "$work/bad_place.def" \
+    --setup flow/age_slice/setup.tcl --chains build/age_slice/scan_chains.txt
+expect_failure floorplan_pins "FAIL pin sides" \
+  python3 scripts/check_floorplan.py --level age_slice --def "$work/bad_place.def" \
+    --setup flow/age_slice/setup.tcl --chains build/age_slice/scan_chains.txt
+
+# ---- scan shift ----------------------------------------------------------------
+
+# two neighbours of chain 3 swapped in a copy of the chain list
+awk '$1 == 3 && $2 == 100 { held = $0; next }
+     $1 == 3 && $2 == 101 { print "3 100 " $3; split(held, f, " "); print "3 101 " f[3]; next }
+     { print }' build/age_slice/scan_chains.txt > "$work/bad_chains.txt"
+expect_failure scan_shift "FAIL scan-shift" \
+  make --no-print-directory scan-shift-slice-with CHAINS_FILE="$work/bad_chains.txt"
+
+# ---- four-state reset check ---------------------------------------------------
+
+# a copy of the top that leaves one credit output unknown
+mkdir -p "$work/rtl"
+sed -e 's/(rx0_credit),/(),/' -e '/^endmodule/i\  assign rx0_credit = 1'"'"'bx;' rtl/age_top.sv > "$work/rtl/age_top.sv"
+if cmp -s rtl/age_top.sv "$work/rtl/age_top.sv"; then
+  echo "FAIL fail-once xcheck: could not plant the unknown credit output"
+  failed=$((failed + 1))
+else
+  expect_failure xcheck "FAIL xcheck" \
+    make --no-print-directory xcheck-with TOP_SOURCE="$work/rtl/age_top.sv"
+fi
+
+echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
+[ "$failed" -eq 0 ]
