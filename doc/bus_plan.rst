@@ -155,18 +155,24 @@ other in the south band, on M4 and M6 against M5 and M7.
 The routes are kept from the floorplan on, by placement and by routing
 capacity.
 
-* Soft placement blockages cover the spine north of the south band and the
-  row channels, so that global placement puts no logic there and repair and
-  legalization can still put repeaters there.
+* Soft placement blockages cover the spine north of the south band, so
+  that global placement puts no logic there and repair and legalization
+  can still put repeaters there.
+* In a row channel, only the stretch under the corridors of the rows above
+  is open, with a soft blockage. The rest is closed by hard blockages and
+  holds no tap cells, because a spine bus repeater placed there climbs back
+  to the spine through the corridor of the next row.
 * Over a slice, M1 to M5 are the slice's own. Global routing of the top gets
   no M6 and M7 capacity over a slice except in the corridors of the rows
   above it, and, for rows 1 to 3, in its own corridor and on M6 from the
-  spine edge out to that corridor below the top of the turn strip.
+  spine edge out to that corridor below the top of the turn strip. The
+  routed stages also lay routing obstructions there, which the detailed
+  router keeps to. They spare the supply vias that drop to the slices.
 * M8 and M9 carry the supply mesh only. Signals route on M2 to M7.
 
-The keep-outs are global-routing capacity adjustments, which do not persist
-in the database, so every stage that routes globally applies them first.
-Global placement applies them too, so that its route estimate sees them.
+The capacity keep-outs do not persist in the database, so every stage that
+routes globally applies them first. Global placement applies them too, so
+that its route estimate sees them.
 
 4 Checks on the routed top
 ==========================
@@ -193,36 +199,32 @@ read or a missing input (``make bus-plan-check``).
 5 Routed top
 ============
 
-The top was routed with the slice's routed abstract and timing views. Over
-the slices, M6 and M7 outside the corridors and turn strips carry routing
-obstructions as well as the capacity keep-outs, because capacity alone left
-wires there at the edges of every keep-out. The detailed route ended with
-no marker. The check of section 4 gave the results below.
+The top was routed with the slice's routed abstract and timing views and
+the reservation of section 3. The detailed route ended with no marker. The
+check of section 4 gave the results below.
 
-=========================== ========= ========================================
+=========================== ========= ================================================
 Bus                         Verdict   Miss
-=========================== ========= ========================================
-broadcast                   FAIL      264 wires in corridors of slices 1, 2, 5, 6
-configuration               FAIL      18 wires in corridors of slices 1, 2, 5
-credit return               FAIL      12 wires in corridors of slices 1, 5
-duplicate error and idle    FAIL      19 wires in corridors of slices 1, 4, 5
-slice scan in and out       FAIL      14 wires in the corridor of slice 1
+=========================== ========= ================================================
+broadcast                   FAIL      19 wires in corridors of slices 1, 4, 5
+configuration               FAIL      27 wires in corridors of slices 4, 5
+credit return               FAIL      6 wires in corridors of slices 0, 1, 4, 5
+duplicate error and idle    FAIL      14 wires in corridors of slices 1, 4, 5
+slice scan in and out       PASS
 slice reset and scan enable PASS
-drain0, drain1, drain4      PASS
-drain2, drain6              FAIL      27 and 52 wires in a corridor of another row
-drain3                      FAIL      114 gates outside the band, 13 wires off its corridor, slice 2 not crossed
-drain5                      FAIL      descends in the spine, slice 4 not crossed
-drain7                      FAIL      4 gates outside the band, 8 wires off its corridor, slices 4 and 6 not crossed
+drain0, drain4              PASS
+drain1, drain2, drain5      FAIL      descend in the spine, no slice crossed
+drain3                      FAIL      112 gates outside the band, 18 wires off its corridor, slice 2 not crossed
+drain6                      FAIL      4 wires off its corridor, slice 4 not crossed
+drain7                      FAIL      4 gates outside the band, 26 wires off its corridor, slices 4 and 6 not crossed
 other nets of the top       FAIL      11 nets in corridors
-=========================== ========= ========================================
+=========================== ========= ================================================
 
 Every width matches the plan, and no signal wire lies on M8 or M9. Over the
 slices, wires lie only in the corridors and turn strips that the
-obstructions leave open. The misses are nets that share a
-corridor with a drain bus. Most are spine bus stages that start at a
-repeater in a row channel and climb through the corridor and the turn strip
-of the row above into the spine. Obstructions cannot tell these nets from
-the drain bus that owns the corridor, so the next route needs layer and
-region rules for each bus, or repeaters of the spine buses held to the
-spine.
+obstructions leave open. Closing the channels outside the corridors took
+the spine bus wires in corridors from 327 to 66, but three drain buses
+now descend in the spine instead of their corridors. Obstructions cannot tell a spine bus from the drain bus
+that owns a corridor, so the next route needs layer and region rules for
+each bus, or the drain repeaters held to their corridors.
 

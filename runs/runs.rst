@@ -15,4 +15,7 @@ slice_route_channels (1) 404a7a7 slice global route, failed -        -        - 
 slice_route_first (3)    0d2c5e7 slice views                -42.2    -282     +8.6      none                         0   4,945 um2, 52.9%
 slice_route_first (4)    236b784 slice views                -43.8    -235     +6.9      none                         0   4,963 um2, 52.9%
 slice_route_first (7)    0caa9aa slice views                -19.5    -1,669   +7.6      none                         0   4,824 um2, 52.2%
+top_route_first (1)      -       top   fill                 -        -        -         1 gcell edge                 0   -
+top_route_first (2)      e8d692b top   ECO, assembled GDS   -70.9    -527     +6.2      none                         0   7,310 um2, 76.1%
+top_route_first (3)      8cda74f top   ECO, assembled GDS   -44.5    -192     +5.6      none                         0   7,103 um2, 76.0%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================

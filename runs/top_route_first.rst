@@ -2,11 +2,12 @@
 Top clock tree and first routes
 ===============================
 
-The top was taken from placement to an assembled GDS twice. Run 1 used
-views written from the placed slice and its clock tree database, with the
-134.784 um slice. Run 2 used the routed slice of commit 8fb7b0c, which is
-157.248 um wide, so the top was floorplanned and placed again at 385.344 x
-589.680 um before its tree. Both runs used a scratch copy of the top's
+The top was taken from placement to an assembled GDS three times. Run 1
+used views written from the placed slice and its clock tree database, with
+the 134.784 um slice. Runs 2 and 3 used the routed slice of commit 8fb7b0c,
+which is 157.248 um wide, so the top was floorplanned and placed again at
+385.344 x 589.680 um before its tree. Run 3 also closed the row channels
+outside the drain corridors to placement. Both runs used a scratch copy of the top's
 implementation constraints with an input delay on ``rst_n``, which the
 shared file still lacks.
 
@@ -19,15 +20,15 @@ builder builds the band tree for the top's registers alone, and buffers
 in front of it are added until the top's mean arrival at SS lies within
 half a buffer of the slices' mean, which is the trunk's arrival at the
 slice pins plus the insertion delay of the slice's view. The balance
-report of run 2 reads::
+report of run 3 reads::
 
   corner    buffers     top_ps  slices_ps   gap_ps
-  slow            1      338.7      532.9    194.2
-  slow            9      533.8      532.8     -1.0
-  fast            9      323.7      371.2     47.5
+  slow            1      314.3      532.2    217.8
+  slow           10      533.8      532.1     -1.7
+  fast           10      321.9      370.6     48.8
 
 The plain buffers of the chain scale less from SS to FF than the slice's
-own tree, so at FF the slices stand 47.5 ps behind the top. Flat timing
+own tree, so at FF the slices stand 48.8 ps behind the top. Flat timing
 shows the cost of that at the drain outputs (section 4).
 
 The first hold repair after the tree inserted 9,558 buffers. Every receive
@@ -44,17 +45,18 @@ its rows. With area priced at 20% per 1% of period and every reachable end
 closed, the worst slack after the tree became -89.1 ps.
 
 The insertion delay at the registers behind each group of ports, from the
-final database of run 2, is given below.
+final database of run 3, is given below. The spread is the largest
+distance from the group's mean, in percent of the period.
 
 =============== ========= ========== ========== ===========
 Ports           Clock     SS (ps)    FF (ps)    Spread (%)
 =============== ========= ========== ========== ===========
-receive data    clk       517.5      308.6      0.94
-link credit     clk       518.7      309.9      0.84
-drain data      clk       518.6      308.9      1.17
-drain ready     clk       518.4      310.1      1.25
-AHB-Lite in     hclk      119.7      70.0       0.08
-AHB-Lite out    hclk      119.4      70.0       0.05
+receive data    clk       523.6      312.5      0.55
+link credit     clk       526.0      313.5      0.42
+drain data      clk       526.6      313.1      1.26
+drain ready     clk       526.7      314.8      1.00
+AHB-Lite in     hclk      125.8      77.1       0.08
+AHB-Lite out    hclk      126.4      77.4       0.05
 =============== ========= ========== ========== ===========
 
 2 Routing
@@ -76,6 +78,15 @@ route with no marker in 239 s. The check then passed 4 of 15. Every width
 matches the plan, and the misses are spine bus stages that start at a
 repeater in a row channel and climb through the corridor and turn strip of
 the row above.
+
+Run 3 closes each row channel to placement outside the corridors of the
+rows above, with hard blockages and without taps, so that no spine bus
+repeater stands there. The spine bus wires in corridors fell from 327 to
+66, and the check still passed 4 of 15, since drain1, drain2 and drain5 now
+descend in the spine. The same change took the worst setup slack on the
+global routes from -107.3 to -14.6 ps, because the channel repeaters had
+stretched the drain and broadcast stages of rows 1 to 3. Detailed route
+ended with no marker in 272 s.
 
 3 ECO
 =====
@@ -109,33 +120,41 @@ Run                                 WNS (ps)  TNS (ps)  Hold (ps) Markers  Bus p
 2 sign-off (slack, clocks)          -75.9     -164.3    +5.1      -        -
 2 after the ECO                     -77.3     -347.0    +6.3      0        4 of 15
 2 after the ECO, sign-off           -70.9     -527.0    +6.2      -        -
+3 channels closed, after the ECO    +1.0      0         +6.4      0        4 of 15
+3 sign-off                          -44.5     -191.9    +5.6      -        -
 =================================== ========= ========= ========= ======== ==========
 
-Sign-off's clock check passed all 16 items on run 2, and its electrical
-check passed all 13 after the ECO, with a clock latency of 520 ps, a skew of
-30 ps and a port skew of 16.8 ps. After the ECO, sign-off also finds nine
-scan outputs of slice 3 up to 36.6 ps short behind their new port buffers,
-and the slice view's own minimum period (953.7 ps) over the clock period.
-Its shift mode fails
+Sign-off's clock check passed all 16 items on runs 2 and 3, and its
+electrical check passed all 13 after the ECO. Run 3 has a clock latency of
+525 ps, a skew of 34 ps and a port skew of 19.7 ps. Its worst functional
+figure is eight scan outputs of slice 0, up to 44.5 ps short of their
+100 ps budget behind their port buffers. Six drain data inputs of
+``u_drain_7`` miss by up to 9.5 ps, and the slice view's own minimum
+period is 949.8 ps. Sign-off read the slice views then current in the
+slice's folder, which are newer than those that the top was built on, with
+the same abstract. Its shift mode fails
 by 2.85 ns on every scan data port, because the shift constraints bound
 ``hclk`` to ``clk`` paths to one clock period while the scan data ports
 carry a 3.0 ns budget on ``hclk`` as well.
 
-Flat timing of run 2 after the ECO, with the slice's netlist and
-parasitics of commit 8fb7b0c in all eight places, is given below.
+Flat timing after the ECO, with the slice's netlist and parasitics of
+commit 8fb7b0c in all eight places, is given below for run 3, with the
+functional figures of run 2 beside it.
 
-====== ======== ========== ========== ==========
-Mode   Corner   Setup (ps) TNS (ps)   Hold (ps)
-====== ======== ========== ========== ==========
-func   SS       -82.3      -364.5     +11.1
-func   FF       +91.1      0          -40.0
-shift  SS       -2,870     -349,358   +11.1
-shift  FF       -2,552     -321,320   -40.0
-====== ======== ========== ========== ==========
+=========== ======== ========== ========== ==========
+Mode        Corner   Setup (ps) TNS (ps)   Hold (ps)
+=========== ======== ========== ========== ==========
+func        SS       -17.6      -135.9     +19.4
+func        FF       +133.5     0          -48.5
+shift       SS       -2,833     -348,015   +19.4
+shift       FF       -2,573     -320,540   -48.5
+func, run 2 SS       -82.3      -364.5     +11.1
+func, run 2 FF       +91.1      0          -40.0
+=========== ======== ========== ========== ==========
 
 The flat hold misses are drain outputs at FF. The constraints count port
 budgets from the mean arrival of all the clock's registers, which in flat
-timing includes the slices' 48,000, and these stand 47.5 ps behind the
+timing includes the slices' 48,000, and these stand 48.8 ps behind the
 top's at FF. The first flat run stopped, as it must, on a missing input::
 
   FAIL flat timing: input TOP_NETLIST is missing (build/age_top/final.v)
@@ -148,12 +167,13 @@ layers 'M6 M8'``, exit 2).
 5 Open
 ======
 
-* The worst functional paths run from ``drain7_ready`` and from
+* In run 2 the worst functional paths ran from ``drain7_ready`` and from
   ``u_slice_3/drain_valid`` into the enables of the drain stations' clock
-  gates. They need a register between the port or slice and the gate, or
-  an enable that does not wait for ``drain_ready``.
-* The spine buses must be held out of the drain corridors, by layer and
-  region rules for each bus or by keeping their repeaters in the spine.
+  gates. Run 3 meets them in the flow and at sign-off, with no register
+  between the port or slice and the gate, so they stay the first to watch.
+* The spine buses must be held out of the drain corridors, and the drain
+  buses into them, by layer and region rules for each bus or by holding
+  each bus's repeaters to its own path.
 * The balance chain must scale like the slice's tree, or the constraints
   must count flat budgets from the top's own registers, before flat hold
   at FF can pass.
