@@ -121,8 +121,8 @@ The broadcast holds, for each of the 7 lanes, ``bc_line`` and ``bc_data``
 (56 bits). S0 is placed at the foot of the spine, in a region 60.48 um wide
 and 13.5 um tall at the top of the south band, so that the broadcast leaves
 it straight up. Repeaters are inserted only after global placement, along the
-spine. The routed top has 15,524 buffers and inverters in the spine and 457 in the
-row channels. The configuration
+spine. The routed top has 13,092 buffers and inverters in the spine and 46
+in the row channels. The configuration
 registers of the core domain (``u_config_sync``) stand partly in the spine
 and drive the configuration bus directly. The duplicate error and idle
 outputs of the slices are gathered by gates in the spine before they reach
