@@ -742,7 +742,7 @@ module age_tb;
     $display("drain_valid %b drain_ready %b rx_valid %b", drain_valid, drain_ready, rx_valid);
   endfunction
 
-  task automatic wait_drained(int limit_cycles = 20000);
+  task automatic wait_drained(int limit_cycles = 20000, int settle_cycles = 45);
     int limit;
     limit = cycle + limit_cycles;
     while (model.outstanding != 0 || queued_flits() != 0) begin
@@ -753,7 +753,7 @@ module age_tb;
         finish_run();
       end
     end
-    repeat (45) @(posedge clk);
+    repeat (settle_cycles) @(posedge clk);
   endtask
 
   task automatic wait_drain_waiting(int slice, int limit_cycles = 2000);
@@ -858,6 +858,24 @@ module age_tb;
     next_offset[source] = base + count;
   endfunction
 
+  task automatic drain_slowly(int limit_cycles);
+    int limit;
+    limit = cycle + limit_cycles;
+    while (model.outstanding != 0 || queued_flits() != 0) begin
+      for (int k = 0; k < SLICES; k++) begin
+        drain_stall[k]  = 1'b0;
+        drain_budget[k] = 1;
+      end
+      wait_cycles(6);
+      if (cycle > limit) begin
+        fail($sformatf("%0d lines and %0d flits still waiting", model.outstanding, queued_flits()));
+        dump_state();
+        finish_run();
+      end
+    end
+    set_ready(100);
+  endtask
+
   function automatic void set_ready(int percent);
     for (int k = 0; k < SLICES; k++) begin
       ready_percent[k] = percent;
@@ -909,7 +927,8 @@ module age_tb;
     int  last_cycle;
     int  last_count;
     real rate;
-    flits = 4608;
+    // offsets run past 8,192 once, and every region wraps eight times
+    flits = 8704;
     void'($value$plusargs("flits=%d", flits));
     cycle_limit = 3 * flits + 20000;
     start_engine(5, 8);
@@ -979,17 +998,43 @@ module age_tb;
     wait_drained();
     expect_counters();
 
-    // second pass on the small regions with drain stalls
-    set_ready(60);
-    for (int s = 0; s < 4; s++)
-      send_reordered(s, 320, 32 << codes[s], 10, 5);
-    for (int i = 0; i < 10; i++) begin
-      int port;
-      port = rng.below(SLICES);
-      drain_stall[port] = 1'b1;
-      wait_cycles(30 + rng.below(50));
-      drain_stall[port] = 1'b0;
+    // second pass, every source on a region of 32 or 64 lines
+    for (int s = 0; s < SOURCES; s++)
+      set_region(s, 64 * s, s % 2);
+    load(EXPECT_OKAY);
+
+    // two flits wait for their slots while earlier lines of their slice
+    // are still to come, then the drains release one line at a time
+    stall_all(1'b1);
+    for (int s = 0; s < SOURCES; s++) begin
+      int ring;
+      int order[$];
+      ring  = 4 << (s % 2);
+      order = '{0, 1, 2, ring + 1, ring + 2};
+      for (int line = 3; line <= ring; line++)
+        order.push_back(line);
+      foreach (order[i])
+        for (int k = 0; k < SLICES; k++)
+          send_flit(s, SLICES * order[i] + k, rng.line());
+      next_offset[s] = SLICES * (ring + 3);
     end
+    wait_link_quiet(40);
+    drain_slowly(4000);
+
+    // reordered traffic, drains released a few lines at a time
+    set_ready(100);
+    for (int s = 0; s < SOURCES; s++)
+      send_reordered(s, 480, 32 << (s % 2), 15, 5);
+    while (queued_flits() != 0) begin
+      stall_all(1'b1);
+      wait_cycles(8 + rng.below(24));
+      for (int k = 0; k < SLICES; k++) begin
+        drain_stall[k]  = 1'b0;
+        drain_budget[k] = 1 + rng.below(4);
+      end
+      wait_cycles(2 + rng.below(10));
+    end
+    set_ready(100);
     wait_drained();
     expect_counters();
     end_run();
@@ -1063,6 +1108,24 @@ module age_tb;
       expect_value(ADDR_DUP_COUNT + 12'(4 * s), 32'h0);
     wait_cycles(220);
     set_ready(70);
+    wait_drained();
+    expect_counters();
+
+    // drains stalled and released in bursts, so that waiting flits see
+    // the drain pointer move by one line or by several
+    set_ready(100);
+    for (int s = 0; s < SOURCES; s++)
+      send_run(s, 400);
+    while (queued_flits() != 0) begin
+      stall_all(1'b1);
+      wait_cycles(20 + rng.below(40));
+      for (int k = 0; k < SLICES; k++) begin
+        drain_stall[k]  = 1'b0;
+        drain_budget[k] = 1 + rng.below(6);
+      end
+      wait_cycles(4 + rng.below(12));
+    end
+    set_ready(100);
     wait_drained();
     expect_counters();
 
@@ -1203,6 +1266,24 @@ module age_tb;
     wait_drained();
     expect_counters();
 
+    // copies right behind their flit, with drains ready and stalled
+    for (int pass = 0; pass < 2; pass++) begin
+      stall_all(pass == 1);
+      for (int s = 0; s < SOURCES; s++) begin
+        for (int i = 0; i < 16; i++) begin
+          int offset;
+          offset = next_offset[s];
+          send_run(s, 1);
+          for (int j = 0; j <= i % 3; j++)
+            send_flit(s, offset, rng.line());
+        end
+      end
+      wait_link_quiet(60);
+      stall_all(1'b0);
+      wait_drained();
+      expect_counters();
+    end
+
     // copies at the largest lag, a region below the next offset
     for (int s = 0; s < SOURCES; s++) begin
       send_flit(s, next_offset[s] - (32 << codes[s]), rng.line());
@@ -1250,21 +1331,40 @@ module age_tb;
     wait_drained();
     expect_counters();
 
-    // LOAD refused while one flit is on its way to a stalled drain
+    // LOAD refused while one flit is on its way to a stalled drain, in
+    // each slice and at each distance behind the flit
     set_ready(100);
-    for (int phase = 0; phase < 12; phase++) begin
-      int source;
-      int slice;
-      source = phase % SOURCES;
-      slice  = next_offset[source] % SLICES;
-      drain_stall[slice] = 1'b1;
-      send_run(source, 1);
-      while (queued(source) != 0)
-        @(posedge clk);
-      wait_cycles(phase + 1);
-      load(EXPECT_ERROR);
-      drain_stall[slice] = 1'b0;
-      wait_drained();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int trial = 0; trial < 36; trial++) begin
+        int          source;
+        int          phase;
+        age_transfer attempt;
+        source = (slice + trial) % SOURCES;
+        phase  = trial % 12;
+        drain_stall[slice] = 1'b1;
+        send_run(source, (slice - next_offset[source] % SLICES + SLICES) % SLICES + 1);
+        while (queued(source) != 0)
+          @(posedge clk);
+        wait_cycles(phase + 1);
+        if (trial >= 12 && trial < 24)
+          #(clk_ns * 0.5 * 1ns);
+        attempt = new(1'b1, ADDR_CTRL, 32'h1);
+
+        // In the last third the line leaves while the LOAD runs, and the
+        // flits after it show whether the pointers moved.
+        if (trial < 24) begin
+          attempt.want = EXPECT_ERROR;
+          ahb_run(attempt);
+          drain_stall[slice] = 1'b0;
+        end else begin
+          ahb_queue.push_back(attempt);
+          wait_cycles(phase + 2);
+          drain_stall[slice] = 1'b0;
+          ahb_wait(attempt);
+        end
+        send_run(source, 8);
+        wait_drained(2000, 8);
+      end
     end
     expect_counters();
 
@@ -1473,8 +1573,7 @@ module age_tb;
     probe.want = EXPECT_OKAY;
     ahb_run(probe);
     status_edges = probe.end_edge - probe.start_edge;
-    $display("FIGURE load_hclk_edges %0d", load_edges);
-    $display("FIGURE status_hclk_edges %0d", status_edges);
+    $display("LOAD takes %0d hclk edges, a status read %0d", load_edges, status_edges);
 
     // core reset in each phase of a LOAD
     for (int step = 0; step <= 2 * load_edges + 2; step++) begin
