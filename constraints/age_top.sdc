@@ -110,3 +110,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # synchronizers in clk and hclk, so it is bounded like a crossing.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The flow's own check wants an arrival on every input. The bound above
+# still governs every path from rst_n.
+set_input_delay 0 -clock clk [get_ports rst_n]
