@@ -11,3 +11,7 @@ SIMULATE_SCAN    = poppy sim -nospecify --threads $(CHECK_THREADS) --top scan_sh
 # ---- four-state reset check on RTL ------------------------------------------
 
 SIMULATE_XCHECK  = poppy sim -nospecify --threads $(CHECK_THREADS) --top reset_xcheck_tb
+
+# ---- latency bench on RTL ---------------------------------------------------
+
+SIMULATE_LATENCY = poppy sim -nospecify --threads $(CHECK_THREADS) --top age_latency_tb
