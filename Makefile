@@ -337,3 +337,71 @@ scan-shift-top:
 xcheck:
 	tb/reset_xcheck.sh $(CHECKS)/xcheck $(CELL_MODELS) "$(SIMULATE_XCHECK)" \
 	  $(call design_files,designs/age_top.json)
+
+# ==== checks on every landing =====================================================
+
+SIGNOFF_JOBS ?= 12
+CI_TOP       := build/ci-top
+
+# The top is synthesized here with bare slice black boxes, so that its
+# constraints can be judged before the slice is laid out.
+CI_CHECKS     = lock bench-top bench-slice mutants-slice mutants-top \
+                ci-slice floorplan-check-slice slvt-check scan-shift-slice \
+                early-slice early-top xcheck latency checks-fail-once
+
+.PHONY: ci test lock bench-top bench-slice mutants-slice mutants-top floorplan-check-slice \
+        slvt-check early-top latency checks-fail-once
+
+ci test:
+	scripts/run_checks.sh $(CI_CHECKS)
+
+lock:
+	signoff lock
+
+bench-top:
+	signoff run signoff/age_top.toml --only lock,design,bench --out build/signoff/ci-bench-top -j $(SIGNOFF_JOBS)
+
+bench-slice:
+	signoff run signoff/age_slice.toml --only lock,design,bench --out build/signoff/ci-bench-slice -j $(SIGNOFF_JOBS)
+
+mutants-slice:
+	signoff run signoff/age_slice.toml --only mutants --out build/signoff/ci-mutants-slice -j $(SIGNOFF_JOBS)
+
+mutants-top:
+	signoff run signoff/age_top.toml --only mutants --out build/signoff/ci-mutants-top -j $(SIGNOFF_JOBS)
+
+early-slice: slice-early
+
+early-top:
+	$(MAKE) $(CI_TOP)/1_synth.v TOP=$(CI_TOP) SLICE_LEF= SLICE_LIB=
+	signoff run signoff/age_top.toml --early $(CI_TOP)/1_synth.v --out build/signoff/ci-early-top -j $(SIGNOFF_JOBS)
+
+floorplan-check-slice: $(SLICE)/3_place.def
+	python3 scripts/check_floorplan.py --level age_slice --def $(SLICE)/3_place.def \
+	  --setup flow/age_slice/setup.tcl --chains $(SLICE)/scan_chains.txt
+
+slvt-check: $(SLICE)/3_place.v
+	$(MAKE) $(CI_TOP)/1_synth.v TOP=$(CI_TOP) SLICE_LEF= SLICE_LIB=
+	python3 scripts/check_slvt.py --level age_slice $(SLICE)/3_place.v
+	python3 scripts/check_slvt.py --level age_top $(CI_TOP)/1_synth.v
+
+# Each check of the project's own must fail on a bad input.
+checks-fail-once: $(SLICE)/3_place.def
+	scripts/checks_fail_once.sh
+
+# the scan shift and reset checks on a given chain list or top source
+scan-shift-slice-with:
+	$(scan_shift) --level slice --design age_slice --netlist $(SLICE)/3_place.v \
+	  --chains $(CHAINS_FILE) --work $(CHECKS)/fail-once-scan
+
+xcheck-with:
+	tb/reset_xcheck.sh $(CHECKS)/fail-once-xcheck $(CELL_MODELS) "$(SIMULATE_XCHECK)" \
+	  $(filter-out rtl/age_top.sv,$(call design_files,designs/age_top.json)) $(TOP_SOURCE)
+
+# pin to SRAM write and freed entry to credit counter, against their bounds
+latency:
+	mkdir -p $(CHECKS)/latency
+	$(SIMULATE_LATENCY) $(addprefix -v ,$(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)) \
+	  $(call design_files,designs/age_top.json) $(SRAM_MODEL) tb/age_ref_model.sv tb/age_latency_tb.sv \
+	  > $(CHECKS)/latency/simulation.log 2>&1 || { tail -n 20 $(CHECKS)/latency/simulation.log; exit 1; }
+	tclsh tb/check_latency.tcl $(CHECKS)/latency/simulation.log
