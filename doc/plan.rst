@@ -32,7 +32,7 @@ Item                    Name
 ======================= ===================================================
 Top level               ``age_top``
 Hardened partition      ``age_slice``, instances ``u_slice_0`` to ``u_slice_7``
-Shared sizes            package ``age_pkg`` (``QUEUE_DEPTH`` = 2)
+Shared sizes            package ``age_pkg`` (``QUEUE_DEPTH`` = 3)
 Core clock and reset    ``clk`` (943 ps), ``rst_n``
 Fabric clock and reset  ``hclk`` (2.0 ns, asynchronous to ``clk``), ``hresetn``
 Modes                   ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` = 1)
@@ -193,7 +193,7 @@ beyond its drain pointer, its queue holds ``QUEUE_DEPTH`` more, and about 5
 read lines sit in its read pipeline and drain path ahead of the pin. The
 replay rule of the link then lets another slice A receive lines up to one
 further region ahead before the port stops. A can therefore deliver up to
-2R + 2 + 5 = 263 lines that B has not, which contain at most 33 chunk ends
+2R + 3 + 5 = 264 lines that B has not, which contain at most 33 chunk ends
 when C = 64. Each count therefore runs from 0 to 34 and needs 6 bits. With
 sequential offsets the distance is about one region (17 chunks).
 
@@ -237,7 +237,8 @@ per 8 cycles, twice the demand, and the spare credit also absorbs two flits
 of one source that replay puts on one slice back to back. With
 ``QUEUE_DEPTH`` = 1 the loop carries 1 flit per 8 cycles, which matches the
 demand with no slack, so any further wait lowers the rate. Each further entry
-adds 7 x 138 = 966 flip-flops to each slice.
+adds 7 x 138 = 966 flip-flops to each slice. The depth was set to 3 after the
+first synthesis (section 12), so the loop carries 3 flits per 8 cycles.
 
 3.3 Throughput
 --------------
@@ -338,8 +339,30 @@ goes on landing and draining traffic with the configuration that it holds.
 6 Floorplan
 ===========
 
-The figures in this section are first-plan figures, derived before the first
-synthesis. They are replaced by the figures of the synthesized slice and top.
+Sections 6.1 to 6.3 give the first-plan figures, derived before the first
+synthesis. The table below compares them with the outlines as laid out. The
+slice grew wider because its first outline, set by the pin column and the
+bank row, left the 855 pins beside the bank row a strip of 16.6 um, and
+global routing then overflowed on 35% of the die. A west channel of 38.7 um
+for those pins and a channel of 8.1 um above the bank row, both kept free of
+logic, cleared it. The top follows from the wider slice.
+
+=============================== ================ ================
+Item                            First plan       As laid out
+=============================== ================ ================
+Slice outline (um)              135.2 x 130.1    157.248 x 129.6
+Slice utilization               54%              52.2%
+Top outline (um)                345 x 600        385.344 x 589.680
+Spine width (um)                60               60.48
+South band height (um)          40               41.04
+Row channels (um)               10               8.64
+=============================== ================ ================
+
+The slice height is set by its 1,278 pins on M4 at 0.096 um (122.7 um, with
+margins 129.6 um). Its width is the largest of the width for 54%
+utilization, the bank row with its logic strips, and the west pin channel,
+rounded to 1.728 um, a whole number of M5 and M7 pitches and sites. The
+figures as laid out come from the layout records in the runs folder.
 
 6.1 Slice outline
 -----------------
@@ -623,7 +646,7 @@ Scan chains                      8                         4
 Throughput                                                 at least 6.65 flits per cycle
 ================================ ========================= =========================
 
-``QUEUE_DEPTH`` moves the slice size the most. It is planned at 2 and
-accepted from 1 to 3, and is set after the first synthesis to bring the slice
-nearest 24,000 cells while the workload run still reaches 6.65 flits per
-cycle.
+``QUEUE_DEPTH`` moves the slice size the most. It was planned at 2 and is
+accepted from 1 to 3. The first synthesis gave 17,959 slice cells at 2 and
+21,612 at 3, so it was set to 3, the value nearest 24,000 cells. The workload
+run still reaches 7.0 flits per cycle.
