@@ -10,8 +10,9 @@ to the interface that followed were reviewed in the same way. This document
 keeps the result.
 
 Bench runs are named by their plusargs (``test=NAME``). Cases that the
-testbench cannot show, such as timing and placement, name the later run that
-covers them. None of these runs had been made when this table was written.
+testbench cannot show, such as timing and placement, name the run that
+covers them, and the runs folder keeps its record. Every bench run named
+below passes on the RTL of the first full layout.
 
 1 Review of the architecture
 ============================
@@ -36,7 +37,7 @@ The findings of the first review are listed below.
      - high
      - The drain read takes its bank first and writes use the other three. A
        write waits at most two cycles, which the per-slice credit loop with
-       ``QUEUE_DEPTH`` = 2 covers.
+       ``QUEUE_DEPTH`` = 2 covers, and the design uses 3.
      - ``test=stall``, ``test=replay``, ``test=workload``
    * - R2
      - Region of 32 lines with the drain stalled for 48 cycles. Flits that
@@ -49,8 +50,8 @@ The findings of the first review are listed below.
        duplicates are dropped, at the queue head, and each flit returns one
        slice credit. The link's largest replay distance must be below the
        region.
-     - ``test=stall``, ``test=duplicate``, deadlock check of the protocol
-       model (not yet run)
+     - ``test=stall``, ``test=duplicate``, deadlock check of the message
+       model, which passes at a reduced size (one source, two link credits)
    * - R3
      - Ring full with the drain stalled. Line 4 of a 4-line ring found bit 0
        still set by undrained line 0, so the head pointer ran on past
@@ -58,7 +59,8 @@ The findings of the first review are listed below.
      - high
      - A slot is written only while the line is less than a region ahead of
        the drain pointer, and lines are marked at the SRAM write.
-     - ``test=full_ring``, slice pipeline model (not yet run)
+     - ``test=full_ring``, slice pipeline model, which passes at two
+       sources, a ring of two lines and one queue entry
    * - R4
      - The PDK's SRAM model ORs each write into the old word and drives X on
        its output when not enabled. After the first region wrap the drain
@@ -67,8 +69,8 @@ The findings of the first review are listed below.
      - The SRAM wrapper is simulated with the project's model of the macro,
        in which a write replaces the word. Read data is registered in the
        cycle after the read.
-     - ``test=workload`` and each run that wraps a region on RTL, netlist
-       runs of the bench at sign-off (not yet run)
+     - ``test=workload`` and each run that wraps a region on RTL, and the
+       netlist runs of the bench in the slice's sign-off
    * - R5
      - ``hresetn`` rises and the master's first transfer is sampled two edges
        later. A two-stage synchronizer still held the slave in reset, and the
@@ -103,7 +105,7 @@ The findings of the first review are listed below.
      - The capture register is one of the four ingress entries, and the
        second spine station is removed (R9). The first synthesis settles the
        count against the ceiling of 32,000 cells.
-     - first synthesis of the top (not yet run)
+     - first synthesis of the top, 21,656 own cells and 8,641 registers
    * - R9
      - Row 3 is reached from S0 in about 525 ps, so a second spine station
        spent one edge of the 6-cycle write bound and 994 flip-flops for no
@@ -111,8 +113,8 @@ The findings of the first review are listed below.
      - low
      - All rows take the broadcast from S0. The write is issued at edge 5,
        and the spare edge is held for a station if routed timing needs one.
-     - latency bench (not yet run), placed and flat timing of the top (not
-       yet run)
+     - latency bench, 5 edges to the write in every slice; flat timing of
+       the routed top, which still misses (listed as pending)
 
 2 Review of the interface changes
 =================================
@@ -149,7 +151,8 @@ Pyroxenite-AGE interface specification.
      - The fabric logic is reset only while both ``hresetn`` and its two-flop
        synchronized copy are low. Assertion is then synchronous, and release
        still takes effect in the first cycle.
-     - ``test=fabric_reset``, crossing check at sign-off (not yet run)
+     - ``test=fabric_reset``; the crossing check accepts the raw
+       ``hresetn`` path on its written reason only
    * - R12
      - A line lands behind a gap in its slice. No flit is in flight and the
        drain outputs are empty, so the top accepts a LOAD, which resets the
@@ -192,4 +195,38 @@ reason.
        of the period of each other, and the integration notes give their
        insertion delay.
      - port budget and port-register skew checks at sign-off on the routed
-       top (not yet run)
+       top, whose clocks check passes with 19.7 ps of port skew
+
+4 Findings of the protocol models
+=================================
+
+The protocol models found the two cases below in the interface as first
+written. Both were fixed in the interface specification before the RTL
+relied on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The link rule allowed offset o once every offset below o - S had
+       been presented, so offset S could arrive before offset 0. It waited at
+       its queue head for the slot of line 0 and held offset 0 in the
+       ingress buffer behind it, and the engine deadlocked after 15 events.
+     - high
+     - The link presents offset o only after every offset up to and
+       including o - S, so the line a flit waits for is always ahead of it.
+     - message model; ``test=replay`` at the largest allowed distance
+   * - M2
+     - A core leaving reset saw the LOAD request low only because its
+       synchronizer had not yet passed the request, and then took a request
+       raised before the reset.
+     - medium
+     - The core's request synchronizer has no reset, so the request seen
+       after a core reset is the fabric's true level.
+     - message model; ``test=handshake_reset``
