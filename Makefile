@@ -405,3 +405,18 @@ latency:
 	  $(call design_files,designs/age_top.json) $(SRAM_MODEL) tb/age_ref_model.sv tb/age_latency_tb.sv \
 	  > $(CHECKS)/latency/simulation.log 2>&1 || { tail -n 20 $(CHECKS)/latency/simulation.log; exit 1; }
 	tclsh tb/check_latency.tcl $(CHECKS)/latency/simulation.log
+
+# ==== full sign-off ==================================================================
+
+# Both levels from a clean checkout to GDS, the sign-off command on each
+# level in turn, then the project's own checks. Outside CI.
+OWN_CHECKS = floorplan-check-slice slvt-check scan-shift-slice scan-shift-top xcheck \
+             latency flat-timing bus-plan-check checks-fail-once
+
+.PHONY: signoff
+signoff:
+	$(MAKE) views picture
+	signoff run signoff/age_slice.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) top-gds top-route-picture
+	signoff run signoff/age_top.toml -j $(SIGNOFF_JOBS)
+	scripts/run_checks.sh $(OWN_CHECKS)
