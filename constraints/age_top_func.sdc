@@ -77,22 +77,25 @@ set_output_delay {*}$fabric -min 0    $ahb_outputs
 set_input_delay  {*}$core -max 0 [get_ports scan_en]
 set_input_delay  {*}$core -min 0 [get_ports scan_en]
 
-# Scan data carries nothing at clk. It is held to 100 ps outside so
-# that the wires up the spine to the slices' chains fit in the period.
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# Scan data carries nothing while scan_en is low. It is held to 100 ps
+# outside so that the wires up the spine to the slices' chains fit in the
+# period. Chain 0 starts on the hclk flops, so scan_in[0] is timed on hclk
+# and the other scan ports on clk, where their chains start and end.
+set fabric_scan_inputs [get_ports {scan_in[0]}]
+set core_scan_inputs   {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne {scan_in[0]}} {
+    lappend core_scan_inputs $port
+  }
+}
+set scan_outputs       [get_ports scan_out*]
 
-set_input_delay  {*}$core -max 100 $scan_inputs
-set_input_delay  {*}$core -min 0   $scan_inputs
-set_output_delay {*}$core -max 100 $scan_outputs
-set_output_delay {*}$core -min 0   $scan_outputs
-
-# A chain may start or end on hclk flops, so scan data is timed against
-# hclk as well.
-set_input_delay  {*}$fabric -max 100 -add_delay $scan_inputs
-set_input_delay  {*}$fabric -min 0   -add_delay $scan_inputs
-set_output_delay {*}$fabric -max 100 -add_delay $scan_outputs
-set_output_delay {*}$fabric -min 0   -add_delay $scan_outputs
+set_input_delay  {*}$core   -max 100 $core_scan_inputs
+set_input_delay  {*}$core   -min 0   $core_scan_inputs
+set_input_delay  {*}$fabric -max 100 $fabric_scan_inputs
+set_input_delay  {*}$fabric -min 0   $fabric_scan_inputs
+set_output_delay {*}$core   -max 100 $scan_outputs
+set_output_delay {*}$core   -min 0   $scan_outputs
 
 # ======================================================================
 # Crossings and asynchronous reset

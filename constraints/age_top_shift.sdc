@@ -35,7 +35,18 @@ set fabric [at_mean_arrival hclk]
 # Core clock ports
 # ======================================================================
 
-set core_inputs  [get_ports {rx*_valid rx*_line* rx*_data* drain*_ready scan_en scan_in*}]
+# Chain 0 starts on the hclk flops and every other chain on clk flops, so
+# scan_in[0] is timed on hclk and the other scan ports on clk. Every chain
+# ends on a clk flop.
+set fabric_scan_inputs [get_ports {scan_in[0]}]
+set core_scan_inputs   {}
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne {scan_in[0]}} {
+    lappend core_scan_inputs $port
+  }
+}
+
+set core_inputs  [concat [get_ports {rx*_valid rx*_line* rx*_data* drain*_ready scan_en}] $core_scan_inputs]
 set core_outputs [get_ports {rx*_credit drain*_valid drain*_src* drain*_line* drain*_data* scan_out*}]
 
 set_input_delay  {*}$core -max 3000 $core_inputs
@@ -47,7 +58,7 @@ set_output_delay {*}$core -min 0    $core_outputs
 # Fabric clock ports
 # ======================================================================
 
-set fabric_inputs  [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}]
+set fabric_inputs  [concat [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready}] $fabric_scan_inputs]
 set fabric_outputs [get_ports {hrdata* hreadyout hresp}]
 
 set_input_delay  {*}$fabric -max 3000 $fabric_inputs
@@ -55,27 +66,21 @@ set_input_delay  {*}$fabric -min 0    $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0    $fabric_outputs
 
-# A chain may start or end on hclk flops, so scan data is timed against
-# hclk as well.
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-
-set_input_delay  {*}$fabric -max 3000 -add_delay $scan_inputs
-set_input_delay  {*}$fabric -min 0    -add_delay $scan_inputs
-set_output_delay {*}$fabric -max 3000 -add_delay $scan_outputs
-set_output_delay {*}$fabric -min 0    -add_delay $scan_outputs
-
 # ======================================================================
 # Crossings and asynchronous reset
 # ======================================================================
 
-# The functional crossings keep their bound of one clk period in shift,
-# and so does a chain that changes clock through a lockup latch.
+# The functional crossings keep their bound of one clk period in shift.
+# Chain 0 crosses from hclk to clk through the lockup latch, which opens
+# on the low phase of hclk. Both shift clocks come from the tester at the
+# same 10 ns, so that path is left out of the bound and keeps its hold
+# check, which the latch is there to meet.
 set crossing_bound 943
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set fabric_flops [all_registers -clock hclk -edge_triggered -cells]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_flops    -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from $fabric_flops    -to [get_clocks clk]
 
 # rst_n is asynchronous and reaches only the first stages of its
 # synchronizers in clk and hclk, so it is bounded like a crossing.
