@@ -37,19 +37,48 @@ if {[info exists ::env(FLAT_MODE)]} {
   read_verilog $::env(TOP_NETLIST)
   link_design -hier age_top
 
-  set ::clock_tree_built 1
-  read_sdc $::env(FLAT_SDC_$mode)
-  set_propagated_clock [all_clocks]
-
   # The SRAM has a typical view only, so it takes a 10% derate at every
   # corner, as in the slice's own constraints.
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
+  # parasitics ahead of the budgets
   read_spef $::env(TOP_SPEF)
   for {set k 0} {$k < $slice_count} {incr k} {
     read_spef -path u_slice_$k $::env(SLICE_SPEF)
   }
+
+  # Port budgets count from the mean arrival at the top's own registers,
+  # as in sign-off, where each slice is a macro. The slices' registers
+  # outnumber the top's six to one and stand 48.8 ps behind them at FF,
+  # so they are kept out of the mean.
+  proc top_registers_only {command code result operation} {
+    if {[file tail [lindex $command end]] ne "sdc.tcl"} return
+    if {[info commands ::clock_arrival::every_sink] ne ""} {
+      rename ::clock_arrival::every_sink {}
+    }
+    rename ::clock_arrival::sinks ::clock_arrival::every_sink
+    proc ::clock_arrival::sinks {clock} {
+      set found {}
+      dict for {corner pins} [every_sink $clock] {
+        dict for {pin time} $pins {
+          if {![string match u_slice_* [get_full_name $pin]]} {
+            dict set found $corner $pin $time
+          }
+        }
+      }
+      return $found
+    }
+  }
+  trace add execution source leave top_registers_only
+
+  set ::clock_tree_built 1
+  read_sdc $::env(FLAT_SDC_$mode)
+  set_propagated_clock [all_clocks]
+
+  # The loads of the constraints reach the port nets only once their
+  # parasitics are read again.
+  read_spef $::env(TOP_SPEF)
 
   set worst {}
   foreach delay {max min} {
