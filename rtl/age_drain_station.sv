@@ -41,15 +41,11 @@ module age_drain_station
   logic                  ready_q;
   logic                  accept;
   logic                  leave;
-  logic                  head_load;
-  logic                  skid_load;
   logic                  head_valid_next;
   logic                  skid_valid_next;
 
-  assign accept    = slice_valid & ready_q;
-  assign leave     = head_valid_q & drain_ready;
-  assign head_load = (~head_valid_q | drain_ready) & (skid_valid_q | accept);
-  assign skid_load = accept & head_valid_q & (~drain_ready | skid_valid_q);
+  assign accept = slice_valid & ready_q;
+  assign leave  = head_valid_q & drain_ready;
 
   always_comb begin
     head_valid_next = head_valid_q;
@@ -82,38 +78,49 @@ module age_drain_station
   // Entries
   // ====================================================================
 
-  logic                  head_clk;
-  logic                  skid_clk;
+  logic                  write_q;
+  logic                  read_q;
   logic [ENTRY_BITS-1:0] slice_entry;
-  logic [ENTRY_BITS-1:0] head_q;
-  logic [ENTRY_BITS-1:0] skid_q;
+  logic [ENTRY_BITS-1:0] entry_q [2];
+  logic [ENTRY_BITS-1:0] head_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+      read_q  <= 1'b0;
+    end else begin
+      write_q <= write_q ^ accept;
+      read_q  <= read_q ^ leave;
+    end
+  end
 
   assign slice_entry = {slice_chunk_end, slice_src, slice_line, slice_data};
 
-  age_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  // While ready_q is high the entry at write_q is free, so it takes the
+  // slice's lines every cycle and write_q moves only on an accepted one.
+  // slice_valid and drain_ready then reach no clock gate enable.
+  for (genvar i = 0; i < 2; i++) begin : gen_entry
+    logic entry_clk;
 
-  age_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+    age_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (ready_q & (write_q == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
-  always_ff @(posedge head_clk) begin
-    head_q <= skid_valid_q ? skid_q : slice_entry;
+    always_ff @(posedge entry_clk) begin
+      entry_q[i] <= slice_entry;
+    end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_q <= slice_entry;
-  end
-
+  assign head_entry  = entry_q[read_q];
   assign drain_valid = head_valid_q;
-  assign {drain_src, drain_line, drain_data} = head_q[ENTRY_BITS-2:0];
+  assign {drain_src, drain_line, drain_data} = head_entry[ENTRY_BITS-2:0];
+
+  // write entry free, pointers in step with the count
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ready_q && skid_valid_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_q ^ read_q) == (head_valid_q ^ skid_valid_q));
 
   // ====================================================================
   // Chunk end report
@@ -126,7 +133,7 @@ module age_drain_station
     if (!rst_n) begin
       chunk_valid_q <= 1'b0;
     end else begin
-      chunk_valid_q <= leave & head_q[ENTRY_BITS-1];
+      chunk_valid_q <= leave & head_entry[ENTRY_BITS-1];
     end
   end
 
