@@ -70,13 +70,14 @@ set_output_delay {*}$fabric -min 0    $fabric_outputs
 # Crossings and asynchronous reset
 # ======================================================================
 
+set crossing_bound 943
+set fabric_flops   [all_registers -clock hclk -edge_triggered -cells]
+
 # The functional crossings keep their bound of one clk period in shift.
 # Chain 0 crosses from hclk to clk through the lockup latch, which opens
 # on the low phase of hclk. Both shift clocks come from the tester at the
 # same 10 ns, so that path is left out of the bound and keeps its hold
 # check, which the latch is there to meet.
-set crossing_bound 943
-set fabric_flops [all_registers -clock hclk -edge_triggered -cells]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from $fabric_flops    -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
