@@ -55,16 +55,11 @@ set_output_delay {*}$outside -min 0   $spine_outputs
 
 # scan_en stays free here so that placement and the tree repair the
 # shift paths as well. The sign-off modes hold it by case analysis.
-# It changes only between shift and functional operation, with the
-# clocks at 10 ns, so at this period it takes only what the top's
-# enable tree needs, and repair no longer chases its paths.
 # The first flop of a chain can sit on a gated branch with a short
 # clock, so scan data takes the spine budget and not a tighter one.
-set scan_inputs  [get_ports scan_in*]
+set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}$outside -max 200 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set_input_delay  {*}$outside -max 550 $scan_inputs
 set_input_delay  {*}$outside -min 0   $scan_inputs
 set_output_delay {*}$outside -max 550 $scan_outputs
