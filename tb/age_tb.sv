@@ -1307,7 +1307,7 @@ module age_tb;
   // Run load: transfers without LOAD, refused and clamped LOADs
   // ------------------------------------------------------------------
   task automatic test_load();
-    cycle_limit = 30000;
+    cycle_limit = 60000;
     start_engine(3, 8);
     set_ready(90);
 
@@ -1332,27 +1332,54 @@ module age_tb;
     expect_counters();
 
     // LOAD refused while one flit is on its way to a stalled drain, in
-    // each slice and at each distance behind the flit
+    // each slice, from each source while the flit is still in the spine,
+    // and at each later distance behind the flit
     set_ready(100);
     for (int slice = 0; slice < SLICES; slice++) begin
-      for (int trial = 0; trial < 36; trial++) begin
+      for (int trial = 0; trial < 44; trial++) begin
         int          source;
         int          phase;
+        bit          early;
+        bit          shifted;
+        bit          leaves;
         age_transfer attempt;
-        source = (slice + trial) % SOURCES;
-        phase  = trial % 12;
+        early   = trial < 14;
+        source  = early ? trial / 2 : (slice + trial) % SOURCES;
+        phase   = early ? trial % 2 : trial < 26 ? trial - 14 : trial < 32 ? trial - 26 : trial - 32;
+        shifted = trial >= 26 && trial < 32;
+        leaves  = trial >= 32;
+        attempt = new(1'b1, ADDR_CTRL, 32'h1);
+
+        // The LOAD is issued half an hclk cycle before the flit, which
+        // still reaches the pin ahead of the address phase.
+        if (early) begin
+          if (next_offset[source] % SLICES != slice) begin
+            send_run(source, (slice - next_offset[source] % SLICES + SLICES) % SLICES);
+            wait_drained(2000, 4);
+          end
+          drain_stall[slice] = 1'b1;
+          @(negedge hclk);
+          attempt.want = EXPECT_ERROR;
+          ahb_queue.push_back(attempt);
+          wait_cycles(phase);
+          send_run(source, 1);
+          ahb_wait(attempt);
+          drain_stall[slice] = 1'b0;
+          wait_drained(2000, 8);
+          continue;
+        end
+
         drain_stall[slice] = 1'b1;
         send_run(source, (slice - next_offset[source] % SLICES + SLICES) % SLICES + 1);
         while (queued(source) != 0)
           @(posedge clk);
         wait_cycles(phase + 1);
-        if (trial >= 12 && trial < 24)
+        if (shifted)
           #(clk_ns * 0.5 * 1ns);
-        attempt = new(1'b1, ADDR_CTRL, 32'h1);
 
-        // In the last third the line leaves while the LOAD runs, and the
-        // flits after it show whether the pointers moved.
-        if (trial < 24) begin
+        // When the line leaves while the LOAD runs, the flits after it
+        // show whether the pointers moved.
+        if (!leaves) begin
           attempt.want = EXPECT_ERROR;
           ahb_run(attempt);
           drain_stall[slice] = 1'b0;
@@ -1361,8 +1388,8 @@ module age_tb;
           wait_cycles(phase + 2);
           drain_stall[slice] = 1'b0;
           ahb_wait(attempt);
+          send_run(source, 8);
         end
-        send_run(source, 8);
         wait_drained(2000, 8);
       end
     end
