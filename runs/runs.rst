@@ -18,4 +18,6 @@ slice_route_first (7)    0caa9aa slice views                -19.5    -1,669   +7
 top_route_first (1)      -       top   fill                 -        -        -         1 gcell edge                 0   -
 top_route_first (2)      e8d692b top   ECO, assembled GDS   -70.9    -527     +6.2      none                         0   7,310 um2, 76.1%
 top_route_first (3)      8cda74f top   ECO, assembled GDS   -44.5    -192     +5.6      none                         0   7,103 um2, 76.0%
+top_close (3)            06e5544 top   sign-off slack       -18.8    -37      +5.6      none                         0   7,103 um2, 76.0%
+top_close (4)            7a1aab3 top   detail route, failed -        -        -         none                         46  7,421 um2, 76.2%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
