@@ -318,7 +318,9 @@ STATUS.IDLE is 1 when the core is idle as defined for LOAD.
 STATUS.LINK_ENABLED is 1 from the first accepted LOAD after a core reset until the
 next core reset. CHUNK_COUNT<s> and DUP_COUNT<s> count up by one for each
 completed chunk and each dropped duplicate, wrap at 2^16, and are cleared by
-a core reset and by an accepted LOAD.
+a core reset and by an accepted LOAD. A count takes its event at most 4
+``clk`` cycles after the line is accepted at its drain pin or the duplicate
+is dropped.
 
 6 Resets
 ========
@@ -352,9 +354,11 @@ reset from ``rst_n`` falling until the core is running again, up to 8
 A fabric reset returns the AHB slave and the handshake control to their
 reset values. The staging registers keep their values, and the core domain
 goes on landing and draining traffic with the configuration that it holds.
-The fabric reset takes effect two ``hclk`` edges after ``hresetn`` falls and
-ends at the first ``hclk`` edge at which ``hresetn`` is high. A transfer in
-the first cycle after ``hresetn`` rises is accepted. A LOAD that is cut off
+The slave's outputs are idle from the second ``hclk`` edge after ``hresetn``
+falls, and its state is reset from the third, because the assertion passes
+a two-stage synchronizer. The reset ends at the first ``hclk`` edge at
+which ``hresetn`` is high. A transfer in the first cycle after ``hresetn``
+rises is accepted. A LOAD that is cut off
 by a fabric reset may or may not be taken by the core, and it always takes
 the staged values. An AHB transfer that is in progress when ``hresetn`` falls
 may complete in the two cycles before the reset takes effect, or be lost,
