@@ -138,10 +138,14 @@ all between x = 162.0 and 163.4 um and y = 32.2 and 41.2 um::
   [ERROR RCX-0577] 34 faults of the layout; no parasitics are kept.
 
 A second detailed route from that database swung between 16 and 181
-markers. The drain station change therefore stands on the bench and the
-flow's global route figures alone. The spine foot needs room (a wider
-band under the spine, or the read mux moved away from the spine edge)
-before the fourth layout can be finished.
+markers and was stopped. To separate the causes, the old drain station
+was built again with the new constraints and the same slice views. Its
+clock tree stage ended at -65.4 ps, as run 3 did, and its global route
+put the same area at 133%. The crowding at the spine foot therefore
+comes with the new constraints or the current slice views (whose LEF is
+unchanged), and not with the drain station. The drain station change
+stands on the bench and on the flow's figures through global route, and
+the spine foot needs room before a fourth layout can be finished.
 
 4 Bus plan
 ==========
