@@ -55,7 +55,10 @@ views)::
   fail setup/func/SS: -0.018822 ns (at least 0), u_slice_7/drain_data[56] to u_drain_7.head_q[56]$_DFF_P_/D; 3 of 26567 endpoints miss
 
 About 100 ps of that path is the mux in front of the head register,
-which section 3 removes.
+which section 3 removes. Sign-off's record of the exceptions shows the
+bound from ``hclk`` to ``clk`` covering 88 endpoints in the functional
+mode and 87 in shift, the one left out being the SI pin behind
+``scan_lockup_0``.
 
 2 Flat timing
 =============
