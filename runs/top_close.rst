@@ -46,8 +46,9 @@ func, worst scan output        -44.5           met
 func, worst endpoint           -44.5           -18.8
 ============================== =============== ===============
 
-Sign-off's slack check on the third layout with the new constraints then
-passed 35 of its 36 items, every shift item among them. The one failure
+Sign-off's checks on the third layout with the new constraints then
+passed the sdc (23 items), constrained (19) and exceptions (3) checks,
+and 35 of the 36 slack items, every shift item among them. The one failure
 is the functional setup of three ``u_drain_7`` data inputs, at -18.8 ps
 with the slice views of the current slice build (-9.5 ps with the older
 views)::
