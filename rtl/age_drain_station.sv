@@ -118,9 +118,19 @@ module age_drain_station
   assign drain_valid = head_valid_q;
   assign {drain_src, drain_line, drain_data} = head_entry[ENTRY_BITS-2:0];
 
+  // The checks start once a reset has been seen, because a random start
+  // state breaks them in the cycles before the reset reaches this unit.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // write entry free, pointers in step with the count
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(ready_q && skid_valid_q));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_q ^ read_q) == (head_valid_q ^ skid_valid_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(ready_q && skid_valid_q));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) (write_q ^ read_q) == (head_valid_q ^ skid_valid_q));
 
   // ====================================================================
   // Chunk end report

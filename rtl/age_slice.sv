@@ -301,8 +301,18 @@ module age_slice
     end
   end
 
+  // The checks start once a reset has been seen, because a random start
+  // state breaks them in the cycles before the reset reaches this unit.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // a LOAD is taken only while the slice is idle
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(load && !(&queue_empty)));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) !(load && !(&queue_empty)));
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;

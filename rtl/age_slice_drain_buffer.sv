@@ -212,8 +212,18 @@ module age_slice_drain_buffer
 
   assign empty = !fetch_valid && !drain_valid && !hold_any;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(hold_push && !hold_pop && hold_count == 2'd3));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue && credits == 3'd0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fetch_valid && hold_count == 2'd3));
+  // The checks start once a reset has been seen, because a random start
+  // state breaks them in the cycles before the reset reaches this unit.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(hold_push && !hold_pop && hold_count == 2'd3));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(issue && credits == 3'd0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(fetch_valid && hold_count == 2'd3));
 
 endmodule

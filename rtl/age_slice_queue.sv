@@ -200,9 +200,19 @@ module age_slice_queue
 
   assign empty = !lane_valid && !occupied[0];
 
+  // The checks start once a reset has been seen, because a random start
+  // state breaks them in the cycles before the reset reaches this unit.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The top's per-slice credits keep the queue from overflowing, and a
   // LOAD is taken only while the slice is idle.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lane_valid && !pop && occupied[QUEUE_DEPTH-1]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant && !head_want));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(lane_valid && !pop && occupied[QUEUE_DEPTH-1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(grant && !head_want));
 
 endmodule
