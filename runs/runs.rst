@@ -20,4 +20,6 @@ top_route_first (2)      e8d692b top   ECO, assembled GDS   -70.9    -527     +6
 top_route_first (3)      8cda74f top   ECO, assembled GDS   -44.5    -192     +5.6      none                         0   7,103 um2, 76.0%
 top_close (3)            06e5544 top   sign-off slack       -18.8    -37      +5.6      none                         0   7,103 um2, 76.0%
 top_close (4)            7a1aab3 top   detail route, failed -        -        -         none                         46  7,421 um2, 76.2%
+slice_signoff (1)        177b8c8 slice whole sign-off       +11.9    0        +9.0      none                         0   -, 51.8%
+slice_signoff (3)        d8e8fe4 slice SIGNOFF PASS         +11.9    0        +9.0      none                         0   -, 51.8%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
