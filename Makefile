@@ -182,7 +182,7 @@ top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(LAYOUT) flow/age_top/$(1).t
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-cts top-route top-fill top-final \
-        top-gds top-route-picture bus-plan-check flat-timing
+        top-gds top-route-picture bus-plan-check flat-timing power-sources power-sources-check
 
 top: top-gds
 top-synth: $(TOP)/1_synth.v
@@ -274,6 +274,13 @@ $(TOP)/final.gds: $(call top_inputs,$(TOP)/final.def $(SLICE_GDS) flow/age_top/m
 bus-plan-check: $(TOP)/final.def
 	python3 scripts/check_bus_plan.py --def $(TOP)/final.def --plan doc/bus_plan.csv --slice-lef $(SLICE_LEF)
 
+# The bump feed points of the top's sign-off follow its routed mesh.
+power-sources: $(TOP)/final.def
+	python3 scripts/power_sources.py $(TOP)/final.def signoff/age_top.toml
+
+power-sources-check: $(TOP)/final.def
+	python3 scripts/power_sources.py $(TOP)/final.def signoff/age_top.toml --check
+
 SLICE_NETLIST ?= $(SLICE)/final.v
 SLICE_SPEF    ?= $(SLICE)/final.spef
 
@@ -345,11 +352,12 @@ CI_TOP       := build/ci-top
 
 # The top is synthesized here with bare slice black boxes, so that its
 # constraints can be judged before the slice is laid out.
-CI_CHECKS     = lock bench-top bench-slice mutants-slice mutants-top \
+CI_CHECKS     = lock bench-top bench-slice coverage-top coverage-slice mutants-slice mutants-top \
                 ci-slice floorplan-check-slice slvt-check scan-shift-slice \
                 early-slice early-top xcheck latency checks-fail-once
 
-.PHONY: ci test lock bench-top bench-slice mutants-slice mutants-top floorplan-check-slice \
+.PHONY: ci test lock bench-top bench-slice coverage-top coverage-slice mutants-slice mutants-top \
+        floorplan-check-slice \
         slvt-check early-top latency checks-fail-once
 
 ci test:
@@ -363,6 +371,12 @@ bench-top:
 
 bench-slice:
 	signoff run signoff/age_slice.toml --only lock,design,bench --out build/signoff/ci-bench-slice -j $(SIGNOFF_JOBS)
+
+coverage-top:
+	signoff run signoff/age_top.toml --only coverage --out build/signoff/ci-coverage-top -j $(SIGNOFF_JOBS)
+
+coverage-slice:
+	signoff run signoff/age_slice.toml --only coverage --out build/signoff/ci-coverage-slice -j $(SIGNOFF_JOBS)
 
 mutants-slice:
 	signoff run signoff/age_slice.toml --only mutants --out build/signoff/ci-mutants-slice -j $(SIGNOFF_JOBS)
@@ -417,6 +431,6 @@ OWN_CHECKS = floorplan-check-slice slvt-check scan-shift-slice scan-shift-top xc
 signoff:
 	$(MAKE) views picture
 	signoff run signoff/age_slice.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) top-gds top-route-picture
+	$(MAKE) top-gds top-route-picture power-sources-check
 	signoff run signoff/age_top.toml -j $(SIGNOFF_JOBS)
 	scripts/run_checks.sh $(OWN_CHECKS)

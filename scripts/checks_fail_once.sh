@@ -77,5 +77,10 @@ else
     make --no-print-directory xcheck-with TOP_SOURCE="$work/rtl/age_top.sv"
 fi
 
+# ---- bump feed points -----------------------------------------------------------
+
+expect_failure power_sources "other feed points" \
+  python3 scripts/power_sources.py tests/cases/power_mesh.def tests/cases/power_sources_stale.toml --check
+
 echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
 [ "$failed" -eq 0 ]
