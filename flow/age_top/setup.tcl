@@ -41,7 +41,7 @@ set slice_count         8
 set column_rows         4
 set spine_width         60.0
 set spine_track_use     0.65
-set band_height         40.0
+set band_height         47.0
 set channel_height      10.0
 set edge_margin         5.0
 set north_margin        4.0
@@ -70,7 +70,7 @@ set mesh_offset         3.000
 
 set place_density       0.55
 set station_cells       u_spine_s0.*
-set station_height      13.5
+set station_height      19.0
 set setup_margin        0
 
 # ---- scan ---------------------------------------------------------------------------
