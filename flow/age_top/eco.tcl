@@ -120,11 +120,7 @@ write_db  $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat [list $tap_cell] $decap_cells $fill_cells] $build_dir/final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/final.spef
-}
+read_routed_parasitics $build_dir/final.spef
 check_top_constraints eco
 report_corner_timing $report_dir/eco_after.txt $timing_corners
 report_placed_timing eco

@@ -34,13 +34,7 @@ write_verilog -remove_cells [concat [list $tap_cell] $decap_cells $fill_cells] $
 
 # ---- extraction and timing ----------------------------------------------------------
 
-# ASAP7 has one set of extraction rules, so both corners read the same
-# parasitics, each by its own read.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_route.spef
-foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/6_route.spef
-}
+read_routed_parasitics $build_dir/6_route.spef
 
 check_top_constraints finish
 report_corner_timing $report_dir/finish_corners.txt $timing_corners

@@ -49,6 +49,12 @@ set macro_lef_files [list $platform_dir/lef/fakeram_256x128.lef]
 # ---- layout views ---------------------------------------------------------
 
 set extraction_rules $platform_dir/rcx_patterns.rules
+
+# The technology LEF gives the cut layers no resistance, so extraction
+# counts every via as 0 ohm. These are the platform's via resistances in
+# ohm, which sign-off's extraction also applies. Without them the spine
+# clock trunk of the top timed 57 ps faster than at sign-off.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set klayout_tech     $platform_dir/KLayout/asap7.lyt
 set cell_gds_files   {}
 set fill_cells       {}

@@ -54,6 +54,9 @@ proc save_stage {name} {
 # through a SPEF file, since extraction alone leaves timing on its
 # estimates. The kit has one set of rules, so one file serves all corners.
 proc read_routed_parasitics {spef} {
+  foreach {layer ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $spef
   foreach corner [sta::corners] {
