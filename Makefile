@@ -177,7 +177,7 @@ TOP_ENV       = DESIGN=age_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) THREADS=$(TO
 top_inputs    = $(addprefix $(TOP)/stamps/,$(addsuffix .sha,$(1) $(SLICE_LEF) $(SLICE_LIB) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_top/setup.tcl))
 routed_inputs = $(call top_inputs,$(1) $(SLICE_LIB_FAST) flow/age_top/corners.tcl $(TOP_LAYOUT_SETTINGS))
-top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(LAYOUT) flow/age_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
+top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(3) $(LAYOUT) flow/age_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
 
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
@@ -256,12 +256,30 @@ $(TOP)/6_1_fill.odb $(TOP)/6_route.spef: \
       flow/age_top/checks.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
 	$(call top_stage,finish,6_1_fill)
 
-# The ECO runs on every build, with nothing to mend or not, and writes the
-# views that are handed on.
-$(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: \
+# The ECO runs on every build, with nothing to mend or not.
+$(TOP)/7_1_eco.odb: \
     $(call routed_inputs,$(TOP)/6_1_fill.odb $(TOP)/6_route.spef $(TOP_SDC) flow/age_top/eco.tcl \
       flow/age_top/bus_keepouts.tcl flow/age_top/checks.tcl flow/lib/scan.tcl)
 	$(call top_stage,eco,7_1_eco)
+
+# Sign-off extracts each ECO's layout, which that ECO wrote as the final
+# one. The first sign-off ECO balances the band clock on those parasitics,
+# the second repairs what still misses, and its views are handed on.
+define signoff_eco
+$(TOP)/signoff_eco$(1)/parasitics/SS.spef: $(TOP)/$(2).odb
+	signoff run signoff/age_top.toml --only parasitics --out $(TOP)/signoff_eco$(1) -j $$(SIGNOFF_JOBS) \
+	  > $(TOP)/logs/signoff_parasitics_$(1).log 2>&1 || { tail -n 20 $(TOP)/logs/signoff_parasitics_$(1).log; exit 1; }
+	test -s $$@
+
+$(TOP)/$(3).odb: $(call routed_inputs,$(TOP)/$(2).odb $(TOP_SDC) flow/age_top/signoff_eco.tcl \
+                   flow/age_top/bus_keepouts.tcl flow/age_top/checks.tcl flow/lib/eco.tcl) \
+                 $(TOP)/signoff_eco$(1)/parasitics/SS.spef
+	$$(call top_stage,signoff_eco,$(3),ECO_ROUND=$(1) SIGNOFF_SPEF=$(TOP)/signoff_eco$(1)/parasitics/SS.spef)
+endef
+$(eval $(call signoff_eco,1,7_1_eco,7_2_signoff_eco))
+$(eval $(call signoff_eco,2,7_2_signoff_eco,7_3_signoff_eco))
+
+$(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: $(TOP)/7_3_signoff_eco.odb
 
 # The SRAM has no layout in the kit, so the slice layout holds it as an
 # empty cell, as the slice's own layout does.
@@ -281,10 +299,16 @@ power-sources: $(TOP)/final.def
 power-sources-check: $(TOP)/final.def
 	python3 scripts/power_sources.py $(TOP)/final.def signoff/age_top.toml --check
 
-SLICE_NETLIST ?= $(SLICE)/final.v
-SLICE_SPEF    ?= $(SLICE)/final.spef
+# Flat timing reads the netlists and parasitics that sign-off extracted
+# from each level's layout, which count every via's resistance.
+SIGNOFF_SLICE ?= build/signoff/age_slice
+SIGNOFF_TOP   ?= build/signoff/age_top
+SLICE_NETLIST ?= $(SIGNOFF_SLICE)/layout/final.v
+SLICE_SPEF    ?= $(SIGNOFF_SLICE)/parasitics/SS.spef
+TOP_NETLIST   ?= $(SIGNOFF_TOP)/layout/final.v
+TOP_SPEF      ?= $(SIGNOFF_TOP)/parasitics/SS.spef
 
-FLAT_ENV      = TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef \
+FLAT_ENV      = TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) \
                 SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
                 FLAT_SDC_func=constraints/age_top_func.sdc FLAT_SDC_shift=constraints/age_top_shift.sdc \
                 REPORT_DIR=$(TOP)/flat_timing THREADS=$(TOP_THREADS)
