@@ -8,6 +8,7 @@ package age_ref_pkg;
   // ------------------------------------------------------------------
   localparam int SOURCES      = 7;
   localparam int SLICES       = 8;
+  localparam int BANKS        = 4;
   localparam int LINK_CREDITS = 4;
   localparam int OFFSETS      = 8192;
   localparam int COUNT_WRAP   = 65536;

@@ -9,11 +9,12 @@ module age_tb;
   // ------------------------------------------------------------------
   // Clocks, resets and run options
   // ------------------------------------------------------------------
-  localparam real HCLK_NS            = 2.0;
-  localparam real HCLK_START_NS      = 0.377;
-  localparam int  RESET_GRACE_CYCLES = 4;
-  localparam int  AHB_HANG_EDGES     = 200;
-  localparam int  MAX_FAILURES       = 8;
+  localparam real HCLK_NS                = 2.0;
+  localparam real HCLK_START_NS          = 0.377;
+  localparam int  RESET_GRACE_CYCLES     = 4;
+  localparam int  AHB_HANG_EDGES         = 200;
+  localparam int  MAX_FAILURES           = 8;
+  localparam int  CONFLICT_CREDIT_CYCLES = 32;
 
   real   clk_ns;
   string test_name;
@@ -185,6 +186,8 @@ module age_tb;
   bit    junk_mode;
   int    presented_total;
   int    last_present_cycle;
+  int    last_credit_cycle [SOURCES];
+  int    longest_credit_wait;
 
   // drain side
   int          ready_percent [SLICES];
@@ -318,6 +321,9 @@ module age_tb;
         problem = model.credit_edge(rx_credit, now);
         if (problem != "")
           fail(problem);
+        for (int s = 0; s < SOURCES; s++)
+          if (rx_credit[s])
+            last_credit_cycle[s] = cycle;
       end
       if (burst_deadline > 0.0 && now > burst_deadline) begin
         if (!model.link_open())
@@ -1138,7 +1144,58 @@ module age_tb;
     drain_stall[5] = 1'b0;
     wait_drained();
     expect_counters();
+
+    // every source on one bank of one slice, for each bank and slice
+    set_uniform(5, 8);
+    load(EXPECT_OKAY);
+    stall_all(1'b1);
+    for (int step = 0; step < BANKS; step++)
+      for (int k = 0; k < SLICES; k++)
+        bank_conflict(k, (k + step) % BANKS);
+    for (int s = 0; s < SOURCES; s++)
+      next_offset[s] = 1024;
+    $display("FIGURE conflict_credit_wait %0d", longest_credit_wait);
+    set_ready(100);
+    wait_drained();
+    expect_counters();
     end_run();
+  endtask
+
+  // Regions of 1,024 lines at bases aligned alike put line n of source s
+  // on bank (n + s) mod 4, so 32 lines of each source meet on one bank.
+  // Round robin among the heads that want a bank grants a waiting head
+  // within seven cycles, and the credit loop without waits is six. The
+  // bound doubles that sum, to allow for the few reads that fill the
+  // stalled drain path.
+  task automatic bank_conflict(int slice, int bank);
+    int limit;
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int j = 0; j < 32; j++)
+        send_flit(s, SLICES * (BANKS * j + (bank - s + 2 * BANKS) % BANKS) + slice, rng.line());
+      last_credit_cycle[s] = cycle;
+    end
+    limit = cycle + 2000;
+    while (queued_flits() != 0) begin
+      @(posedge clk);
+      for (int s = 0; s < SOURCES; s++) begin
+        int waited;
+        waited = cycle - last_credit_cycle[s];
+        if (queued(s) == 0 || model.link_count[s] != 0)
+          continue;
+        if (waited > longest_credit_wait)
+          longest_credit_wait = waited;
+        if (waited > CONFLICT_CREDIT_CYCLES) begin
+          fail($sformatf("port %0d waited %0d cycles for a credit with its flits on bank %0d of slice %0d",
+                         s, waited, bank, slice));
+          last_credit_cycle[s] = cycle;
+        end
+      end
+      if (cycle > limit) begin
+        fail($sformatf("flits on bank %0d of slice %0d never left the link", bank, slice));
+        return;
+      end
+    end
+    wait_link_quiet(20);
   endtask
 
   // ------------------------------------------------------------------
@@ -1191,6 +1248,42 @@ module age_tb;
     wait_cycles(100);
     set_ready(50);
     wait_drained();
+    expect_counters();
+
+    // Lines 0 to 7 of every slice wait at the stalled drains, then line
+    // 11 arrives ahead of lines 8 to 10 and must wait for line 7 to leave
+    // its slot. One line is let out of each drain a few cycles before or
+    // after that flit, so that at some shift the drain pointer moves as
+    // the flit enters its queue. Once the drains run, nothing may remain.
+    load(EXPECT_OKAY);
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int shift = -4; shift < 4; shift++) begin
+        int base;
+        base = next_offset[s];
+        stall_all(1'b1);
+        send_run(s, 64);
+        wait_link_quiet(30);
+        for (int k = 0; k < SLICES; k++) begin
+          if (shift < 0) begin
+            send_flit(s, base + 88 + k, rng.line());
+            wait_cycles(-shift);
+          end
+          drain_budget[k] = 1;
+          drain_stall[k]  = 1'b0;
+          if (shift >= 0) begin
+            wait_cycles(shift);
+            send_flit(s, base + 88 + k, rng.line());
+          end
+          wait_cycles(4);
+        end
+        for (int o = 64; o < 88; o++)
+          send_flit(s, base + o, rng.line());
+        next_offset[s] = base + 96;
+        wait_cycles(20);
+        set_ready(100);
+        wait_drained(2000, 4);
+      end
+    end
     expect_counters();
 
     // SIZE 6 and 7 act as 1,024 lines
