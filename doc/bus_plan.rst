@@ -30,11 +30,11 @@ edge margin, each side          5.184
 slice width                     157.248
 spine                           60.480
 **die width**                   **385.344**
-south band                      41.040
+south band                      47.520
 slice height                    129.600
 row channel                     8.640
 north margin                    4.320
-**die height**                  **589.680**
+**die height**                  **596.160**
 =============================== ============
 
 The spine is sized from the nets that it carries. The 1,407 slice nets other
@@ -56,14 +56,14 @@ face the spine with their pin edge. The slices are placed as listed below
 =========== ===== ============= ========= =========
 Instance    Row   Orientation   x (um)    y (um)
 =========== ===== ============= ========= =========
-u_slice_0   0     MY            5.184     41.040
-u_slice_1   1     MY            5.184     179.280
-u_slice_2   2     MY            5.184     317.520
-u_slice_3   3     MY            5.184     455.760
-u_slice_4   0     R0            222.912   41.040
-u_slice_5   1     R0            222.912   179.280
-u_slice_6   2     R0            222.912   317.520
-u_slice_7   3     R0            222.912   455.760
+u_slice_0   0     MY            5.184     47.520
+u_slice_1   1     MY            5.184     185.760
+u_slice_2   2     MY            5.184     324.000
+u_slice_3   3     MY            5.184     462.240
+u_slice_4   0     R0            222.912   47.520
+u_slice_5   1     R0            222.912   185.760
+u_slice_6   2     R0            222.912   324.000
+u_slice_7   3     R0            222.912   462.240
 =========== ===== ============= ========= =========
 
 1.3 Pins
@@ -119,9 +119,9 @@ M6 inside the spine, so none of them crosses a slice.
 The broadcast holds, for each of the 7 lanes, ``bc_line`` and ``bc_data``
 (138 bits, shared by all slices), and ``bc_valid`` for each lane and slice
 (56 bits). S0 is placed at the foot of the spine, in a region 60.48 um wide
-and 13.5 um tall at the top of the south band, so that the broadcast leaves
+and 19 um tall at the top of the south band, so that the broadcast leaves
 it straight up. Repeaters are inserted only after global placement, along the
-spine. The routed top has 13,092 buffers and inverters in the spine and 46
+spine. The third routed top had 13,092 buffers and inverters in the spine and 46
 in the row channels. The configuration
 registers of the core domain (``u_config_sync``) stand partly in the spine
 and drive the configuration bus directly. The duplicate error and idle

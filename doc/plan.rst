@@ -352,9 +352,9 @@ Item                            First plan       As laid out
 =============================== ================ ================
 Slice outline (um)              135.2 x 130.1    157.248 x 129.6
 Slice utilization               54%              52.2%
-Top outline (um)                345 x 600        385.344 x 589.680
+Top outline (um)                345 x 600        385.344 x 596.160
 Spine width (um)                60               60.48
-South band height (um)          40               41.04
+South band height (um)          40               47.52
 Row channels (um)               10               8.64
 =============================== ================ ================
 
@@ -446,6 +446,14 @@ escape of 2,404 pins and the turn of the buses. The capture registers sit
 beside their receive pins. The FIFOs, credit counters and dispatch of all
 seven ingress units sit beside S0 at the foot of the spine, so that the
 credit returns of the far slices do not also cross the band.
+
+The band as laid out is 47.52 um high. Once the tree, the repair and about
+5,400 hold buffers are in, the top's cells cover about 7,700 um², which at
+41.04 um filled 60% of the band's rows, and global routing then crowded the
+foot of the spine to 134% of what detailed routing can fill. At 47.52 um the
+tightest area is 114% and the top routes with no marker. The registers of
+S0 are held to a region 19 um high at the foot of the spine, so that the
+ingress outputs enter it along a longer edge.
 
 6.4 Spine and channels
 ----------------------
