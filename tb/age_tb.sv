@@ -2086,13 +2086,14 @@ module age_tb;
     hmastlock   = 1'b0;
     hwdata      = 32'h0;
     for (int s = 0; s < SOURCES; s++) begin
-      rx_line[s]     = 13'h0;
-      rx_data[s]     = '0;
-      rx_offset[s]   = 0;
-      rx_junk[s]     = 1'b0;
-      next_offset[s] = 0;
-      send_head[s]   = 0;
-      send_tail[s]   = 0;
+      rx_line[s]           = 13'h0;
+      rx_data[s]           = '0;
+      rx_offset[s]         = 0;
+      rx_junk[s]           = 1'b0;
+      next_offset[s]       = 0;
+      send_head[s]         = 0;
+      send_tail[s]         = 0;
+      last_credit_cycle[s] = 0;
     end
     for (int k = 0; k < SLICES; k++) begin
       ready_percent[k] = 100;
@@ -2101,11 +2102,12 @@ module age_tb;
       drained_lines[k] = 0;
       drain_hold[k]    = 1'b0;
     end
-    reset_fall_time  = 0.0;
-    reset_rise_time  = 0.0;
-    reset_fall_edge  = 0;
-    grace_until      = RESET_GRACE_CYCLES;
-    burst_deadline   = -1.0;
+    reset_fall_time     = 0.0;
+    reset_rise_time     = 0.0;
+    reset_fall_edge     = 0;
+    grace_until         = RESET_GRACE_CYCLES;
+    burst_deadline      = -1.0;
+    longest_credit_wait = 0;
 
     // clocks
     fork
