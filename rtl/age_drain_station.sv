@@ -81,7 +81,6 @@ module age_drain_station
   logic                  write_q;
   logic                  read_q;
   logic [ENTRY_BITS-1:0] slice_entry;
-  logic [ENTRY_BITS-1:0] entry_q [2];
   logic [ENTRY_BITS-1:0] head_entry;
 
   always_ff @(posedge clk) begin
@@ -98,9 +97,12 @@ module age_drain_station
 
   // While ready_q is high the entry at write_q is free, so it takes the
   // slice's lines every cycle and write_q moves only on an accepted one.
-  // slice_valid and drain_ready then reach no clock gate enable.
+  // slice_valid and drain_ready then reach no clock gate enable. Each entry
+  // is a register of its own, since an array written on two gated clocks
+  // reads as a memory that the equivalence and mutant provers cannot map.
   for (genvar i = 0; i < 2; i++) begin : gen_entry
-    logic entry_clk;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] entry_q;
 
     age_clock_gate u_entry_gate (
       .clk         (clk),
@@ -110,20 +112,27 @@ module age_drain_station
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_q[i] <= slice_entry;
+      entry_q <= slice_entry;
     end
   end
 
-  assign head_entry  = entry_q[read_q];
+  assign head_entry  = read_q ? gen_entry[1].entry_q : gen_entry[0].entry_q;
   assign drain_valid = head_valid_q;
   assign {drain_src, drain_line, drain_data} = head_entry[ENTRY_BITS-2:0];
 
-  // The checks start once a reset has been seen, because a random start
-  // state breaks them in the cycles before the reset reaches this unit.
-  logic checks_armed = 1'b0;
+  // The checks start after eight edges in reset. A random start state in
+  // the reset synchronizers can hold the reset low for a few edges before
+  // the real reset arrives, and the state is not yet cleared after those.
+  logic [3:0] reset_edges  = '0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (!reset_edges[3]) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges[3]) begin
       checks_armed <= 1'b1;
     end
   end
