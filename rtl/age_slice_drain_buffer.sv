@@ -212,12 +212,19 @@ module age_slice_drain_buffer
 
   assign empty = !fetch_valid && !drain_valid && !hold_any;
 
-  // The checks start once a reset has been seen, because a random start
-  // state breaks them in the cycles before the reset reaches this unit.
-  logic checks_armed = 1'b0;
+  // The checks start after eight edges in reset. A random start state in
+  // the reset synchronizers can hold the reset low for a few edges before
+  // the real reset arrives, and the state is not yet cleared after those.
+  logic [3:0] reset_edges  = '0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (!reset_edges[3]) begin
+      reset_edges <= reset_edges + 4'd1;
+    end
+    if (reset_edges[3]) begin
       checks_armed <= 1'b1;
     end
   end
