@@ -543,6 +543,17 @@ fed from a bump array with one bump of each rail every 50 um in each
 direction, about 7 x 12 bumps per rail. Each bump feeds the M9 straps under
 its 16 um pad.
 
+M9 runs vertically with a 2 um strap of each rail every 6.25 um, the widest
+that the layer allows, so that every pad lands on two or three straps of its
+rail. M8 runs horizontally with a 1.6 um strap of each rail every 12.5 um.
+Where the top has rows, its M6 straps run on the same 12.5 um pitch midway
+between the M8 straps, because no via stack from M5 to M8 is made where an
+M8 strap covers an M6 strap, and each stack keeps to seven rows of cuts so
+that its M6 pad stays within the 0.64 um that M6 allows across. For
+sign-off the VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps at
+(50 + 50i, 50 + 50j) um from the die's lower left corner, and each feeds
+its straps at the centre and at both edges of its pad.
+
 Static IR drop is limited to 3% per rail at TT (0.70 V), which is 21 mV. The
 drops of the two levels add, because a slice's rails hang from the top's
 mesh. The limit is shared as 1.0% (7 mV) in the slice and 2.0% (14 mV) in the
