@@ -182,7 +182,7 @@ top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(3) $(LAYOUT) flow/age_top/$
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-cts top-route top-fill top-final \
-        top-gds top-route-picture bus-plan-check flat-timing power-sources power-sources-check
+        top-gds top-route-picture bus-plan-check flat-timing power-sources power-sources-check ir-cells
 
 top: top-gds
 top-synth: $(TOP)/1_synth.v
@@ -298,6 +298,12 @@ power-sources: $(TOP)/final.def
 
 power-sources-check: $(TOP)/final.def
 	python3 scripts/power_sources.py $(TOP)/final.def signoff/age_top.toml --check
+
+# Sign-off's IR run draws each slice's current at one node per supply
+# strap, so the top's own share of the drop is judged at its own cells.
+ir-cells:
+	python3 scripts/check_ir_cells.py --ir-dir $(SIGNOFF_TOP)/ir --supply 0.7 \
+	  --limits signoff/age_top.limits.toml --exclude 'u_slice_*'
 
 # Flat timing reads the netlists and parasitics that sign-off extracted
 # from each level's layout, which count every via's resistance.
@@ -449,7 +455,7 @@ latency:
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # level in turn, then the project's own checks. Outside CI.
 OWN_CHECKS = floorplan-check-slice slvt-check scan-shift-slice scan-shift-top xcheck \
-             latency flat-timing bus-plan-check checks-fail-once
+             latency flat-timing bus-plan-check ir-cells checks-fail-once
 
 .PHONY: signoff
 signoff:

@@ -82,5 +82,11 @@ fi
 expect_failure power_sources "other feed points" \
   python3 scripts/power_sources.py tests/cases/power_mesh.def tests/cases/power_sources_stale.toml --check
 
+# ---- static drop at the top's cells -----------------------------------------------
+
+expect_failure ir_cells "FAIL ir-cells VDD" \
+  python3 scripts/check_ir_cells.py --ir-dir tests/cases/ir_over_limit --supply 0.7 \
+    --limits signoff/age_top.limits.toml --exclude 'u_slice_*'
+
 echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
 [ "$failed" -eq 0 ]
