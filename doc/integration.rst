@@ -139,20 +139,20 @@ The budgets of section 1 count from the mean clock arrival at the port
 registers, and the registers of each interface lie within 5% of the period of
 each other. The clocks of the link, bridge and fabric registers outside the
 engine are balanced against the insertion delay from the engine's clock pin
-to those port registers, given below. The figures come from the third
-routed top, read from its final database by the flow's timer on extracted
-parasitics, and are not sign-off figures. The spread is the largest distance
+to those port registers, given below. The figures come from the routed
+top of commit e75d7ef, read from its final database by the flow's timer on
+the flow's own extraction, and are not sign-off figures. The spread is the largest distance
 of a register from the group's mean, in percent of the period.
 
 ==================== ======== ============== ============== ==========
 Port registers       Clock    SS (ps)        FF (ps)        Spread
 ==================== ======== ============== ============== ==========
-receive capture      ``clk``  523.6          312.5          0.55%
-link credit          ``clk``  526.0          313.5          0.42%
-drain data           ``clk``  526.6          313.1          1.26%
-drain ready          ``clk``  526.7          314.8          1.00%
-AHB-Lite inputs      ``hclk`` 125.8          77.1           0.08%
-AHB-Lite outputs     ``hclk`` 126.4          77.4           0.05%
+receive capture      ``clk``  501.4          312.7          0.78%
+link credit          ``clk``  490.9          307.3          0.81%
+drain data           ``clk``  503.9          314.8          2.23%
+drain ready          ``clk``  496.5          310.8          1.47%
+AHB-Lite inputs      ``hclk`` 148.1          94.5           0.05%
+AHB-Lite outputs     ``hclk`` 148.1          94.3           0.06%
 ==================== ======== ============== ============== ==========
 
 7 Power

@@ -22,4 +22,16 @@ top_close (3)            06e5544 top   sign-off slack       -18.8    -37      +5
 top_close (4)            7a1aab3 top   detail route, failed -        -        -         none                         46  7,421 um2, 76.2%
 slice_signoff (1)        177b8c8 slice whole sign-off       +11.9    0        +9.0      none                         0   -, 51.8%
 slice_signoff (3)        d8e8fe4 slice SIGNOFF PASS         +11.9    0        +9.0      none                         0   -, 51.8%
+top_signoff (5)          574955f top   sign-off slack       -34.7    -88      +4.7      none                         0   7,712 um2, 75.4%
+top_signoff (6)          -       top   global route, failed -        -        -         960% at the slice 0 corner   -   -
+top_signoff (ECO 2)      69a9b5c top   sign-off slack       +11.5    0        +4.7      none                         0   -
+slice_signoff (4)        69a9b5c slice SIGNOFF PASS         +11.9    0        +9.0      none                         0   -, 51.8%
+top_signoff (whole 1)    5c7de95 top   whole sign-off, FAIL -        -        -         none                         0   -
+slice_signoff (5)        f632b45 slice SIGNOFF PASS         +11.9    0        +9.0      none                         0   -, 51.8%
+top_signoff (whole 2)    e75d7ef top   whole sign-off, FAIL +25.7    0        +6.3      none                         0   7,226 um2, -
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
+
+The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked
+for two later changes (commits a1f22ac and 21041f8, listed in the README),
+and the runs from slice_signoff (5) on use the RTL of commit 21041f8.
+Coverage of both levels runs in CI from commit cd635ba.

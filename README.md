@@ -13,9 +13,11 @@ region configuration and reads status.
 ![Routed top, slices in the two outer columns, spine in the middle](doc/images/age_top_route.png)
 
 **The design is not signed off.** The slice passes the whole sign-off
-(SIGNOFF PASS on commit d8e8fe4). The top is laid out to GDS, and the
-misses that remain are listed in `signoff/pending` and below.
-The picture shows the third routed top.
+(SIGNOFF PASS on commit f632b45). The top's whole sign-off on commit
+e75d7ef passes 28 checks, DRC and LVS among them (on ASAP7 the LVS check
+traces metal and vias to the cells' pins), and fails only the static IR
+drop, which stands in the pending list as a limit of the sign-off command
+itself (see below). The picture shows that routed top.
 
 ## Targets and results
 
@@ -26,46 +28,76 @@ runs are recorded in [the run table](runs/runs.rst).
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput, sequential offsets | at least 6.65 flits per cycle | 7.000 | bench `test=workload`, d8e8fe4 |
-| Receive pin to SRAM write, farthest slice | at most 6 cycles | 5 in every slice | latency bench, d8e8fe4 |
-| Freed queue entry to top credit counter | at most 4 cycles | 2 | latency bench, d8e8fe4 |
-| Slice setup at SS, 943 ps, both modes | slack at least 0 | +11.9 ps | slice sign-off, d8e8fe4 |
-| Slice hold at SS, TT and FF, both modes | slack at least 0 | +9.0 ps | slice sign-off, d8e8fe4 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice sign-off, d8e8fe4 |
-| Top setup at SS, 943 ps, func | slack at least 0 | -18.8 ps on three drain 7 data inputs | top_close run 3, 06e5544 |
-| Top setup, shift | slack at least 0 | met | top_close run 3, 06e5544 |
-| Top hold at FF | slack at least 0 | +5.6 ps | top_close run 3, 06e5544 |
-| Flat timing across both levels | slack at least 0 | setup -1.9 ps at SS, hold +6.0 ps at FF | `make flat-timing` on top_close run 3, 24699aa |
-| Slice cells | estimate 24,000, ceiling 48,000 | 22,124 synthesized | slice sign-off size check, d8e8fe4 |
-| Top own cells | estimate 16,000, ceiling 32,000 | 21,869 synthesized | `make early-top`, 7773112 |
-| SLVT share | at most 25% per level | 0% in both levels | `scripts/check_slvt.py` on the final netlists, 8cda74f |
+| Sustained throughput, sequential offsets | at least 6.65 flits per cycle | 7.000 | bench `test=workload`, e75d7ef |
+| Receive pin to SRAM write, farthest slice | at most 6 cycles | 5 in every slice | latency bench, e75d7ef |
+| Freed queue entry to top credit counter | at most 4 cycles | 2 | latency bench, e75d7ef |
+| Slice setup at SS, 943 ps, both modes | slack at least 0 | +11.9 ps | slice sign-off, f632b45 |
+| Slice hold at SS, TT and FF, both modes | slack at least 0 | +9.0 ps | slice sign-off, f632b45 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice sign-off, f632b45 |
+| Top setup at SS, 943 ps, both modes | slack at least 0 | +25.7 ps | top sign-off, e75d7ef |
+| Top hold at SS, TT and FF, both modes | slack at least 0 | +6.3 ps | top sign-off, e75d7ef |
+| Flat timing across both levels | slack at least 0 | setup +15.8 ps at SS, hold +6.3 ps at FF | `make flat-timing` on both sign-off runs, e75d7ef |
+| Slice cells | estimate 24,000, ceiling 48,000 | 22,132 synthesized | slice sign-off size check, f632b45 |
+| Top own cells | estimate 16,000, ceiling 32,000 | 21,227 synthesized | top sign-off size check, e75d7ef |
+| Top outline | about 345 x 600 um | 385.344 x 596.160 um | top floorplan, 574955f |
+| SLVT share | at most 25% per level | 0% in both levels | `scripts/check_slvt.py` on the final netlists, e75d7ef |
 | Slice utilization | 54% at the start | 52.2% routed | slice_route_first run 7, 0caa9aa |
-| Plain channels | at most 10 um | 8.64 um | top floorplan, 8cda74f |
-| Static IR drop | 1.0% slice, 2.0% top | 0.28% in the slice, top not run | slice sign-off, d8e8fe4 |
+| Plain channels | at most 10 um | 8.64 um | top floorplan, 574955f |
+| Static IR drop, slice | at most 1.0% | 0.28% | slice sign-off, f632b45 |
+| Static IR drop, top | at most 2.0% | 3.18% VDD and 3.58% VSS at the slices' single feed nodes (pending, tool); 0.90% VDD and 1.97% VSS at the top's own cells | top sign-off and `make ir-cells`, e75d7ef |
+| Power | none | 317 mW at TT (each slice 32.5 mW) | top sign-off, e75d7ef |
+| Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | top sign-off, e75d7ef |
+| Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs, e75d7ef |
 | Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top`, 9acfcc0 |
-| Bus plan | routed top matches it | 4 of 15 buses | `make bus-plan-check`, 8cda74f |
+| Bus plan | routed top matches it | 4 of 15 buses | `make bus-plan-check`, e75d7ef |
 
 ## Open items
 
-- The top has had no whole sign-off run. On its third layout the sign-off
-  slack check misses functional setup by 18.8 ps on three drain 7 data
-  inputs, and flat timing misses setup by 1.9 ps.
-- The drain station was changed after the third layout to take the drain
-  pins off its clock gate enables. The top's fourth layout, with that change,
-  stopped in detailed routing with 46 markers at the crowded spine foot, so
-  `make top` on this commit does not yet reach a routed top.
-- The bus plan check passes 4 of 15 buses: spine stages climb through the
-  drain corridors, and three drain buses come down the spine.
-- The top's mutants score 24 of 30 against a bar of 26.
+- Static IR drop at the top. The sign-off command draws each slice's
+  current at one node of each of its 0.12 um M5 supply straps, at the
+  slice's centre row, so about 1.1 mA runs 4 to 8 um along each strap to
+  the nearest M8 stack, and the slices read 3.18% (VDD) and 3.58% (VSS)
+  against 2.0%. This stands as a pending item whose reason starts with
+  `tool:`. The project's own check, `make ir-cells`, reads the same run's
+  voltages at the top's own cells: 0.90% and 1.97%. The VSS figure leaves
+  0.03% of margin, because the band has no VSS bump row (the VSS bumps
+  stand at y = 50 + 50j um).
+- DRC at the top ran on 468 of the die's 2,340 windows, the sign-off
+  command's own draw, and found nothing beyond the 12 rules that stock
+  blocks break too. The other windows were not run.
+- The bus plan check passes 4 of 15 buses. Corridor keep-outs, layer rules
+  for the drain nets and a placement region for the drain stations in the
+  band have each been tried. The spine buses still leave some wires over
+  slices 1 and 5, and several drain buses leave their corridors.
+- Two of the top's mutants survive, the slice idle term of source 5 and
+  the drain select's reset of `read_valid`. Neither can be seen at the top's
+  ports, since other logic covers both: the spine station holds its busy
+  flag for two cycles after each broadcast, and `read_valid` is cleared again
+  while the rest of the slice is still in reset.
 - The protocol models pass only at reduced sizes, which the protocol model
   document lists.
 
 Each miss stands in `signoff/pending` with its figure.
 
+## RTL freeze
+
+The RTL was frozen at commit d8e8fe4. A later RTL change needs a reason
+from a report, a review finding or a failing test, and is recorded in
+[the run table](runs/runs.rst) with that reason. Two have been made since,
+both asked for by the top's first whole sign-off:
+
+| Commit | Change | Reason |
+|---|---|---|
+| a1f22ac | each drain station entry is a register of its own | sign-off's RTL check could not map the two-entry array written on two gated clocks (`$mem_v2`) |
+| 21041f8 | the RTL assertions arm after eight edges in reset | gate simulation of the top's synthesized netlist fired the slice's LOAD assertion from a random start, before the real reset arrived |
+
+The second change leaves the slice netlist unchanged, and both levels are
+signed off from the RTL of commit 21041f8.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench and mutant checks on both levels, the slice flow through placement
+bench, coverage and mutant checks on both levels, the slice flow through placement
 with its equivalence proof, the early sign-off check of both levels, and
 the project's own checks (floorplan and scan targets, SLVT share, scan shift,
 four-state reset, latency bounds, and each of these once on a bad input). It
@@ -76,9 +108,10 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make slice` | slice from RTL to GDS, abstract and timing views |
-| `make top` | top from RTL to the assembled GDS |
+| `make top` | top from RTL to the assembled GDS, with two last ECO rounds on the parasitics of sign-off's own extraction |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
-| `make flat-timing` | flat timing of both levels with extracted parasitics |
+| `make flat-timing` | flat timing of both levels on the parasitics of their sign-off runs |
+| `make ir-cells` | static drop at the top's own cells from the top's sign-off run |
 | `make bus-plan-check` | the routed top against the bus plan |
 | `make model` | the protocol models (outside CI, needs `rumur`) |
 
