@@ -154,7 +154,8 @@ of the 22 mV lies in those few microns of the slice's own straps, over
 which the slice's cells really draw their current along the whole strap.
 The item stands in the pending list with a reason that starts with
 ``tool:``, and ``make ir-cells`` reads the same run's voltages at the top's
-own cells instead.
+own cells instead. Run again with ``--only ir`` on the same layout, the
+sign-off command reports both items as open under those rows.
 
 ============================== ============== ==============
 Figure, e75d7ef                VDD            VSS
