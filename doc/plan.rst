@@ -551,7 +551,7 @@ between the M8 straps, because no via stack from M5 to M8 is made where an
 M8 strap covers an M6 strap, and each stack keeps to seven rows of cuts so
 that its M6 pad stays within the 0.64 um that M6 allows across. For
 sign-off the VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps at
-(50 + 50i, 50 + 50j) um from the die's lower left corner, and each feeds
+(50 + 50i, 25 + 50j) um from the die's lower left corner, and each feeds
 its straps at the centre and at both edges of its pad.
 
 Static IR drop is limited to 3% per rail at TT (0.70 V), which is 21 mV. The

@@ -175,3 +175,20 @@ each slice at the 32.5 mW of its own run, and 28 of 30 mutants caught (19
 of 20 in control logic). Flat timing on the parasitics of both sign-off
 runs gives setup +15.8 ps at SS and hold +6.3 ps at FF in the functional
 mode, and the bus plan check passes 4 of 15 buses.
+
+6 Bump rows
+===========
+
+The VSS bumps were then put in the same rows as the VDD bumps, 25 um apart
+along each row, so that the band has a bump row of each rail at y = 25 um.
+On the same layout, ``signoff run --only power,ir`` gave the figures below
+(feed points from the commit after 21bf5cf).
+
+============================== ============== ==============
+Figure, layout of e75d7ef      VSS before     VSS after
+============================== ============== ==============
+sign-off, at the slices        3.58%          3.38%
+top's own cells (ir-cells)     1.97%          1.39%
+============================== ============== ==============
+
+VDD is unchanged at 3.18% and 0.90%.

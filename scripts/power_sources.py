@@ -18,7 +18,7 @@ import sys
 BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
 FEED_LAYER = "M9"
-RAILS = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+RAILS = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}
 FEED_OFFSETS = (-PAD_SIZE / 2, 0.0, PAD_SIZE / 2)
 
 BEGIN = "# >>> bump feed points, written by scripts/power_sources.py from the routed top"

@@ -1003,698 +1003,761 @@ sources.VDD = [
   ["M9", 366.580, 583.000],
 ]
 sources.VSS = [
-  ["M9", 57.205, 42.000],
-  ["M9", 57.205, 50.000],
-  ["M9", 57.205, 58.000],
-  ["M9", 50.955, 42.000],
-  ["M9", 50.955, 50.000],
-  ["M9", 50.955, 58.000],
-  ["M9", 44.705, 42.000],
-  ["M9", 44.705, 50.000],
-  ["M9", 44.705, 58.000],
-  ["M9", 107.205, 42.000],
-  ["M9", 107.205, 50.000],
-  ["M9", 107.205, 58.000],
-  ["M9", 100.955, 42.000],
-  ["M9", 100.955, 50.000],
-  ["M9", 100.955, 58.000],
-  ["M9", 94.705, 42.000],
-  ["M9", 94.705, 50.000],
-  ["M9", 94.705, 58.000],
-  ["M9", 157.205, 42.000],
-  ["M9", 157.205, 50.000],
-  ["M9", 157.205, 58.000],
-  ["M9", 150.955, 42.000],
-  ["M9", 150.955, 50.000],
-  ["M9", 150.955, 58.000],
-  ["M9", 144.705, 42.000],
-  ["M9", 144.705, 50.000],
-  ["M9", 144.705, 58.000],
-  ["M9", 207.205, 42.000],
-  ["M9", 207.205, 50.000],
-  ["M9", 207.205, 58.000],
-  ["M9", 200.955, 42.000],
-  ["M9", 200.955, 50.000],
-  ["M9", 200.955, 58.000],
-  ["M9", 194.705, 42.000],
-  ["M9", 194.705, 50.000],
-  ["M9", 194.705, 58.000],
-  ["M9", 257.205, 42.000],
-  ["M9", 257.205, 50.000],
-  ["M9", 257.205, 58.000],
-  ["M9", 250.955, 42.000],
-  ["M9", 250.955, 50.000],
-  ["M9", 250.955, 58.000],
-  ["M9", 244.705, 42.000],
-  ["M9", 244.705, 50.000],
-  ["M9", 244.705, 58.000],
-  ["M9", 307.205, 42.000],
-  ["M9", 307.205, 50.000],
-  ["M9", 307.205, 58.000],
-  ["M9", 300.955, 42.000],
-  ["M9", 300.955, 50.000],
-  ["M9", 300.955, 58.000],
-  ["M9", 294.705, 42.000],
-  ["M9", 294.705, 50.000],
-  ["M9", 294.705, 58.000],
-  ["M9", 357.205, 42.000],
-  ["M9", 357.205, 50.000],
-  ["M9", 357.205, 58.000],
-  ["M9", 350.955, 42.000],
-  ["M9", 350.955, 50.000],
-  ["M9", 350.955, 58.000],
-  ["M9", 344.705, 42.000],
-  ["M9", 344.705, 50.000],
-  ["M9", 344.705, 58.000],
-  ["M9", 57.205, 92.000],
-  ["M9", 57.205, 100.000],
-  ["M9", 57.205, 108.000],
-  ["M9", 50.955, 92.000],
-  ["M9", 50.955, 100.000],
-  ["M9", 50.955, 108.000],
-  ["M9", 44.705, 92.000],
-  ["M9", 44.705, 100.000],
-  ["M9", 44.705, 108.000],
-  ["M9", 107.205, 92.000],
-  ["M9", 107.205, 100.000],
-  ["M9", 107.205, 108.000],
-  ["M9", 100.955, 92.000],
-  ["M9", 100.955, 100.000],
-  ["M9", 100.955, 108.000],
-  ["M9", 94.705, 92.000],
-  ["M9", 94.705, 100.000],
-  ["M9", 94.705, 108.000],
-  ["M9", 157.205, 92.000],
-  ["M9", 157.205, 100.000],
-  ["M9", 157.205, 108.000],
-  ["M9", 150.955, 92.000],
-  ["M9", 150.955, 100.000],
-  ["M9", 150.955, 108.000],
-  ["M9", 144.705, 92.000],
-  ["M9", 144.705, 100.000],
-  ["M9", 144.705, 108.000],
-  ["M9", 207.205, 92.000],
-  ["M9", 207.205, 100.000],
-  ["M9", 207.205, 108.000],
-  ["M9", 200.955, 92.000],
-  ["M9", 200.955, 100.000],
-  ["M9", 200.955, 108.000],
-  ["M9", 194.705, 92.000],
-  ["M9", 194.705, 100.000],
-  ["M9", 194.705, 108.000],
-  ["M9", 257.205, 92.000],
-  ["M9", 257.205, 100.000],
-  ["M9", 257.205, 108.000],
-  ["M9", 250.955, 92.000],
-  ["M9", 250.955, 100.000],
-  ["M9", 250.955, 108.000],
-  ["M9", 244.705, 92.000],
-  ["M9", 244.705, 100.000],
-  ["M9", 244.705, 108.000],
-  ["M9", 307.205, 92.000],
-  ["M9", 307.205, 100.000],
-  ["M9", 307.205, 108.000],
-  ["M9", 300.955, 92.000],
-  ["M9", 300.955, 100.000],
-  ["M9", 300.955, 108.000],
-  ["M9", 294.705, 92.000],
-  ["M9", 294.705, 100.000],
-  ["M9", 294.705, 108.000],
-  ["M9", 357.205, 92.000],
-  ["M9", 357.205, 100.000],
-  ["M9", 357.205, 108.000],
-  ["M9", 350.955, 92.000],
-  ["M9", 350.955, 100.000],
-  ["M9", 350.955, 108.000],
-  ["M9", 344.705, 92.000],
-  ["M9", 344.705, 100.000],
-  ["M9", 344.705, 108.000],
-  ["M9", 57.205, 142.000],
-  ["M9", 57.205, 150.000],
-  ["M9", 57.205, 158.000],
-  ["M9", 50.955, 142.000],
-  ["M9", 50.955, 150.000],
-  ["M9", 50.955, 158.000],
-  ["M9", 44.705, 142.000],
-  ["M9", 44.705, 150.000],
-  ["M9", 44.705, 158.000],
-  ["M9", 107.205, 142.000],
-  ["M9", 107.205, 150.000],
-  ["M9", 107.205, 158.000],
-  ["M9", 100.955, 142.000],
-  ["M9", 100.955, 150.000],
-  ["M9", 100.955, 158.000],
-  ["M9", 94.705, 142.000],
-  ["M9", 94.705, 150.000],
-  ["M9", 94.705, 158.000],
-  ["M9", 157.205, 142.000],
-  ["M9", 157.205, 150.000],
-  ["M9", 157.205, 158.000],
-  ["M9", 150.955, 142.000],
-  ["M9", 150.955, 150.000],
-  ["M9", 150.955, 158.000],
-  ["M9", 144.705, 142.000],
-  ["M9", 144.705, 150.000],
-  ["M9", 144.705, 158.000],
-  ["M9", 207.205, 142.000],
-  ["M9", 207.205, 150.000],
-  ["M9", 207.205, 158.000],
-  ["M9", 200.955, 142.000],
-  ["M9", 200.955, 150.000],
-  ["M9", 200.955, 158.000],
-  ["M9", 194.705, 142.000],
-  ["M9", 194.705, 150.000],
-  ["M9", 194.705, 158.000],
-  ["M9", 257.205, 142.000],
-  ["M9", 257.205, 150.000],
-  ["M9", 257.205, 158.000],
-  ["M9", 250.955, 142.000],
-  ["M9", 250.955, 150.000],
-  ["M9", 250.955, 158.000],
-  ["M9", 244.705, 142.000],
-  ["M9", 244.705, 150.000],
-  ["M9", 244.705, 158.000],
-  ["M9", 307.205, 142.000],
-  ["M9", 307.205, 150.000],
-  ["M9", 307.205, 158.000],
-  ["M9", 300.955, 142.000],
-  ["M9", 300.955, 150.000],
-  ["M9", 300.955, 158.000],
-  ["M9", 294.705, 142.000],
-  ["M9", 294.705, 150.000],
-  ["M9", 294.705, 158.000],
-  ["M9", 357.205, 142.000],
-  ["M9", 357.205, 150.000],
-  ["M9", 357.205, 158.000],
-  ["M9", 350.955, 142.000],
-  ["M9", 350.955, 150.000],
-  ["M9", 350.955, 158.000],
-  ["M9", 344.705, 142.000],
-  ["M9", 344.705, 150.000],
-  ["M9", 344.705, 158.000],
-  ["M9", 57.205, 192.000],
-  ["M9", 57.205, 200.000],
-  ["M9", 57.205, 208.000],
-  ["M9", 50.955, 192.000],
-  ["M9", 50.955, 200.000],
-  ["M9", 50.955, 208.000],
-  ["M9", 44.705, 192.000],
-  ["M9", 44.705, 200.000],
-  ["M9", 44.705, 208.000],
-  ["M9", 107.205, 192.000],
-  ["M9", 107.205, 200.000],
-  ["M9", 107.205, 208.000],
-  ["M9", 100.955, 192.000],
-  ["M9", 100.955, 200.000],
-  ["M9", 100.955, 208.000],
-  ["M9", 94.705, 192.000],
-  ["M9", 94.705, 200.000],
-  ["M9", 94.705, 208.000],
-  ["M9", 157.205, 192.000],
-  ["M9", 157.205, 200.000],
-  ["M9", 157.205, 208.000],
-  ["M9", 150.955, 192.000],
-  ["M9", 150.955, 200.000],
-  ["M9", 150.955, 208.000],
-  ["M9", 144.705, 192.000],
-  ["M9", 144.705, 200.000],
-  ["M9", 144.705, 208.000],
-  ["M9", 207.205, 192.000],
-  ["M9", 207.205, 200.000],
-  ["M9", 207.205, 208.000],
-  ["M9", 200.955, 192.000],
-  ["M9", 200.955, 200.000],
-  ["M9", 200.955, 208.000],
-  ["M9", 194.705, 192.000],
-  ["M9", 194.705, 200.000],
-  ["M9", 194.705, 208.000],
-  ["M9", 257.205, 192.000],
-  ["M9", 257.205, 200.000],
-  ["M9", 257.205, 208.000],
-  ["M9", 250.955, 192.000],
-  ["M9", 250.955, 200.000],
-  ["M9", 250.955, 208.000],
-  ["M9", 244.705, 192.000],
-  ["M9", 244.705, 200.000],
-  ["M9", 244.705, 208.000],
-  ["M9", 307.205, 192.000],
-  ["M9", 307.205, 200.000],
-  ["M9", 307.205, 208.000],
-  ["M9", 300.955, 192.000],
-  ["M9", 300.955, 200.000],
-  ["M9", 300.955, 208.000],
-  ["M9", 294.705, 192.000],
-  ["M9", 294.705, 200.000],
-  ["M9", 294.705, 208.000],
-  ["M9", 357.205, 192.000],
-  ["M9", 357.205, 200.000],
-  ["M9", 357.205, 208.000],
-  ["M9", 350.955, 192.000],
-  ["M9", 350.955, 200.000],
-  ["M9", 350.955, 208.000],
-  ["M9", 344.705, 192.000],
-  ["M9", 344.705, 200.000],
-  ["M9", 344.705, 208.000],
-  ["M9", 57.205, 242.000],
-  ["M9", 57.205, 250.000],
-  ["M9", 57.205, 258.000],
-  ["M9", 50.955, 242.000],
-  ["M9", 50.955, 250.000],
-  ["M9", 50.955, 258.000],
-  ["M9", 44.705, 242.000],
-  ["M9", 44.705, 250.000],
-  ["M9", 44.705, 258.000],
-  ["M9", 107.205, 242.000],
-  ["M9", 107.205, 250.000],
-  ["M9", 107.205, 258.000],
-  ["M9", 100.955, 242.000],
-  ["M9", 100.955, 250.000],
-  ["M9", 100.955, 258.000],
-  ["M9", 94.705, 242.000],
-  ["M9", 94.705, 250.000],
-  ["M9", 94.705, 258.000],
-  ["M9", 157.205, 242.000],
-  ["M9", 157.205, 250.000],
-  ["M9", 157.205, 258.000],
-  ["M9", 150.955, 242.000],
-  ["M9", 150.955, 250.000],
-  ["M9", 150.955, 258.000],
-  ["M9", 144.705, 242.000],
-  ["M9", 144.705, 250.000],
-  ["M9", 144.705, 258.000],
-  ["M9", 207.205, 242.000],
-  ["M9", 207.205, 250.000],
-  ["M9", 207.205, 258.000],
-  ["M9", 200.955, 242.000],
-  ["M9", 200.955, 250.000],
-  ["M9", 200.955, 258.000],
-  ["M9", 194.705, 242.000],
-  ["M9", 194.705, 250.000],
-  ["M9", 194.705, 258.000],
-  ["M9", 257.205, 242.000],
-  ["M9", 257.205, 250.000],
-  ["M9", 257.205, 258.000],
-  ["M9", 250.955, 242.000],
-  ["M9", 250.955, 250.000],
-  ["M9", 250.955, 258.000],
-  ["M9", 244.705, 242.000],
-  ["M9", 244.705, 250.000],
-  ["M9", 244.705, 258.000],
-  ["M9", 307.205, 242.000],
-  ["M9", 307.205, 250.000],
-  ["M9", 307.205, 258.000],
-  ["M9", 300.955, 242.000],
-  ["M9", 300.955, 250.000],
-  ["M9", 300.955, 258.000],
-  ["M9", 294.705, 242.000],
-  ["M9", 294.705, 250.000],
-  ["M9", 294.705, 258.000],
-  ["M9", 357.205, 242.000],
-  ["M9", 357.205, 250.000],
-  ["M9", 357.205, 258.000],
-  ["M9", 350.955, 242.000],
-  ["M9", 350.955, 250.000],
-  ["M9", 350.955, 258.000],
-  ["M9", 344.705, 242.000],
-  ["M9", 344.705, 250.000],
-  ["M9", 344.705, 258.000],
-  ["M9", 57.205, 292.000],
-  ["M9", 57.205, 300.000],
-  ["M9", 57.205, 308.000],
-  ["M9", 50.955, 292.000],
-  ["M9", 50.955, 300.000],
-  ["M9", 50.955, 308.000],
-  ["M9", 44.705, 292.000],
-  ["M9", 44.705, 300.000],
-  ["M9", 44.705, 308.000],
-  ["M9", 107.205, 292.000],
-  ["M9", 107.205, 300.000],
-  ["M9", 107.205, 308.000],
-  ["M9", 100.955, 292.000],
-  ["M9", 100.955, 300.000],
-  ["M9", 100.955, 308.000],
-  ["M9", 94.705, 292.000],
-  ["M9", 94.705, 300.000],
-  ["M9", 94.705, 308.000],
-  ["M9", 157.205, 292.000],
-  ["M9", 157.205, 300.000],
-  ["M9", 157.205, 308.000],
-  ["M9", 150.955, 292.000],
-  ["M9", 150.955, 300.000],
-  ["M9", 150.955, 308.000],
-  ["M9", 144.705, 292.000],
-  ["M9", 144.705, 300.000],
-  ["M9", 144.705, 308.000],
-  ["M9", 207.205, 292.000],
-  ["M9", 207.205, 300.000],
-  ["M9", 207.205, 308.000],
-  ["M9", 200.955, 292.000],
-  ["M9", 200.955, 300.000],
-  ["M9", 200.955, 308.000],
-  ["M9", 194.705, 292.000],
-  ["M9", 194.705, 300.000],
-  ["M9", 194.705, 308.000],
-  ["M9", 257.205, 292.000],
-  ["M9", 257.205, 300.000],
-  ["M9", 257.205, 308.000],
-  ["M9", 250.955, 292.000],
-  ["M9", 250.955, 300.000],
-  ["M9", 250.955, 308.000],
-  ["M9", 244.705, 292.000],
-  ["M9", 244.705, 300.000],
-  ["M9", 244.705, 308.000],
-  ["M9", 307.205, 292.000],
-  ["M9", 307.205, 300.000],
-  ["M9", 307.205, 308.000],
-  ["M9", 300.955, 292.000],
-  ["M9", 300.955, 300.000],
-  ["M9", 300.955, 308.000],
-  ["M9", 294.705, 292.000],
-  ["M9", 294.705, 300.000],
-  ["M9", 294.705, 308.000],
-  ["M9", 357.205, 292.000],
-  ["M9", 357.205, 300.000],
-  ["M9", 357.205, 308.000],
-  ["M9", 350.955, 292.000],
-  ["M9", 350.955, 300.000],
-  ["M9", 350.955, 308.000],
-  ["M9", 344.705, 292.000],
-  ["M9", 344.705, 300.000],
-  ["M9", 344.705, 308.000],
-  ["M9", 57.205, 342.000],
-  ["M9", 57.205, 350.000],
-  ["M9", 57.205, 358.000],
-  ["M9", 50.955, 342.000],
-  ["M9", 50.955, 350.000],
-  ["M9", 50.955, 358.000],
-  ["M9", 44.705, 342.000],
-  ["M9", 44.705, 350.000],
-  ["M9", 44.705, 358.000],
-  ["M9", 107.205, 342.000],
-  ["M9", 107.205, 350.000],
-  ["M9", 107.205, 358.000],
-  ["M9", 100.955, 342.000],
-  ["M9", 100.955, 350.000],
-  ["M9", 100.955, 358.000],
-  ["M9", 94.705, 342.000],
-  ["M9", 94.705, 350.000],
-  ["M9", 94.705, 358.000],
-  ["M9", 157.205, 342.000],
-  ["M9", 157.205, 350.000],
-  ["M9", 157.205, 358.000],
-  ["M9", 150.955, 342.000],
-  ["M9", 150.955, 350.000],
-  ["M9", 150.955, 358.000],
-  ["M9", 144.705, 342.000],
-  ["M9", 144.705, 350.000],
-  ["M9", 144.705, 358.000],
-  ["M9", 207.205, 342.000],
-  ["M9", 207.205, 350.000],
-  ["M9", 207.205, 358.000],
-  ["M9", 200.955, 342.000],
-  ["M9", 200.955, 350.000],
-  ["M9", 200.955, 358.000],
-  ["M9", 194.705, 342.000],
-  ["M9", 194.705, 350.000],
-  ["M9", 194.705, 358.000],
-  ["M9", 257.205, 342.000],
-  ["M9", 257.205, 350.000],
-  ["M9", 257.205, 358.000],
-  ["M9", 250.955, 342.000],
-  ["M9", 250.955, 350.000],
-  ["M9", 250.955, 358.000],
-  ["M9", 244.705, 342.000],
-  ["M9", 244.705, 350.000],
-  ["M9", 244.705, 358.000],
-  ["M9", 307.205, 342.000],
-  ["M9", 307.205, 350.000],
-  ["M9", 307.205, 358.000],
-  ["M9", 300.955, 342.000],
-  ["M9", 300.955, 350.000],
-  ["M9", 300.955, 358.000],
-  ["M9", 294.705, 342.000],
-  ["M9", 294.705, 350.000],
-  ["M9", 294.705, 358.000],
-  ["M9", 357.205, 342.000],
-  ["M9", 357.205, 350.000],
-  ["M9", 357.205, 358.000],
-  ["M9", 350.955, 342.000],
-  ["M9", 350.955, 350.000],
-  ["M9", 350.955, 358.000],
-  ["M9", 344.705, 342.000],
-  ["M9", 344.705, 350.000],
-  ["M9", 344.705, 358.000],
-  ["M9", 57.205, 392.000],
-  ["M9", 57.205, 400.000],
-  ["M9", 57.205, 408.000],
-  ["M9", 50.955, 392.000],
-  ["M9", 50.955, 400.000],
-  ["M9", 50.955, 408.000],
-  ["M9", 44.705, 392.000],
-  ["M9", 44.705, 400.000],
-  ["M9", 44.705, 408.000],
-  ["M9", 107.205, 392.000],
-  ["M9", 107.205, 400.000],
-  ["M9", 107.205, 408.000],
-  ["M9", 100.955, 392.000],
-  ["M9", 100.955, 400.000],
-  ["M9", 100.955, 408.000],
-  ["M9", 94.705, 392.000],
-  ["M9", 94.705, 400.000],
-  ["M9", 94.705, 408.000],
-  ["M9", 157.205, 392.000],
-  ["M9", 157.205, 400.000],
-  ["M9", 157.205, 408.000],
-  ["M9", 150.955, 392.000],
-  ["M9", 150.955, 400.000],
-  ["M9", 150.955, 408.000],
-  ["M9", 144.705, 392.000],
-  ["M9", 144.705, 400.000],
-  ["M9", 144.705, 408.000],
-  ["M9", 207.205, 392.000],
-  ["M9", 207.205, 400.000],
-  ["M9", 207.205, 408.000],
-  ["M9", 200.955, 392.000],
-  ["M9", 200.955, 400.000],
-  ["M9", 200.955, 408.000],
-  ["M9", 194.705, 392.000],
-  ["M9", 194.705, 400.000],
-  ["M9", 194.705, 408.000],
-  ["M9", 257.205, 392.000],
-  ["M9", 257.205, 400.000],
-  ["M9", 257.205, 408.000],
-  ["M9", 250.955, 392.000],
-  ["M9", 250.955, 400.000],
-  ["M9", 250.955, 408.000],
-  ["M9", 244.705, 392.000],
-  ["M9", 244.705, 400.000],
-  ["M9", 244.705, 408.000],
-  ["M9", 307.205, 392.000],
-  ["M9", 307.205, 400.000],
-  ["M9", 307.205, 408.000],
-  ["M9", 300.955, 392.000],
-  ["M9", 300.955, 400.000],
-  ["M9", 300.955, 408.000],
-  ["M9", 294.705, 392.000],
-  ["M9", 294.705, 400.000],
-  ["M9", 294.705, 408.000],
-  ["M9", 357.205, 392.000],
-  ["M9", 357.205, 400.000],
-  ["M9", 357.205, 408.000],
-  ["M9", 350.955, 392.000],
-  ["M9", 350.955, 400.000],
-  ["M9", 350.955, 408.000],
-  ["M9", 344.705, 392.000],
-  ["M9", 344.705, 400.000],
-  ["M9", 344.705, 408.000],
-  ["M9", 57.205, 442.000],
-  ["M9", 57.205, 450.000],
-  ["M9", 57.205, 458.000],
-  ["M9", 50.955, 442.000],
-  ["M9", 50.955, 450.000],
-  ["M9", 50.955, 458.000],
-  ["M9", 44.705, 442.000],
-  ["M9", 44.705, 450.000],
-  ["M9", 44.705, 458.000],
-  ["M9", 107.205, 442.000],
-  ["M9", 107.205, 450.000],
-  ["M9", 107.205, 458.000],
-  ["M9", 100.955, 442.000],
-  ["M9", 100.955, 450.000],
-  ["M9", 100.955, 458.000],
-  ["M9", 94.705, 442.000],
-  ["M9", 94.705, 450.000],
-  ["M9", 94.705, 458.000],
-  ["M9", 157.205, 442.000],
-  ["M9", 157.205, 450.000],
-  ["M9", 157.205, 458.000],
-  ["M9", 150.955, 442.000],
-  ["M9", 150.955, 450.000],
-  ["M9", 150.955, 458.000],
-  ["M9", 144.705, 442.000],
-  ["M9", 144.705, 450.000],
-  ["M9", 144.705, 458.000],
-  ["M9", 207.205, 442.000],
-  ["M9", 207.205, 450.000],
-  ["M9", 207.205, 458.000],
-  ["M9", 200.955, 442.000],
-  ["M9", 200.955, 450.000],
-  ["M9", 200.955, 458.000],
-  ["M9", 194.705, 442.000],
-  ["M9", 194.705, 450.000],
-  ["M9", 194.705, 458.000],
-  ["M9", 257.205, 442.000],
-  ["M9", 257.205, 450.000],
-  ["M9", 257.205, 458.000],
-  ["M9", 250.955, 442.000],
-  ["M9", 250.955, 450.000],
-  ["M9", 250.955, 458.000],
-  ["M9", 244.705, 442.000],
-  ["M9", 244.705, 450.000],
-  ["M9", 244.705, 458.000],
-  ["M9", 307.205, 442.000],
-  ["M9", 307.205, 450.000],
-  ["M9", 307.205, 458.000],
-  ["M9", 300.955, 442.000],
-  ["M9", 300.955, 450.000],
-  ["M9", 300.955, 458.000],
-  ["M9", 294.705, 442.000],
-  ["M9", 294.705, 450.000],
-  ["M9", 294.705, 458.000],
-  ["M9", 357.205, 442.000],
-  ["M9", 357.205, 450.000],
-  ["M9", 357.205, 458.000],
-  ["M9", 350.955, 442.000],
-  ["M9", 350.955, 450.000],
-  ["M9", 350.955, 458.000],
-  ["M9", 344.705, 442.000],
-  ["M9", 344.705, 450.000],
-  ["M9", 344.705, 458.000],
-  ["M9", 57.205, 492.000],
-  ["M9", 57.205, 500.000],
-  ["M9", 57.205, 508.000],
-  ["M9", 50.955, 492.000],
-  ["M9", 50.955, 500.000],
-  ["M9", 50.955, 508.000],
-  ["M9", 44.705, 492.000],
-  ["M9", 44.705, 500.000],
-  ["M9", 44.705, 508.000],
-  ["M9", 107.205, 492.000],
-  ["M9", 107.205, 500.000],
-  ["M9", 107.205, 508.000],
-  ["M9", 100.955, 492.000],
-  ["M9", 100.955, 500.000],
-  ["M9", 100.955, 508.000],
-  ["M9", 94.705, 492.000],
-  ["M9", 94.705, 500.000],
-  ["M9", 94.705, 508.000],
-  ["M9", 157.205, 492.000],
-  ["M9", 157.205, 500.000],
-  ["M9", 157.205, 508.000],
-  ["M9", 150.955, 492.000],
-  ["M9", 150.955, 500.000],
-  ["M9", 150.955, 508.000],
-  ["M9", 144.705, 492.000],
-  ["M9", 144.705, 500.000],
-  ["M9", 144.705, 508.000],
-  ["M9", 207.205, 492.000],
-  ["M9", 207.205, 500.000],
-  ["M9", 207.205, 508.000],
-  ["M9", 200.955, 492.000],
-  ["M9", 200.955, 500.000],
-  ["M9", 200.955, 508.000],
-  ["M9", 194.705, 492.000],
-  ["M9", 194.705, 500.000],
-  ["M9", 194.705, 508.000],
-  ["M9", 257.205, 492.000],
-  ["M9", 257.205, 500.000],
-  ["M9", 257.205, 508.000],
-  ["M9", 250.955, 492.000],
-  ["M9", 250.955, 500.000],
-  ["M9", 250.955, 508.000],
-  ["M9", 244.705, 492.000],
-  ["M9", 244.705, 500.000],
-  ["M9", 244.705, 508.000],
-  ["M9", 307.205, 492.000],
-  ["M9", 307.205, 500.000],
-  ["M9", 307.205, 508.000],
-  ["M9", 300.955, 492.000],
-  ["M9", 300.955, 500.000],
-  ["M9", 300.955, 508.000],
-  ["M9", 294.705, 492.000],
-  ["M9", 294.705, 500.000],
-  ["M9", 294.705, 508.000],
-  ["M9", 357.205, 492.000],
-  ["M9", 357.205, 500.000],
-  ["M9", 357.205, 508.000],
-  ["M9", 350.955, 492.000],
-  ["M9", 350.955, 500.000],
-  ["M9", 350.955, 508.000],
-  ["M9", 344.705, 492.000],
-  ["M9", 344.705, 500.000],
-  ["M9", 344.705, 508.000],
-  ["M9", 57.205, 542.000],
-  ["M9", 57.205, 550.000],
-  ["M9", 57.205, 558.000],
-  ["M9", 50.955, 542.000],
-  ["M9", 50.955, 550.000],
-  ["M9", 50.955, 558.000],
-  ["M9", 44.705, 542.000],
-  ["M9", 44.705, 550.000],
-  ["M9", 44.705, 558.000],
-  ["M9", 107.205, 542.000],
-  ["M9", 107.205, 550.000],
-  ["M9", 107.205, 558.000],
-  ["M9", 100.955, 542.000],
-  ["M9", 100.955, 550.000],
-  ["M9", 100.955, 558.000],
-  ["M9", 94.705, 542.000],
-  ["M9", 94.705, 550.000],
-  ["M9", 94.705, 558.000],
-  ["M9", 157.205, 542.000],
-  ["M9", 157.205, 550.000],
-  ["M9", 157.205, 558.000],
-  ["M9", 150.955, 542.000],
-  ["M9", 150.955, 550.000],
-  ["M9", 150.955, 558.000],
-  ["M9", 144.705, 542.000],
-  ["M9", 144.705, 550.000],
-  ["M9", 144.705, 558.000],
-  ["M9", 207.205, 542.000],
-  ["M9", 207.205, 550.000],
-  ["M9", 207.205, 558.000],
-  ["M9", 200.955, 542.000],
-  ["M9", 200.955, 550.000],
-  ["M9", 200.955, 558.000],
-  ["M9", 194.705, 542.000],
-  ["M9", 194.705, 550.000],
-  ["M9", 194.705, 558.000],
-  ["M9", 257.205, 542.000],
-  ["M9", 257.205, 550.000],
-  ["M9", 257.205, 558.000],
-  ["M9", 250.955, 542.000],
-  ["M9", 250.955, 550.000],
-  ["M9", 250.955, 558.000],
-  ["M9", 244.705, 542.000],
-  ["M9", 244.705, 550.000],
-  ["M9", 244.705, 558.000],
-  ["M9", 307.205, 542.000],
-  ["M9", 307.205, 550.000],
-  ["M9", 307.205, 558.000],
-  ["M9", 300.955, 542.000],
-  ["M9", 300.955, 550.000],
-  ["M9", 300.955, 558.000],
-  ["M9", 294.705, 542.000],
-  ["M9", 294.705, 550.000],
-  ["M9", 294.705, 558.000],
-  ["M9", 357.205, 542.000],
-  ["M9", 357.205, 550.000],
-  ["M9", 357.205, 558.000],
-  ["M9", 350.955, 542.000],
-  ["M9", 350.955, 550.000],
-  ["M9", 350.955, 558.000],
-  ["M9", 344.705, 542.000],
-  ["M9", 344.705, 550.000],
-  ["M9", 344.705, 558.000],
+  ["M9", 57.205, 17.000],
+  ["M9", 57.205, 25.000],
+  ["M9", 57.205, 33.000],
+  ["M9", 50.955, 17.000],
+  ["M9", 50.955, 25.000],
+  ["M9", 50.955, 33.000],
+  ["M9", 44.705, 17.000],
+  ["M9", 44.705, 25.000],
+  ["M9", 44.705, 33.000],
+  ["M9", 107.205, 17.000],
+  ["M9", 107.205, 25.000],
+  ["M9", 107.205, 33.000],
+  ["M9", 100.955, 17.000],
+  ["M9", 100.955, 25.000],
+  ["M9", 100.955, 33.000],
+  ["M9", 94.705, 17.000],
+  ["M9", 94.705, 25.000],
+  ["M9", 94.705, 33.000],
+  ["M9", 157.205, 17.000],
+  ["M9", 157.205, 25.000],
+  ["M9", 157.205, 33.000],
+  ["M9", 150.955, 17.000],
+  ["M9", 150.955, 25.000],
+  ["M9", 150.955, 33.000],
+  ["M9", 144.705, 17.000],
+  ["M9", 144.705, 25.000],
+  ["M9", 144.705, 33.000],
+  ["M9", 207.205, 17.000],
+  ["M9", 207.205, 25.000],
+  ["M9", 207.205, 33.000],
+  ["M9", 200.955, 17.000],
+  ["M9", 200.955, 25.000],
+  ["M9", 200.955, 33.000],
+  ["M9", 194.705, 17.000],
+  ["M9", 194.705, 25.000],
+  ["M9", 194.705, 33.000],
+  ["M9", 257.205, 17.000],
+  ["M9", 257.205, 25.000],
+  ["M9", 257.205, 33.000],
+  ["M9", 250.955, 17.000],
+  ["M9", 250.955, 25.000],
+  ["M9", 250.955, 33.000],
+  ["M9", 244.705, 17.000],
+  ["M9", 244.705, 25.000],
+  ["M9", 244.705, 33.000],
+  ["M9", 307.205, 17.000],
+  ["M9", 307.205, 25.000],
+  ["M9", 307.205, 33.000],
+  ["M9", 300.955, 17.000],
+  ["M9", 300.955, 25.000],
+  ["M9", 300.955, 33.000],
+  ["M9", 294.705, 17.000],
+  ["M9", 294.705, 25.000],
+  ["M9", 294.705, 33.000],
+  ["M9", 357.205, 17.000],
+  ["M9", 357.205, 25.000],
+  ["M9", 357.205, 33.000],
+  ["M9", 350.955, 17.000],
+  ["M9", 350.955, 25.000],
+  ["M9", 350.955, 33.000],
+  ["M9", 344.705, 17.000],
+  ["M9", 344.705, 25.000],
+  ["M9", 344.705, 33.000],
+  ["M9", 57.205, 67.000],
+  ["M9", 57.205, 75.000],
+  ["M9", 57.205, 83.000],
+  ["M9", 50.955, 67.000],
+  ["M9", 50.955, 75.000],
+  ["M9", 50.955, 83.000],
+  ["M9", 44.705, 67.000],
+  ["M9", 44.705, 75.000],
+  ["M9", 44.705, 83.000],
+  ["M9", 107.205, 67.000],
+  ["M9", 107.205, 75.000],
+  ["M9", 107.205, 83.000],
+  ["M9", 100.955, 67.000],
+  ["M9", 100.955, 75.000],
+  ["M9", 100.955, 83.000],
+  ["M9", 94.705, 67.000],
+  ["M9", 94.705, 75.000],
+  ["M9", 94.705, 83.000],
+  ["M9", 157.205, 67.000],
+  ["M9", 157.205, 75.000],
+  ["M9", 157.205, 83.000],
+  ["M9", 150.955, 67.000],
+  ["M9", 150.955, 75.000],
+  ["M9", 150.955, 83.000],
+  ["M9", 144.705, 67.000],
+  ["M9", 144.705, 75.000],
+  ["M9", 144.705, 83.000],
+  ["M9", 207.205, 67.000],
+  ["M9", 207.205, 75.000],
+  ["M9", 207.205, 83.000],
+  ["M9", 200.955, 67.000],
+  ["M9", 200.955, 75.000],
+  ["M9", 200.955, 83.000],
+  ["M9", 194.705, 67.000],
+  ["M9", 194.705, 75.000],
+  ["M9", 194.705, 83.000],
+  ["M9", 257.205, 67.000],
+  ["M9", 257.205, 75.000],
+  ["M9", 257.205, 83.000],
+  ["M9", 250.955, 67.000],
+  ["M9", 250.955, 75.000],
+  ["M9", 250.955, 83.000],
+  ["M9", 244.705, 67.000],
+  ["M9", 244.705, 75.000],
+  ["M9", 244.705, 83.000],
+  ["M9", 307.205, 67.000],
+  ["M9", 307.205, 75.000],
+  ["M9", 307.205, 83.000],
+  ["M9", 300.955, 67.000],
+  ["M9", 300.955, 75.000],
+  ["M9", 300.955, 83.000],
+  ["M9", 294.705, 67.000],
+  ["M9", 294.705, 75.000],
+  ["M9", 294.705, 83.000],
+  ["M9", 357.205, 67.000],
+  ["M9", 357.205, 75.000],
+  ["M9", 357.205, 83.000],
+  ["M9", 350.955, 67.000],
+  ["M9", 350.955, 75.000],
+  ["M9", 350.955, 83.000],
+  ["M9", 344.705, 67.000],
+  ["M9", 344.705, 75.000],
+  ["M9", 344.705, 83.000],
+  ["M9", 57.205, 117.000],
+  ["M9", 57.205, 125.000],
+  ["M9", 57.205, 133.000],
+  ["M9", 50.955, 117.000],
+  ["M9", 50.955, 125.000],
+  ["M9", 50.955, 133.000],
+  ["M9", 44.705, 117.000],
+  ["M9", 44.705, 125.000],
+  ["M9", 44.705, 133.000],
+  ["M9", 107.205, 117.000],
+  ["M9", 107.205, 125.000],
+  ["M9", 107.205, 133.000],
+  ["M9", 100.955, 117.000],
+  ["M9", 100.955, 125.000],
+  ["M9", 100.955, 133.000],
+  ["M9", 94.705, 117.000],
+  ["M9", 94.705, 125.000],
+  ["M9", 94.705, 133.000],
+  ["M9", 157.205, 117.000],
+  ["M9", 157.205, 125.000],
+  ["M9", 157.205, 133.000],
+  ["M9", 150.955, 117.000],
+  ["M9", 150.955, 125.000],
+  ["M9", 150.955, 133.000],
+  ["M9", 144.705, 117.000],
+  ["M9", 144.705, 125.000],
+  ["M9", 144.705, 133.000],
+  ["M9", 207.205, 117.000],
+  ["M9", 207.205, 125.000],
+  ["M9", 207.205, 133.000],
+  ["M9", 200.955, 117.000],
+  ["M9", 200.955, 125.000],
+  ["M9", 200.955, 133.000],
+  ["M9", 194.705, 117.000],
+  ["M9", 194.705, 125.000],
+  ["M9", 194.705, 133.000],
+  ["M9", 257.205, 117.000],
+  ["M9", 257.205, 125.000],
+  ["M9", 257.205, 133.000],
+  ["M9", 250.955, 117.000],
+  ["M9", 250.955, 125.000],
+  ["M9", 250.955, 133.000],
+  ["M9", 244.705, 117.000],
+  ["M9", 244.705, 125.000],
+  ["M9", 244.705, 133.000],
+  ["M9", 307.205, 117.000],
+  ["M9", 307.205, 125.000],
+  ["M9", 307.205, 133.000],
+  ["M9", 300.955, 117.000],
+  ["M9", 300.955, 125.000],
+  ["M9", 300.955, 133.000],
+  ["M9", 294.705, 117.000],
+  ["M9", 294.705, 125.000],
+  ["M9", 294.705, 133.000],
+  ["M9", 357.205, 117.000],
+  ["M9", 357.205, 125.000],
+  ["M9", 357.205, 133.000],
+  ["M9", 350.955, 117.000],
+  ["M9", 350.955, 125.000],
+  ["M9", 350.955, 133.000],
+  ["M9", 344.705, 117.000],
+  ["M9", 344.705, 125.000],
+  ["M9", 344.705, 133.000],
+  ["M9", 57.205, 167.000],
+  ["M9", 57.205, 175.000],
+  ["M9", 57.205, 183.000],
+  ["M9", 50.955, 167.000],
+  ["M9", 50.955, 175.000],
+  ["M9", 50.955, 183.000],
+  ["M9", 44.705, 167.000],
+  ["M9", 44.705, 175.000],
+  ["M9", 44.705, 183.000],
+  ["M9", 107.205, 167.000],
+  ["M9", 107.205, 175.000],
+  ["M9", 107.205, 183.000],
+  ["M9", 100.955, 167.000],
+  ["M9", 100.955, 175.000],
+  ["M9", 100.955, 183.000],
+  ["M9", 94.705, 167.000],
+  ["M9", 94.705, 175.000],
+  ["M9", 94.705, 183.000],
+  ["M9", 157.205, 167.000],
+  ["M9", 157.205, 175.000],
+  ["M9", 157.205, 183.000],
+  ["M9", 150.955, 167.000],
+  ["M9", 150.955, 175.000],
+  ["M9", 150.955, 183.000],
+  ["M9", 144.705, 167.000],
+  ["M9", 144.705, 175.000],
+  ["M9", 144.705, 183.000],
+  ["M9", 207.205, 167.000],
+  ["M9", 207.205, 175.000],
+  ["M9", 207.205, 183.000],
+  ["M9", 200.955, 167.000],
+  ["M9", 200.955, 175.000],
+  ["M9", 200.955, 183.000],
+  ["M9", 194.705, 167.000],
+  ["M9", 194.705, 175.000],
+  ["M9", 194.705, 183.000],
+  ["M9", 257.205, 167.000],
+  ["M9", 257.205, 175.000],
+  ["M9", 257.205, 183.000],
+  ["M9", 250.955, 167.000],
+  ["M9", 250.955, 175.000],
+  ["M9", 250.955, 183.000],
+  ["M9", 244.705, 167.000],
+  ["M9", 244.705, 175.000],
+  ["M9", 244.705, 183.000],
+  ["M9", 307.205, 167.000],
+  ["M9", 307.205, 175.000],
+  ["M9", 307.205, 183.000],
+  ["M9", 300.955, 167.000],
+  ["M9", 300.955, 175.000],
+  ["M9", 300.955, 183.000],
+  ["M9", 294.705, 167.000],
+  ["M9", 294.705, 175.000],
+  ["M9", 294.705, 183.000],
+  ["M9", 357.205, 167.000],
+  ["M9", 357.205, 175.000],
+  ["M9", 357.205, 183.000],
+  ["M9", 350.955, 167.000],
+  ["M9", 350.955, 175.000],
+  ["M9", 350.955, 183.000],
+  ["M9", 344.705, 167.000],
+  ["M9", 344.705, 175.000],
+  ["M9", 344.705, 183.000],
+  ["M9", 57.205, 217.000],
+  ["M9", 57.205, 225.000],
+  ["M9", 57.205, 233.000],
+  ["M9", 50.955, 217.000],
+  ["M9", 50.955, 225.000],
+  ["M9", 50.955, 233.000],
+  ["M9", 44.705, 217.000],
+  ["M9", 44.705, 225.000],
+  ["M9", 44.705, 233.000],
+  ["M9", 107.205, 217.000],
+  ["M9", 107.205, 225.000],
+  ["M9", 107.205, 233.000],
+  ["M9", 100.955, 217.000],
+  ["M9", 100.955, 225.000],
+  ["M9", 100.955, 233.000],
+  ["M9", 94.705, 217.000],
+  ["M9", 94.705, 225.000],
+  ["M9", 94.705, 233.000],
+  ["M9", 157.205, 217.000],
+  ["M9", 157.205, 225.000],
+  ["M9", 157.205, 233.000],
+  ["M9", 150.955, 217.000],
+  ["M9", 150.955, 225.000],
+  ["M9", 150.955, 233.000],
+  ["M9", 144.705, 217.000],
+  ["M9", 144.705, 225.000],
+  ["M9", 144.705, 233.000],
+  ["M9", 207.205, 217.000],
+  ["M9", 207.205, 225.000],
+  ["M9", 207.205, 233.000],
+  ["M9", 200.955, 217.000],
+  ["M9", 200.955, 225.000],
+  ["M9", 200.955, 233.000],
+  ["M9", 194.705, 217.000],
+  ["M9", 194.705, 225.000],
+  ["M9", 194.705, 233.000],
+  ["M9", 257.205, 217.000],
+  ["M9", 257.205, 225.000],
+  ["M9", 257.205, 233.000],
+  ["M9", 250.955, 217.000],
+  ["M9", 250.955, 225.000],
+  ["M9", 250.955, 233.000],
+  ["M9", 244.705, 217.000],
+  ["M9", 244.705, 225.000],
+  ["M9", 244.705, 233.000],
+  ["M9", 307.205, 217.000],
+  ["M9", 307.205, 225.000],
+  ["M9", 307.205, 233.000],
+  ["M9", 300.955, 217.000],
+  ["M9", 300.955, 225.000],
+  ["M9", 300.955, 233.000],
+  ["M9", 294.705, 217.000],
+  ["M9", 294.705, 225.000],
+  ["M9", 294.705, 233.000],
+  ["M9", 357.205, 217.000],
+  ["M9", 357.205, 225.000],
+  ["M9", 357.205, 233.000],
+  ["M9", 350.955, 217.000],
+  ["M9", 350.955, 225.000],
+  ["M9", 350.955, 233.000],
+  ["M9", 344.705, 217.000],
+  ["M9", 344.705, 225.000],
+  ["M9", 344.705, 233.000],
+  ["M9", 57.205, 267.000],
+  ["M9", 57.205, 275.000],
+  ["M9", 57.205, 283.000],
+  ["M9", 50.955, 267.000],
+  ["M9", 50.955, 275.000],
+  ["M9", 50.955, 283.000],
+  ["M9", 44.705, 267.000],
+  ["M9", 44.705, 275.000],
+  ["M9", 44.705, 283.000],
+  ["M9", 107.205, 267.000],
+  ["M9", 107.205, 275.000],
+  ["M9", 107.205, 283.000],
+  ["M9", 100.955, 267.000],
+  ["M9", 100.955, 275.000],
+  ["M9", 100.955, 283.000],
+  ["M9", 94.705, 267.000],
+  ["M9", 94.705, 275.000],
+  ["M9", 94.705, 283.000],
+  ["M9", 157.205, 267.000],
+  ["M9", 157.205, 275.000],
+  ["M9", 157.205, 283.000],
+  ["M9", 150.955, 267.000],
+  ["M9", 150.955, 275.000],
+  ["M9", 150.955, 283.000],
+  ["M9", 144.705, 267.000],
+  ["M9", 144.705, 275.000],
+  ["M9", 144.705, 283.000],
+  ["M9", 207.205, 267.000],
+  ["M9", 207.205, 275.000],
+  ["M9", 207.205, 283.000],
+  ["M9", 200.955, 267.000],
+  ["M9", 200.955, 275.000],
+  ["M9", 200.955, 283.000],
+  ["M9", 194.705, 267.000],
+  ["M9", 194.705, 275.000],
+  ["M9", 194.705, 283.000],
+  ["M9", 257.205, 267.000],
+  ["M9", 257.205, 275.000],
+  ["M9", 257.205, 283.000],
+  ["M9", 250.955, 267.000],
+  ["M9", 250.955, 275.000],
+  ["M9", 250.955, 283.000],
+  ["M9", 244.705, 267.000],
+  ["M9", 244.705, 275.000],
+  ["M9", 244.705, 283.000],
+  ["M9", 307.205, 267.000],
+  ["M9", 307.205, 275.000],
+  ["M9", 307.205, 283.000],
+  ["M9", 300.955, 267.000],
+  ["M9", 300.955, 275.000],
+  ["M9", 300.955, 283.000],
+  ["M9", 294.705, 267.000],
+  ["M9", 294.705, 275.000],
+  ["M9", 294.705, 283.000],
+  ["M9", 357.205, 267.000],
+  ["M9", 357.205, 275.000],
+  ["M9", 357.205, 283.000],
+  ["M9", 350.955, 267.000],
+  ["M9", 350.955, 275.000],
+  ["M9", 350.955, 283.000],
+  ["M9", 344.705, 267.000],
+  ["M9", 344.705, 275.000],
+  ["M9", 344.705, 283.000],
+  ["M9", 57.205, 317.000],
+  ["M9", 57.205, 325.000],
+  ["M9", 57.205, 333.000],
+  ["M9", 50.955, 317.000],
+  ["M9", 50.955, 325.000],
+  ["M9", 50.955, 333.000],
+  ["M9", 44.705, 317.000],
+  ["M9", 44.705, 325.000],
+  ["M9", 44.705, 333.000],
+  ["M9", 107.205, 317.000],
+  ["M9", 107.205, 325.000],
+  ["M9", 107.205, 333.000],
+  ["M9", 100.955, 317.000],
+  ["M9", 100.955, 325.000],
+  ["M9", 100.955, 333.000],
+  ["M9", 94.705, 317.000],
+  ["M9", 94.705, 325.000],
+  ["M9", 94.705, 333.000],
+  ["M9", 157.205, 317.000],
+  ["M9", 157.205, 325.000],
+  ["M9", 157.205, 333.000],
+  ["M9", 150.955, 317.000],
+  ["M9", 150.955, 325.000],
+  ["M9", 150.955, 333.000],
+  ["M9", 144.705, 317.000],
+  ["M9", 144.705, 325.000],
+  ["M9", 144.705, 333.000],
+  ["M9", 207.205, 317.000],
+  ["M9", 207.205, 325.000],
+  ["M9", 207.205, 333.000],
+  ["M9", 200.955, 317.000],
+  ["M9", 200.955, 325.000],
+  ["M9", 200.955, 333.000],
+  ["M9", 194.705, 317.000],
+  ["M9", 194.705, 325.000],
+  ["M9", 194.705, 333.000],
+  ["M9", 257.205, 317.000],
+  ["M9", 257.205, 325.000],
+  ["M9", 257.205, 333.000],
+  ["M9", 250.955, 317.000],
+  ["M9", 250.955, 325.000],
+  ["M9", 250.955, 333.000],
+  ["M9", 244.705, 317.000],
+  ["M9", 244.705, 325.000],
+  ["M9", 244.705, 333.000],
+  ["M9", 307.205, 317.000],
+  ["M9", 307.205, 325.000],
+  ["M9", 307.205, 333.000],
+  ["M9", 300.955, 317.000],
+  ["M9", 300.955, 325.000],
+  ["M9", 300.955, 333.000],
+  ["M9", 294.705, 317.000],
+  ["M9", 294.705, 325.000],
+  ["M9", 294.705, 333.000],
+  ["M9", 357.205, 317.000],
+  ["M9", 357.205, 325.000],
+  ["M9", 357.205, 333.000],
+  ["M9", 350.955, 317.000],
+  ["M9", 350.955, 325.000],
+  ["M9", 350.955, 333.000],
+  ["M9", 344.705, 317.000],
+  ["M9", 344.705, 325.000],
+  ["M9", 344.705, 333.000],
+  ["M9", 57.205, 367.000],
+  ["M9", 57.205, 375.000],
+  ["M9", 57.205, 383.000],
+  ["M9", 50.955, 367.000],
+  ["M9", 50.955, 375.000],
+  ["M9", 50.955, 383.000],
+  ["M9", 44.705, 367.000],
+  ["M9", 44.705, 375.000],
+  ["M9", 44.705, 383.000],
+  ["M9", 107.205, 367.000],
+  ["M9", 107.205, 375.000],
+  ["M9", 107.205, 383.000],
+  ["M9", 100.955, 367.000],
+  ["M9", 100.955, 375.000],
+  ["M9", 100.955, 383.000],
+  ["M9", 94.705, 367.000],
+  ["M9", 94.705, 375.000],
+  ["M9", 94.705, 383.000],
+  ["M9", 157.205, 367.000],
+  ["M9", 157.205, 375.000],
+  ["M9", 157.205, 383.000],
+  ["M9", 150.955, 367.000],
+  ["M9", 150.955, 375.000],
+  ["M9", 150.955, 383.000],
+  ["M9", 144.705, 367.000],
+  ["M9", 144.705, 375.000],
+  ["M9", 144.705, 383.000],
+  ["M9", 207.205, 367.000],
+  ["M9", 207.205, 375.000],
+  ["M9", 207.205, 383.000],
+  ["M9", 200.955, 367.000],
+  ["M9", 200.955, 375.000],
+  ["M9", 200.955, 383.000],
+  ["M9", 194.705, 367.000],
+  ["M9", 194.705, 375.000],
+  ["M9", 194.705, 383.000],
+  ["M9", 257.205, 367.000],
+  ["M9", 257.205, 375.000],
+  ["M9", 257.205, 383.000],
+  ["M9", 250.955, 367.000],
+  ["M9", 250.955, 375.000],
+  ["M9", 250.955, 383.000],
+  ["M9", 244.705, 367.000],
+  ["M9", 244.705, 375.000],
+  ["M9", 244.705, 383.000],
+  ["M9", 307.205, 367.000],
+  ["M9", 307.205, 375.000],
+  ["M9", 307.205, 383.000],
+  ["M9", 300.955, 367.000],
+  ["M9", 300.955, 375.000],
+  ["M9", 300.955, 383.000],
+  ["M9", 294.705, 367.000],
+  ["M9", 294.705, 375.000],
+  ["M9", 294.705, 383.000],
+  ["M9", 357.205, 367.000],
+  ["M9", 357.205, 375.000],
+  ["M9", 357.205, 383.000],
+  ["M9", 350.955, 367.000],
+  ["M9", 350.955, 375.000],
+  ["M9", 350.955, 383.000],
+  ["M9", 344.705, 367.000],
+  ["M9", 344.705, 375.000],
+  ["M9", 344.705, 383.000],
+  ["M9", 57.205, 417.000],
+  ["M9", 57.205, 425.000],
+  ["M9", 57.205, 433.000],
+  ["M9", 50.955, 417.000],
+  ["M9", 50.955, 425.000],
+  ["M9", 50.955, 433.000],
+  ["M9", 44.705, 417.000],
+  ["M9", 44.705, 425.000],
+  ["M9", 44.705, 433.000],
+  ["M9", 107.205, 417.000],
+  ["M9", 107.205, 425.000],
+  ["M9", 107.205, 433.000],
+  ["M9", 100.955, 417.000],
+  ["M9", 100.955, 425.000],
+  ["M9", 100.955, 433.000],
+  ["M9", 94.705, 417.000],
+  ["M9", 94.705, 425.000],
+  ["M9", 94.705, 433.000],
+  ["M9", 157.205, 417.000],
+  ["M9", 157.205, 425.000],
+  ["M9", 157.205, 433.000],
+  ["M9", 150.955, 417.000],
+  ["M9", 150.955, 425.000],
+  ["M9", 150.955, 433.000],
+  ["M9", 144.705, 417.000],
+  ["M9", 144.705, 425.000],
+  ["M9", 144.705, 433.000],
+  ["M9", 207.205, 417.000],
+  ["M9", 207.205, 425.000],
+  ["M9", 207.205, 433.000],
+  ["M9", 200.955, 417.000],
+  ["M9", 200.955, 425.000],
+  ["M9", 200.955, 433.000],
+  ["M9", 194.705, 417.000],
+  ["M9", 194.705, 425.000],
+  ["M9", 194.705, 433.000],
+  ["M9", 257.205, 417.000],
+  ["M9", 257.205, 425.000],
+  ["M9", 257.205, 433.000],
+  ["M9", 250.955, 417.000],
+  ["M9", 250.955, 425.000],
+  ["M9", 250.955, 433.000],
+  ["M9", 244.705, 417.000],
+  ["M9", 244.705, 425.000],
+  ["M9", 244.705, 433.000],
+  ["M9", 307.205, 417.000],
+  ["M9", 307.205, 425.000],
+  ["M9", 307.205, 433.000],
+  ["M9", 300.955, 417.000],
+  ["M9", 300.955, 425.000],
+  ["M9", 300.955, 433.000],
+  ["M9", 294.705, 417.000],
+  ["M9", 294.705, 425.000],
+  ["M9", 294.705, 433.000],
+  ["M9", 357.205, 417.000],
+  ["M9", 357.205, 425.000],
+  ["M9", 357.205, 433.000],
+  ["M9", 350.955, 417.000],
+  ["M9", 350.955, 425.000],
+  ["M9", 350.955, 433.000],
+  ["M9", 344.705, 417.000],
+  ["M9", 344.705, 425.000],
+  ["M9", 344.705, 433.000],
+  ["M9", 57.205, 467.000],
+  ["M9", 57.205, 475.000],
+  ["M9", 57.205, 483.000],
+  ["M9", 50.955, 467.000],
+  ["M9", 50.955, 475.000],
+  ["M9", 50.955, 483.000],
+  ["M9", 44.705, 467.000],
+  ["M9", 44.705, 475.000],
+  ["M9", 44.705, 483.000],
+  ["M9", 107.205, 467.000],
+  ["M9", 107.205, 475.000],
+  ["M9", 107.205, 483.000],
+  ["M9", 100.955, 467.000],
+  ["M9", 100.955, 475.000],
+  ["M9", 100.955, 483.000],
+  ["M9", 94.705, 467.000],
+  ["M9", 94.705, 475.000],
+  ["M9", 94.705, 483.000],
+  ["M9", 157.205, 467.000],
+  ["M9", 157.205, 475.000],
+  ["M9", 157.205, 483.000],
+  ["M9", 150.955, 467.000],
+  ["M9", 150.955, 475.000],
+  ["M9", 150.955, 483.000],
+  ["M9", 144.705, 467.000],
+  ["M9", 144.705, 475.000],
+  ["M9", 144.705, 483.000],
+  ["M9", 207.205, 467.000],
+  ["M9", 207.205, 475.000],
+  ["M9", 207.205, 483.000],
+  ["M9", 200.955, 467.000],
+  ["M9", 200.955, 475.000],
+  ["M9", 200.955, 483.000],
+  ["M9", 194.705, 467.000],
+  ["M9", 194.705, 475.000],
+  ["M9", 194.705, 483.000],
+  ["M9", 257.205, 467.000],
+  ["M9", 257.205, 475.000],
+  ["M9", 257.205, 483.000],
+  ["M9", 250.955, 467.000],
+  ["M9", 250.955, 475.000],
+  ["M9", 250.955, 483.000],
+  ["M9", 244.705, 467.000],
+  ["M9", 244.705, 475.000],
+  ["M9", 244.705, 483.000],
+  ["M9", 307.205, 467.000],
+  ["M9", 307.205, 475.000],
+  ["M9", 307.205, 483.000],
+  ["M9", 300.955, 467.000],
+  ["M9", 300.955, 475.000],
+  ["M9", 300.955, 483.000],
+  ["M9", 294.705, 467.000],
+  ["M9", 294.705, 475.000],
+  ["M9", 294.705, 483.000],
+  ["M9", 357.205, 467.000],
+  ["M9", 357.205, 475.000],
+  ["M9", 357.205, 483.000],
+  ["M9", 350.955, 467.000],
+  ["M9", 350.955, 475.000],
+  ["M9", 350.955, 483.000],
+  ["M9", 344.705, 467.000],
+  ["M9", 344.705, 475.000],
+  ["M9", 344.705, 483.000],
+  ["M9", 57.205, 517.000],
+  ["M9", 57.205, 525.000],
+  ["M9", 57.205, 533.000],
+  ["M9", 50.955, 517.000],
+  ["M9", 50.955, 525.000],
+  ["M9", 50.955, 533.000],
+  ["M9", 44.705, 517.000],
+  ["M9", 44.705, 525.000],
+  ["M9", 44.705, 533.000],
+  ["M9", 107.205, 517.000],
+  ["M9", 107.205, 525.000],
+  ["M9", 107.205, 533.000],
+  ["M9", 100.955, 517.000],
+  ["M9", 100.955, 525.000],
+  ["M9", 100.955, 533.000],
+  ["M9", 94.705, 517.000],
+  ["M9", 94.705, 525.000],
+  ["M9", 94.705, 533.000],
+  ["M9", 157.205, 517.000],
+  ["M9", 157.205, 525.000],
+  ["M9", 157.205, 533.000],
+  ["M9", 150.955, 517.000],
+  ["M9", 150.955, 525.000],
+  ["M9", 150.955, 533.000],
+  ["M9", 144.705, 517.000],
+  ["M9", 144.705, 525.000],
+  ["M9", 144.705, 533.000],
+  ["M9", 207.205, 517.000],
+  ["M9", 207.205, 525.000],
+  ["M9", 207.205, 533.000],
+  ["M9", 200.955, 517.000],
+  ["M9", 200.955, 525.000],
+  ["M9", 200.955, 533.000],
+  ["M9", 194.705, 517.000],
+  ["M9", 194.705, 525.000],
+  ["M9", 194.705, 533.000],
+  ["M9", 257.205, 517.000],
+  ["M9", 257.205, 525.000],
+  ["M9", 257.205, 533.000],
+  ["M9", 250.955, 517.000],
+  ["M9", 250.955, 525.000],
+  ["M9", 250.955, 533.000],
+  ["M9", 244.705, 517.000],
+  ["M9", 244.705, 525.000],
+  ["M9", 244.705, 533.000],
+  ["M9", 307.205, 517.000],
+  ["M9", 307.205, 525.000],
+  ["M9", 307.205, 533.000],
+  ["M9", 300.955, 517.000],
+  ["M9", 300.955, 525.000],
+  ["M9", 300.955, 533.000],
+  ["M9", 294.705, 517.000],
+  ["M9", 294.705, 525.000],
+  ["M9", 294.705, 533.000],
+  ["M9", 357.205, 517.000],
+  ["M9", 357.205, 525.000],
+  ["M9", 357.205, 533.000],
+  ["M9", 350.955, 517.000],
+  ["M9", 350.955, 525.000],
+  ["M9", 350.955, 533.000],
+  ["M9", 344.705, 517.000],
+  ["M9", 344.705, 525.000],
+  ["M9", 344.705, 533.000],
+  ["M9", 57.205, 567.000],
+  ["M9", 57.205, 575.000],
+  ["M9", 57.205, 583.000],
+  ["M9", 50.955, 567.000],
+  ["M9", 50.955, 575.000],
+  ["M9", 50.955, 583.000],
+  ["M9", 44.705, 567.000],
+  ["M9", 44.705, 575.000],
+  ["M9", 44.705, 583.000],
+  ["M9", 107.205, 567.000],
+  ["M9", 107.205, 575.000],
+  ["M9", 107.205, 583.000],
+  ["M9", 100.955, 567.000],
+  ["M9", 100.955, 575.000],
+  ["M9", 100.955, 583.000],
+  ["M9", 94.705, 567.000],
+  ["M9", 94.705, 575.000],
+  ["M9", 94.705, 583.000],
+  ["M9", 157.205, 567.000],
+  ["M9", 157.205, 575.000],
+  ["M9", 157.205, 583.000],
+  ["M9", 150.955, 567.000],
+  ["M9", 150.955, 575.000],
+  ["M9", 150.955, 583.000],
+  ["M9", 144.705, 567.000],
+  ["M9", 144.705, 575.000],
+  ["M9", 144.705, 583.000],
+  ["M9", 207.205, 567.000],
+  ["M9", 207.205, 575.000],
+  ["M9", 207.205, 583.000],
+  ["M9", 200.955, 567.000],
+  ["M9", 200.955, 575.000],
+  ["M9", 200.955, 583.000],
+  ["M9", 194.705, 567.000],
+  ["M9", 194.705, 575.000],
+  ["M9", 194.705, 583.000],
+  ["M9", 257.205, 567.000],
+  ["M9", 257.205, 575.000],
+  ["M9", 257.205, 583.000],
+  ["M9", 250.955, 567.000],
+  ["M9", 250.955, 575.000],
+  ["M9", 250.955, 583.000],
+  ["M9", 244.705, 567.000],
+  ["M9", 244.705, 575.000],
+  ["M9", 244.705, 583.000],
+  ["M9", 307.205, 567.000],
+  ["M9", 307.205, 575.000],
+  ["M9", 307.205, 583.000],
+  ["M9", 300.955, 567.000],
+  ["M9", 300.955, 575.000],
+  ["M9", 300.955, 583.000],
+  ["M9", 294.705, 567.000],
+  ["M9", 294.705, 575.000],
+  ["M9", 294.705, 583.000],
+  ["M9", 357.205, 567.000],
+  ["M9", 357.205, 575.000],
+  ["M9", 357.205, 583.000],
+  ["M9", 350.955, 567.000],
+  ["M9", 350.955, 575.000],
+  ["M9", 350.955, 583.000],
+  ["M9", 344.705, 567.000],
+  ["M9", 344.705, 575.000],
+  ["M9", 344.705, 583.000],
 ]
 # <<< end of bump feed points
