@@ -182,7 +182,7 @@ mode, and the bus plan check passes 4 of 15 buses.
 The VSS bumps were then put in the same rows as the VDD bumps, 25 um apart
 along each row, so that the band has a bump row of each rail at y = 25 um.
 On the same layout, ``signoff run --only power,ir`` gave the figures below
-(feed points from the commit after 21bf5cf).
+(feed points of commit b49fa94).
 
 ============================== ============== ==============
 Figure, layout of e75d7ef      VSS before     VSS after

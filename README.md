@@ -44,7 +44,7 @@ runs are recorded in [the run table](runs/runs.rst).
 | Slice utilization | 54% at the start | 52.2% routed | slice_route_first run 7, 0caa9aa |
 | Plain channels | at most 10 um | 8.64 um | top floorplan, 574955f |
 | Static IR drop, slice | at most 1.0% | 0.28% | slice sign-off, f632b45 |
-| Static IR drop, top | at most 2.0% | 3.18% VDD and 3.58% VSS at the slices' single feed nodes (pending, tool); 0.90% VDD and 1.97% VSS at the top's own cells | top sign-off and `make ir-cells`, e75d7ef |
+| Static IR drop, top | at most 2.0% | 3.18% VDD and 3.38% VSS at the slices' single feed nodes (pending, tool); 0.90% VDD and 1.39% VSS at the top's own cells | `signoff run --only power,ir` and `make ir-cells` on its output, b49fa94 on the layout of e75d7ef |
 | Power | none | 317 mW at TT (each slice 32.5 mW) | top sign-off, e75d7ef |
 | Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | top sign-off, e75d7ef |
 | Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs, e75d7ef |
@@ -56,12 +56,12 @@ runs are recorded in [the run table](runs/runs.rst).
 - Static IR drop at the top. The sign-off command draws each slice's
   current at one node of each of its 0.12 um M5 supply straps, at the
   slice's centre row, so about 1.1 mA runs 4 to 8 um along each strap to
-  the nearest M8 stack, and the slices read 3.18% (VDD) and 3.58% (VSS)
+  the nearest M8 stack, and the slices read 3.18% (VDD) and 3.38% (VSS)
   against 2.0%. This stands as a pending item whose reason starts with
   `tool:`. The project's own check, `make ir-cells`, reads the same run's
-  voltages at the top's own cells: 0.90% and 1.97%. The VSS figure leaves
-  0.03% of margin, because the band has no VSS bump row (the VSS bumps
-  stand at y = 50 + 50j um).
+  voltages at the top's own cells: 0.90% and 1.39%. The whole top run of
+  e75d7ef had the VSS bumps in rows of their own between the VDD rows, with
+  none in the band, and read 3.58% and 1.97% for VSS.
 - DRC at the top ran on 468 of the die's 2,340 windows, the sign-off
   command's own draw, and found nothing beyond the 12 rules that stock
   blocks break too. The other windows were not run.
