@@ -48,7 +48,7 @@ runs are recorded in [the run table](runs/runs.rst).
 | Power | none | 317 mW at TT (each slice 32.5 mW) | top sign-off, e75d7ef |
 | Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | top sign-off, e75d7ef |
 | Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs, e75d7ef |
-| Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top`, 9acfcc0 |
+| Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top`, e75d7ef |
 | Bus plan | routed top matches it | 4 of 15 buses | `make bus-plan-check`, e75d7ef |
 
 ## Open items
@@ -77,7 +77,7 @@ runs are recorded in [the run table](runs/runs.rst).
 - The protocol models pass only at reduced sizes, which the protocol model
   document lists.
 
-Each miss stands in `signoff/pending` with its figure.
+The sign-off misses stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -91,8 +91,8 @@ both asked for by the top's first whole sign-off:
 | a1f22ac | each drain station entry is a register of its own | sign-off's RTL check could not map the two-entry array written on two gated clocks (`$mem_v2`) |
 | 21041f8 | the RTL assertions arm after eight edges in reset | gate simulation of the top's synthesized netlist fired the slice's LOAD assertion from a random start, before the real reset arrived |
 
-The second change leaves the slice netlist unchanged, and both levels are
-signed off from the RTL of commit 21041f8.
+The second change leaves the slice netlist unchanged, and the sign-off runs
+of both levels use the RTL of commit 21041f8.
 
 ## Building and testing
 
