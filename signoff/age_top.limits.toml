@@ -70,3 +70,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_sustained_flits_per_cycle"
 min = 6.65                     # 95% of seven flits per cycle
+
+# outline with the slices at 54% start utilization: two slice columns of
+# 150.336 um, the 60.48 um spine and edges of 5.184 um give 371.52 um, by
+# the 596.16 um height of the south band, four slice rows and three
+# channels as laid out
+[[goal]]
+figure = "die_area_um2"
+max = 221500
