@@ -18,7 +18,8 @@ SIMULATE     = poppy sim
 
 # ---- equivalence -----------------------------------------------------------------
 
-PROVE        = tclsh tools/eqcheck.tcl
+PROVE_SCRIPT = tools/eqcheck.tcl
+PROVE        = tclsh $(PROVE_SCRIPT)
 
 # ---- pictures -------------------------------------------------------------------
 
