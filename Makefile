@@ -28,7 +28,7 @@ slice_inputs  = $(addprefix $(SLICE)/stamps/,$(addsuffix .sha,$(1) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_slice/setup.tcl))
 slice_stage   = mkdir -p $(SLICE)/logs && $(SLICE_ENV) $(3) $(LAYOUT) flow/age_slice/$(1).tcl 2>&1 | tee $(SLICE)/logs/$(2).log
 
-.PHONY: slice synth floorplan place cts route finish eco views eqcheck picture slice-early ci-slice
+.PHONY: slice synth floorplan place cts route finish eco views equivalence picture slice-early ci-slice
 
 slice: views
 synth: $(SLICE)/1_synth.v
@@ -118,12 +118,12 @@ $(SLICE)/age_slice_%.lib: $(call slice_inputs,$(SLICE)/final.odb $(SLICE_SDC) fl
 
 # ---- equivalence and picture ------------------------------------------------------
 
-eqcheck: $(SLICE)/eqcheck.pass
+equivalence: $(SLICE)/equivalence.pass
 
-$(SLICE)/eqcheck.pass: $(call slice_inputs,$(SLICE)/3_place.v $(SLICE)/1_synth.v $(SLICE_RTL) tools/eqcheck.tcl)
+$(SLICE)/equivalence.pass: $(call slice_inputs,$(SLICE)/3_place.v $(SLICE)/1_synth.v $(SLICE_RTL) $(PROVE_SCRIPT))
 	rm -f $@
 	$(SLICE_ENV) NETLIST=$(SLICE)/3_place.v RTL_FILES="$(SLICE_RTL)" CLOCKS=clk \
-	  SCAN_ENABLE=scan_en SCAN_OUT=scan_out BUDGET_S=900 $(PROVE) 2>&1 | tee $(SLICE)/logs/eqcheck.log
+	  SCAN_ENABLE=scan_en SCAN_OUT=scan_out BUDGET_S=900 $(PROVE) 2>&1 | tee $(SLICE)/logs/equivalence.log
 	touch $@
 
 picture: $(SLICE)/3_place.png $(SLICE)/final.png
@@ -139,7 +139,7 @@ slice-early: $(SLICE)/3_place.def
 	signoff run signoff/age_slice.toml --early $< -j 4 --out $(SLICE)/signoff-early
 
 # the flow that every landing runs
-ci-slice: $(SLICE)/3_1_global_place.odb eqcheck
+ci-slice: $(SLICE)/3_1_global_place.odb equivalence
 
 # ==== content stamps ===============================================================
 
