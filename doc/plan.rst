@@ -440,7 +440,7 @@ the AHB-Lite port. Inside a group the pins follow the port declaration of
 ``age_top``.
 
 The south band holds the ingress units, S0, the drain stations, the AHB-Lite
-slave and the crossings, about 16,000 cells and 3,900 um² after scan. At
+slave and the crossings, about 21,700 cells and 3,900 um² after scan. At
 40 um it has 13,800 um², so the cells fill 28% of it and leave room for the
 escape of 2,404 pins and the turn of the buses. The capture registers sit
 beside their receive pins. The FIFOs, credit counters and dispatch of all
@@ -655,9 +655,9 @@ The table below lists the budgets that the design is held to.
 ================================ ========================= =========================
 Item                             Slice                     Top
 ================================ ========================= =========================
-Cells, estimated (ceiling)       24,000 (48,000)           16,000 own (32,000)
+Cells, planned (ceiling)         24,000 (48,000)           21,656 own (32,000)
 SRAM macros                      4                         32 in the slices
-Flip-flops, estimated            about 4,800               about 8,300
+Flip-flops, planned              about 4,800               8,641
 Static IR drop                   1.0%                      2.0%
 Signal layers                    M1 to M5                  M1 to M7
 SLVT share                       at most 25% of cells      at most 25% of cells

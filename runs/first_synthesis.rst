@@ -42,7 +42,9 @@ This is 39% over the estimate of 16,000 own cells and under the locked
 ceiling of 32,000. The excess is in registers, which the plan estimated at
 about 8,300: the seven ingress FIFOs of three entries hold 2,961 flip-flops,
 S0 holds 1,022 and the eight two-entry drain stations 2,320. The count is
-left as it is, since every register serves the function.
+left as it is, since every register serves the function, and the
+specification now plans the top at the 21,656 cells and 8,641 registers of
+this run in place of the first estimate.
 
 3 Open
 ======
