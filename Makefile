@@ -61,6 +61,8 @@ $(SLICE)/2_3_scan_swap.odb: $(call slice_inputs,$(SLICE)/2_2_power_grid.odb \
                               flow/age_slice/scan_swap.tcl flow/lib/scan.tcl)
 	$(call slice_stage,scan_swap,2_3_scan_swap)
 
+$(SLICE)/2_3_scan_swap.def: $(SLICE)/2_3_scan_swap.odb
+
 # ---- placement ----------------------------------------------------------------------
 
 $(SLICE)/3_1_global_place.odb: $(call slice_inputs,$(SLICE)/2_3_scan_swap.odb $(SLICE_SDC) \
@@ -420,9 +422,9 @@ early-top:
 	$(MAKE) $(CI_TOP)/1_synth.v TOP=$(CI_TOP) SLICE_LEF= SLICE_LIB=
 	signoff run signoff/age_top.toml --early $(CI_TOP)/1_synth.v --out build/signoff/ci-early-top -j $(SIGNOFF_JOBS)
 
-floorplan-check-slice: $(SLICE)/3_place.def
+floorplan-check-slice: $(SLICE)/3_place.def $(SLICE)/2_3_scan_swap.def
 	python3 scripts/check_floorplan.py --level age_slice --def $(SLICE)/3_place.def \
-	  --setup flow/age_slice/setup.tcl --chains $(SLICE)/scan_chains.txt
+	  --start-def $(SLICE)/2_3_scan_swap.def --setup flow/age_slice/setup.tcl --chains $(SLICE)/scan_chains.txt
 
 slvt-check: $(SLICE)/3_place.v
 	$(MAKE) $(CI_TOP)/1_synth.v TOP=$(CI_TOP) SLICE_LEF= SLICE_LIB=
@@ -430,7 +432,7 @@ slvt-check: $(SLICE)/3_place.v
 	python3 scripts/check_slvt.py --level age_top $(CI_TOP)/1_synth.v
 
 # Each check of the project's own must fail on a bad input.
-checks-fail-once: $(SLICE)/3_place.def
+checks-fail-once: $(SLICE)/3_place.def $(SLICE)/2_3_scan_swap.def
 	scripts/checks_fail_once.sh
 
 # the scan shift and reset checks on a given chain list or top source

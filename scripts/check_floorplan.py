@@ -12,7 +12,8 @@ import sys
 
 TARGETS = {
     "age_slice": {
-        "utilization_pct": (45.0, 60.0),
+        "start_utilization_pct": (54.0, 0.6),
+        "utilization_pct": (45.0, 70.0),
         "top_layer":       "M5",
         "scan_chains":     8,
         "macro_master":    "fakeram_256x128",
@@ -73,7 +74,7 @@ def read_lef_sizes(paths):
 
 
 def read_def(path):
-    design = {"components": [], "pins": [], "die": None, "units": 1000.0, "rows": 0}
+    design = {"components": [], "pins": [], "die": None, "units": 1000.0, "rows": 0, "core": None}
     section = None
     pin = None
     with open(path) as def_file:
@@ -88,6 +89,11 @@ def read_def(path):
                 design["die"] = [number / design["units"] for number in numbers[:4]]
             elif words[0] == "ROW":
                 design["rows"] += 1
+                row_x, row_y = float(words[3]) / design["units"], float(words[4]) / design["units"]
+                count_x, count_y = int(words[7]), int(words[9])
+                step_x, step_y = float(words[11]) / design["units"], float(words[12]) / design["units"]
+                row = design.setdefault("row_boxes", [])
+                row.append((row_x, row_y, row_x + count_x * step_x, row_y + count_y * step_y))
             elif words[0] in ("COMPONENTS", "PINS"):
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "PINS"):
@@ -162,6 +168,42 @@ def check_utilization(design, sizes, target):
         passed(f"utilization {share:.1f}% of the die, target {low:.0f} to {high:.0f}%")
     else:
         fail(f"utilization {share:.1f}% of the die, target {low:.0f} to {high:.0f}%")
+
+
+# Cells, taps and macros over the core, after the scan swap and the taps
+# and before any repair. The core is the hull of the rows, each one row
+# pitch high.
+def check_start_utilization(design, sizes, target):
+    boxes = design.get("row_boxes", [])
+    heights = sorted({box[1] for box in boxes})
+    if len(heights) < 2:
+        fail("start utilization: the floorplan has fewer than two rows")
+        return
+    site_height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    x0 = min(box[0] for box in boxes)
+    y0 = min(box[1] for box in boxes)
+    x1 = max(box[2] for box in boxes)
+    y1 = max(box[1] for box in boxes) + site_height
+    area = 0.0
+    unknown = set()
+    for component in design["components"]:
+        master = component["master"]
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height = sizes[master]
+        area += width * height
+    if unknown:
+        fail(f"start utilization: no LEF size for {sorted(unknown)[:5]}")
+        return
+    share = 100.0 * area / ((x1 - x0) * (y1 - y0))
+    aim, tolerance = target["start_utilization_pct"]
+    message = f"start utilization {share:.2f}% of the core ({x1 - x0:.3f} x {y1 - y0:.3f} um), " \
+              f"target {aim:.1f} +- {tolerance:.1f}%"
+    if abs(share - aim) <= tolerance:
+        passed(message)
+    else:
+        fail(message)
 
 
 def check_macros(design, sizes, target):
@@ -343,6 +385,7 @@ def main():
     parser.add_argument("--setup", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--start-def", help="floorplan after the scan swap and taps")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -364,6 +407,11 @@ def main():
         fail(f"{args.def_file} has no die area or no components")
         return 1
 
+    if "start_utilization_pct" in target:
+        if not args.start_def or not os.path.isfile(args.start_def):
+            fail(f"start utilization: floorplan DEF {args.start_def} is missing")
+        else:
+            check_start_utilization(read_def(args.start_def), sizes, target)
     check_utilization(design, sizes, target)
     macros = check_macros(design, sizes, target)
     if len(macros) == target["macro_count"] and all(m["master"] in sizes for m in macros):

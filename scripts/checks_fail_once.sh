@@ -50,9 +50,16 @@ sed -e '/- u_bank_0.u_ram fakeram_256x128/s/) N /) FS /' \
     "$placed" > "$work/bad_place.def"
 expect_failure floorplan "FAIL macro u_bank_0.u_ram is FS" \
   python3 scripts/check_floorplan.py --level age_slice --def "$work/bad_place.def" \
-    --setup flow/age_slice/setup.tcl --chains build/age_slice/scan_chains.txt
+    --start-def build/age_slice/2_3_scan_swap.def --setup flow/age_slice/setup.tcl --chains build/age_slice/scan_chains.txt
 expect_failure floorplan_pins "FAIL pin sides" \
   python3 scripts/check_floorplan.py --level age_slice --def "$work/bad_place.def" \
+    --start-def build/age_slice/2_3_scan_swap.def --setup flow/age_slice/setup.tcl --chains build/age_slice/scan_chains.txt
+
+# Every row of the start floorplan made a tenth longer, as a core that
+# is too wide for the cells would be.
+awk '$1 == "ROW" { $8 = int($8 * 1.1) } { print }' build/age_slice/2_3_scan_swap.def > "$work/wide_start.def"
+expect_failure floorplan_start "FAIL start utilization" \
+  python3 scripts/check_floorplan.py --level age_slice --def "$placed" --start-def "$work/wide_start.def" \
     --setup flow/age_slice/setup.tcl --chains build/age_slice/scan_chains.txt
 
 # ---- scan shift ----------------------------------------------------------------

@@ -22,4 +22,6 @@ if {[llength $left]} {
   error "[llength $left] flops have no scan twin, such as [lindex $left 0]"
 }
 
+# the floorplan as placement starts, for the utilization check
+write_def $build_dir/2_3_scan_swap.def
 save_stage 2_3_scan_swap

@@ -19,8 +19,8 @@ set pin_length          0.240
 set macro_master        fakeram_256x128
 set macro_orientation   R0
 set macro_halo          1.08
-set narrowest_row       14.0
-set channel_fill        0.5
+set strip_width         12.0
+set channel_fill        0.75
 set north_channel       8.1
 set tap_distance        25.0
 
