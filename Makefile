@@ -182,7 +182,8 @@ top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(3) $(LAYOUT) flow/age_top/$
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-cts top-route top-fill top-final \
-        top-gds top-route-picture bus-plan-check flat-timing power-sources power-sources-check ir-cells
+        top-gds top-route-picture bus-plan-check flat-timing power-sources power-sources-check ir-cells \
+        ir-levels
 
 top: top-gds
 top-synth: $(TOP)/1_synth.v
@@ -304,6 +305,15 @@ power-sources-check: $(TOP)/final.def
 ir-cells:
 	python3 scripts/check_ir_cells.py --ir-dir $(SIGNOFF_TOP)/ir --supply 0.7 \
 	  --limits signoff/age_top.limits.toml --exclude 'u_slice_*'
+
+# The same run's drop where the top's stacks land on each slice strap, and
+# that drop with the slice's own, since the two levels add. M5 has 0.463
+# ohm per square in sign-off's IR run.
+ir-levels:
+	python3 scripts/check_ir_levels.py --ir-dir $(SIGNOFF_TOP)/ir --def $(SIGNOFF_TOP)/layout/final.def \
+	  --slice-lef $(SLICE_LEF) --slice-report $(SIGNOFF_SLICE)/report.json \
+	  --top-limits signoff/age_top.limits.toml --slice-limits signoff/age_slice.limits.toml \
+	  --supply 0.7 --sheet-ohms 0.463 --count 8
 
 # Flat timing reads the netlists and parasitics that sign-off extracted
 # from each level's layout, which count every via's resistance.
@@ -455,7 +465,7 @@ latency:
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # level in turn, then the project's own checks. Outside CI.
 OWN_CHECKS = floorplan-check-slice slvt-check scan-shift-slice scan-shift-top xcheck \
-             latency flat-timing bus-plan-check ir-cells checks-fail-once
+             latency flat-timing bus-plan-check ir-cells ir-levels checks-fail-once
 
 .PHONY: signoff
 signoff:

@@ -88,5 +88,15 @@ expect_failure ir_cells "FAIL ir-cells VDD" \
   python3 scripts/check_ir_cells.py --ir-dir tests/cases/ir_over_limit --supply 0.7 \
     --limits signoff/age_top.limits.toml --exclude 'u_slice_*'
 
+# ---- static drop across the levels ------------------------------------------------
+
+# one slice whose VDD stacks land 30 mV below the supply
+levels=tests/cases/ir_levels_over_limit
+expect_failure ir_levels "FAIL ir-levels VDD" \
+  python3 scripts/check_ir_levels.py --ir-dir "$levels" --def "$levels/age_top.def" \
+    --slice-lef "$levels/age_slice.lef" --slice-report "$levels/age_slice_report.json" \
+    --top-limits signoff/age_top.limits.toml --slice-limits signoff/age_slice.limits.toml \
+    --supply 0.7 --sheet-ohms 0.463 --count 1
+
 echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
 [ "$failed" -eq 0 ]
