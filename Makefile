@@ -464,3 +464,32 @@ signoff:
 	$(MAKE) top-gds top-route-picture power-sources-check
 	signoff run signoff/age_top.toml -j $(SIGNOFF_JOBS)
 	scripts/run_checks.sh $(OWN_CHECKS)
+
+# ==== hand-off =====================================================================
+
+TOP_DEF       ?= $(TOP)/final.def
+VIEW_CORNERS  := slow typical fast
+
+# sign-off's parasitics by the flow's corner names
+parasitics_slow    := SS
+parasitics_typical := TT
+parasitics_fast    := FF
+
+.PHONY: top-views
+
+# ---- views of the routed top ------------------------------------------------------
+
+top-views: $(TOP)/age_top.lef $(foreach corner,$(VIEW_CORNERS),$(TOP)/age_top_$(corner).lib)
+
+$(TOP)/age_top.lef: $(call top_inputs,$(TOP_DEF) flow/age_top/abstract.tcl)
+	$(call top_stage,abstract,abstract,TOP_DEF=$(TOP_DEF))
+
+# Each corner is written from sign-off's parasitics of that corner, the
+# ones that the hand-off carries.
+define top_timing_view
+$(TOP)/age_top_$(1).lib: $(call top_inputs,$(TOP_DEF) $(TOP_SDC) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) \
+                           $(SIGNOFF_TOP)/parasitics/$(2).spef flow/age_top/abstract.tcl)
+	$$(call top_stage,abstract,timing_view_$(1),TOP_DEF=$(TOP_DEF) CORNER=$(1) \
+	  PARASITICS=$(SIGNOFF_TOP)/parasitics/$(2).spef)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_timing_view,$(corner),$(parasitics_$(corner)))))
