@@ -464,10 +464,14 @@ signoff:
 	$(MAKE) top-gds top-route-picture power-sources-check
 	signoff run signoff/age_top.toml -j $(SIGNOFF_JOBS)
 	scripts/run_checks.sh $(OWN_CHECKS)
+	$(MAKE) handoff
 
 # ==== hand-off =====================================================================
 
+HANDOFF       := build/handoff
 TOP_DEF       ?= $(TOP)/final.def
+TOP_GDS       ?= $(TOP)/final.gds
+PORT_BUDGETS  ?= $(TOP)/port_budgets
 VIEW_CORNERS  := slow typical fast
 
 # sign-off's parasitics by the flow's corner names
@@ -475,7 +479,7 @@ parasitics_slow    := SS
 parasitics_typical := TT
 parasitics_fast    := FF
 
-.PHONY: top-views
+.PHONY: handoff top-views views-check-with
 
 # ---- views of the routed top ------------------------------------------------------
 
@@ -493,3 +497,60 @@ $(TOP)/age_top_$(1).lib: $(call top_inputs,$(TOP_DEF) $(TOP_SDC) $(SLICE_LIB_TYP
 	  PARASITICS=$(SIGNOFF_TOP)/parasitics/$(2).spef)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_timing_view,$(corner),$(parasitics_$(corner)))))
+
+# ---- view check ---------------------------------------------------------------------
+
+# netlist ports against the LEF and each Liberty view of a level
+check_views   = VIEW_DESIGN=$(1) VIEW_NETLIST=$(2) VIEW_LEF=$(3) VIEW_LIBS="$(4)" \
+                $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(CHECKS)/handoff/views_$(1).log
+
+views-check-with: THREADS = 1
+views-check-with:
+	mkdir -p $(CHECKS)/handoff
+	$(call check_views,$(VIEW_DESIGN),$(VIEW_NETLIST),$(VIEW_LEF),$(VIEW_LIBS))
+
+# ---- hand-off folder ------------------------------------------------------------------
+
+SLICE_HANDOFF      := $(HANDOFF)/age_slice
+TOP_HANDOFF        := $(HANDOFF)/age_top
+SLICE_HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(SLICE_HANDOFF)/age_slice_$(corner).lib)
+TOP_HANDOFF_LIBS   := $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/age_top_$(corner).lib)
+
+# The folder is written afresh, so that the manifest lists nothing stale.
+handoff: THREADS = $(TOP_THREADS)
+handoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) $(SLICE_NETLIST) \
+         $(foreach tag,SS TT FF,$(SIGNOFF_SLICE)/parasitics/$(tag).spef $(SIGNOFF_TOP)/parasitics/$(tag).spef) \
+         $(TOP_GDS) $(TOP_DEF) $(TOP_NETLIST) top-views
+	test -d $(PORT_BUDGETS) && test -n "$$(ls -A $(PORT_BUDGETS))" \
+	  || { echo "FAIL handoff: no port budgets in $(PORT_BUDGETS)"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(SLICE_HANDOFF) $(TOP_HANDOFF) $(CHECKS)/handoff
+
+	cp $(SLICE_GDS)                             $(SLICE_HANDOFF)/age_slice.gds
+	cp $(SLICE_LEF)                             $(SLICE_HANDOFF)/age_slice.lef
+	cp $(SLICE_LIB)                             $(SLICE_HANDOFF)/age_slice_slow.lib
+	cp $(SLICE_LIB_TYPICAL)                     $(SLICE_HANDOFF)/age_slice_typical.lib
+	cp $(SLICE_LIB_FAST)                        $(SLICE_HANDOFF)/age_slice_fast.lib
+	cp $(SLICE_NETLIST)                         $(SLICE_HANDOFF)/age_slice.v
+	cp $(SIGNOFF_SLICE)/parasitics/SS.spef      $(SLICE_HANDOFF)/age_slice_slow.spef
+	cp $(SIGNOFF_SLICE)/parasitics/TT.spef      $(SLICE_HANDOFF)/age_slice_typical.spef
+	cp $(SIGNOFF_SLICE)/parasitics/FF.spef      $(SLICE_HANDOFF)/age_slice_fast.spef
+	cp constraints/age_slice_func.sdc constraints/age_slice_shift.sdc $(SLICE_HANDOFF)/
+
+	cp $(TOP_GDS)                               $(TOP_HANDOFF)/age_top.gds
+	cp $(TOP)/age_top.lef                       $(TOP_HANDOFF)/age_top.lef
+	cp $(TOP)/age_top_slow.lib                  $(TOP_HANDOFF)/age_top_slow.lib
+	cp $(TOP)/age_top_typical.lib               $(TOP_HANDOFF)/age_top_typical.lib
+	cp $(TOP)/age_top_fast.lib                  $(TOP_HANDOFF)/age_top_fast.lib
+	cp $(TOP_NETLIST)                           $(TOP_HANDOFF)/age_top.v
+	cp $(SIGNOFF_TOP)/parasitics/SS.spef        $(TOP_HANDOFF)/age_top_slow.spef
+	cp $(SIGNOFF_TOP)/parasitics/TT.spef        $(TOP_HANDOFF)/age_top_typical.spef
+	cp $(SIGNOFF_TOP)/parasitics/FF.spef        $(TOP_HANDOFF)/age_top_fast.spef
+	cp constraints/age_top_func.sdc constraints/age_top_shift.sdc $(TOP_HANDOFF)/
+
+	cp -r $(PORT_BUDGETS) $(HANDOFF)/budgets
+	cp doc/bus_plan.rst doc/bus_plan.csv $(HANDOFF)/
+
+	$(call check_views,age_slice,$(SLICE_HANDOFF)/age_slice.v,$(SLICE_HANDOFF)/age_slice.lef,$(SLICE_HANDOFF_LIBS))
+	$(call check_views,age_top,$(TOP_HANDOFF)/age_top.v,$(TOP_HANDOFF)/age_top.lef,$(TOP_HANDOFF_LIBS))
+	python3 scripts/handoff_manifest.py $(HANDOFF)

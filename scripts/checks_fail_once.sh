@@ -88,5 +88,12 @@ expect_failure ir_cells "FAIL ir-cells VDD" \
   python3 scripts/check_ir_cells.py --ir-dir tests/cases/ir_over_limit --supply 0.7 \
     --limits signoff/age_top.limits.toml --exclude 'u_slice_*'
 
+# ---- hand-off views ---------------------------------------------------------------
+
+# a small abstract that leaves out one bit of a bus
+expect_failure views_missing_pin "lacks port data_in" \
+  make --no-print-directory views-check-with VIEW_DESIGN=view_case VIEW_NETLIST=tests/cases/view_ports.v \
+    VIEW_LEF=tests/cases/view_missing_pin.lef VIEW_LIBS=tests/cases/view_ports.lib
+
 echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
 [ "$failed" -eq 0 ]
