@@ -455,7 +455,7 @@ latency:
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # level in turn, then the project's own checks. Outside CI.
 OWN_CHECKS = floorplan-check-slice slvt-check scan-shift-slice scan-shift-top xcheck \
-             latency flat-timing bus-plan-check ir-cells checks-fail-once
+             latency flat-timing bus-plan-check ir-cells floorplan-check-top checks-fail-once
 
 .PHONY: signoff
 signoff:
@@ -479,7 +479,7 @@ parasitics_slow    := SS
 parasitics_typical := TT
 parasitics_fast    := FF
 
-.PHONY: handoff top-views views-check-with
+.PHONY: handoff top-views views-check-with floorplan-check-top
 
 # ---- views of the routed top ------------------------------------------------------
 
@@ -508,6 +508,11 @@ views-check-with: THREADS = 1
 views-check-with:
 	mkdir -p $(CHECKS)/handoff
 	$(call check_views,$(VIEW_DESIGN),$(VIEW_NETLIST),$(VIEW_LEF),$(VIEW_LIBS))
+
+# ---- pin order ----------------------------------------------------------------------
+
+floorplan-check-top: $(TOP_DEF)
+	python3 scripts/check_floorplan.py --level age_top --def $(TOP_DEF)
 
 # ---- hand-off folder ------------------------------------------------------------------
 
@@ -550,6 +555,7 @@ handoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_TYPICAL) $(SLICE_LIB
 
 	cp -r $(PORT_BUDGETS) $(HANDOFF)/budgets
 	cp doc/bus_plan.rst doc/bus_plan.csv $(HANDOFF)/
+	python3 scripts/pin_order.py --def $(TOP_DEF) --slice-lef $(SLICE_LEF) --out $(HANDOFF)/pin_order.csv
 
 	$(call check_views,age_slice,$(SLICE_HANDOFF)/age_slice.v,$(SLICE_HANDOFF)/age_slice.lef,$(SLICE_HANDOFF_LIBS))
 	$(call check_views,age_top,$(TOP_HANDOFF)/age_top.v,$(TOP_HANDOFF)/age_top.lef,$(TOP_HANDOFF_LIBS))

@@ -36,9 +36,28 @@ TARGETS = {
 }
 
 # spine-edge order of the slice, south to north
-SLICE_PIN_GROUPS = [r"drain_(?!chunk_end)", r"credit_return", r"drain_chunk_end", r"err_duplicate", r"idle"] + \
-                   [rf"bc_lane{lane}" for lane in range(7)] + \
-                   [r"cfg_", r"clk|rst_n|scan_"]
+SLICE_PIN_GROUPS = [("drain", r"drain_(?!chunk_end)"), ("credit return", r"credit_return"),
+                    ("chunk end", r"drain_chunk_end"), ("error", r"err_duplicate"), ("idle", r"idle")] + \
+                   [(f"broadcast lane {lane}", rf"bc_lane{lane}") for lane in range(7)] + \
+                   [("configuration", r"cfg_"), ("clock reset scan", r"clk|rst_n|scan_")]
+
+
+
+# South-edge order of the top, west to east, in the link layer's order.
+# The fabric clock and reset enter with the AHB-Lite port that they serve.
+def top_pin_groups():
+    groups = []
+    for index in range(7):
+        groups += [(f"rx{index}", rf"rx{index}_"), (f"drain{index}", rf"drain{index}_")]
+        if index == 3:
+            groups.append(("clock reset scan", r"(clk|rst_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$"))
+    groups.append(("drain7", r"drain7_"))
+    groups.append(("AHB-Lite", r"(hclk|hresetn|hsel|haddr|htrans|hwrite|hsize|hburst|hprot|hmastlock|hwdata|"
+                               r"hready|hrdata|hreadyout|hresp)(\[\d+\])?$"))
+    return groups
+
+
+TOP_PIN_GROUPS = top_pin_groups()
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -52,6 +71,27 @@ def fail(message):
 
 def passed(message):
     print(f"PASS {message}")
+
+
+# ==== pin groups ========================================================
+
+def slice_group(name):
+    lane = re.match(r"bc_(valid|line|data)\[(\d+)\]", name)
+    if lane:
+        index = int(lane.group(2))
+        width = {"valid": 1, "line": 10, "data": 128}[lane.group(1)]
+        name = f"bc_lane{index // width}"
+    for number, (_, pattern) in enumerate(SLICE_PIN_GROUPS):
+        if re.match(pattern, name):
+            return number
+    return None
+
+
+def top_group(name):
+    for number, (_, pattern) in enumerate(TOP_PIN_GROUPS):
+        if re.match(pattern, name):
+            return number
+    return None
 
 
 # ==== readers ==========================================================
@@ -104,16 +144,20 @@ def read_def(path):
                 })
             elif section == "PINS":
                 if words[0] == "-":
+                    direction = re.search(r"\+ DIRECTION (\w+)", line)
                     pin = {"name": words[1].replace("\\", ""), "special": "SPECIAL" in words,
-                           "layer": None, "x": None, "y": None}
+                           "direction": direction.group(1) if direction else None,
+                           "layer": None, "rect": None, "x": None, "y": None, "orient": None}
                     design["pins"].append(pin)
-                layer = re.search(r"\+ LAYER (\w+)", line)
+                layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
                 if layer and pin and pin["layer"] is None:
                     pin["layer"] = layer.group(1)
-                place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                    pin["rect"] = [int(value) / design["units"] for value in layer.groups()[1:]]
+                place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
                 if place and pin:
                     pin["x"] = int(place.group(2)) / design["units"]
                     pin["y"] = int(place.group(3)) / design["units"]
+                    pin["orient"] = place.group(4)
     return design
 
 
@@ -216,19 +260,8 @@ def check_slice_pins(design):
     else:
         passed(f"pin sides: all {len(signal_pins)} slice signal pins on the west edge")
 
-    def group_of(name):
-        lane = re.match(r"bc_(valid|line|data)\[(\d+)\]", name)
-        if lane:
-            index = int(lane.group(2))
-            width = {"valid": 1, "line": 10, "data": 128}[lane.group(1)]
-            name = f"bc_lane{index // width}"
-        for number, pattern in enumerate(SLICE_PIN_GROUPS):
-            if re.match(pattern, name):
-                return number
-        return None
-
     ordered = sorted(signal_pins, key=lambda pin: pin["y"] if pin["y"] is not None else -1.0)
-    groups = [group_of(pin["name"]) for pin in ordered]
+    groups = [slice_group(pin["name"]) for pin in ordered]
     unknown = [pin["name"] for pin, group in zip(ordered, groups) if group is None]
     if unknown:
         fail(f"pin order: pins in no group, such as {unknown[:3]}")
@@ -242,35 +275,45 @@ def check_slice_pins(design):
 def check_top_pins(design):
     die_y0 = design["die"][1]
     signal_pins = [pin for pin in design["pins"] if not pin["special"]]
+    if not signal_pins:
+        fail("pin order: the top has no signal pins")
+        return
     off_edge = [pin["name"] for pin in signal_pins if pin["y"] is None or abs(pin["y"] - die_y0) > 0.5]
     if off_edge:
         fail(f"pin sides: {len(off_edge)} top pins off the south edge, such as {off_edge[:3]}")
     else:
         passed(f"pin sides: all {len(signal_pins)} top signal pins on the south edge")
 
-    order = []
-    for index in range(7):
-        order += [rf"rx{index}_", rf"drain{index}_"]
-        if index == 3:
-            order.append(r"clk$|rst_n$|scan_|hclk$|hresetn$")
-    order += [r"drain7_", r"h"]
-
-    def group_of(name):
-        for number, pattern in enumerate(order):
-            if re.match(pattern, name):
-                return number
-        return None
-
-    ordered = sorted(signal_pins, key=lambda pin: pin["x"] if pin["x"] is not None else -1.0)
-    groups = [group_of(pin["name"]) for pin in ordered]
-    unknown = [pin["name"] for pin, group in zip(ordered, groups) if group is None]
+    group = {pin["name"]: top_group(pin["name"]) for pin in signal_pins}
+    unknown = [name for name, number in group.items() if number is None]
     if unknown:
-        fail(f"pin order: pins in no group, such as {unknown[:3]}")
-    elif groups != sorted(groups):
-        first = next(i for i in range(1, len(groups)) if groups[i] < groups[i - 1])
-        fail(f"pin order: {ordered[first]['name']} lies east of a later group")
-    else:
-        passed("pin order: south edge runs rx0, drain0 to rx6, drain6, drain7, AHB-Lite")
+        fail(f"pin order: {len(unknown)} pins in no interface group, such as {unknown[:3]}")
+    placed = [pin for pin in signal_pins if pin["x"] is not None and group[pin["name"]] is not None]
+    members = {number: [pin for pin in placed if group[pin["name"]] == number]
+               for number in range(len(TOP_PIN_GROUPS))}
+
+    # Each group spans from its westmost to its eastmost pin, and no pin of
+    # another group may lie inside that span.
+    spans = {}
+    for number, (name, _) in enumerate(TOP_PIN_GROUPS):
+        if not members[number]:
+            fail(f"pin order: group {name} has no pin")
+            continue
+        spans[number] = (min(pin["x"] for pin in members[number]), max(pin["x"] for pin in members[number]))
+    for number, (west, east) in spans.items():
+        intruders = [pin["name"] for pin in placed
+                     if group[pin["name"]] != number and west <= pin["x"] <= east]
+        if intruders:
+            fail(f"pin order: {len(intruders)} pins of other groups inside the span of "
+                 f"{TOP_PIN_GROUPS[number][0]} ({west:.3f} to {east:.3f} um), such as {intruders[:3]}")
+    listed = sorted(spans)
+    for before, after in zip(listed, listed[1:]):
+        if spans[after][0] < spans[before][0]:
+            fail(f"pin order: {TOP_PIN_GROUPS[after][0]} starts at {spans[after][0]:.3f} um, "
+                 f"west of {TOP_PIN_GROUPS[before][0]} at {spans[before][0]:.3f} um")
+    if not any(message.startswith("pin order") for message in failures):
+        passed(f"pin order: {len(TOP_PIN_GROUPS)} groups west to east, rx0, drain0 to rx3, drain3, "
+               f"clock, reset and scan, rx4, drain4 to rx6, drain6, drain7, AHB-Lite")
 
 
 def check_top_channels(design, sizes, macros, target):
@@ -340,28 +383,44 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--setup", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--setup")
+    parser.add_argument("--chains")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
 
+    # The routed top is held to its pin order alone. The other targets are
+    # judged on the placed level, with the flow's settings and chain list.
+    placed = args.setup is not None or args.chains is not None
+    if args.level == "age_slice" and not placed:
+        fail("the slice needs --setup and --chains")
+    if placed and (args.setup is None or args.chains is None):
+        fail("--setup and --chains go together")
     target = TARGETS[args.level]
-    for path in [args.def_file, args.setup, args.chains] + args.lef:
-        if not os.path.isfile(path):
+    for path in [args.def_file] + ([args.setup, args.chains] if placed else []) + args.lef:
+        if path is not None and not os.path.isfile(path):
             fail(f"input {path} is missing")
     if failures:
         return 1
+
+    design = read_def(args.def_file)
+    if design["die"] is None or not design["pins"]:
+        fail(f"{args.def_file} has no die area or no pins")
+        return 1
+
+    if not placed:
+        check_top_pins(design)
+        print(f"{'FAIL' if failures else 'PASS'} pin order {args.level}: {len(failures)} failed")
+        return 1 if failures else 0
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = args.lef + sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef"))) + \
         [os.path.join(platform, "fakeram_256x128.lef")]
     sizes = read_lef_sizes(lefs)
-    design = read_def(args.def_file)
     settings = read_setup(args.setup)
     chains = read_chains(args.chains)
 
-    if design["die"] is None or not design["components"]:
-        fail(f"{args.def_file} has no die area or no components")
+    if not design["components"]:
+        fail(f"{args.def_file} has no components")
         return 1
 
     check_utilization(design, sizes, target)

@@ -95,5 +95,11 @@ expect_failure views_missing_pin "lacks port data_in" \
   make --no-print-directory views-check-with VIEW_DESIGN=view_case VIEW_NETLIST=tests/cases/view_ports.v \
     VIEW_LEF=tests/cases/view_missing_pin.lef VIEW_LIBS=tests/cases/view_ports.lib
 
+# ---- top pin order ----------------------------------------------------------------
+
+# one pin of each interface group, drain1 west of rx1
+expect_failure pin_order_top "FAIL pin order: drain1 starts" \
+  python3 scripts/check_floorplan.py --level age_top --def tests/cases/top_pins_swapped.def
+
 echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
 [ "$failed" -eq 0 ]
