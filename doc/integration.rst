@@ -166,23 +166,137 @@ counted at 3 mW each, 96 mW for the 32 macros.
 8 Hand-off views
 ================
 
-The Makefile builds the views below from one clean run. None has been built
-yet.
+``make handoff`` writes every view of both levels into ``build/handoff``,
+one folder a level, and ``make signoff`` ends with it. The folder is written
+afresh on each run. The corners ``slow``, ``typical`` and ``fast`` are the
+ASAP7 SS, TT and FF corners. The table below lists the files of each level
+and how they were made.
 
-=============================== ============== ================================
-View                            Level          Use
-=============================== ============== ================================
-GDS                             slice          assembly of the top
-LEF abstract                    slice          placement and routing of the top
-Liberty, SS, TT and FF          slice          timing of the top
-GDS, slices merged              top            chip assembly
-LEF abstract                    top            chip floorplan and routing
-Liberty, SS, TT and FF          top            chip timing
-netlist                         slice and top  simulation and equivalence
-SPEF, per corner                slice and top  flat timing
-SDC, ``func`` and ``shift``     slice and top  timing of each mode
-=============================== ============== ================================
+=============================== ================================ ================================================
+View                            Files                            Made by
+=============================== ================================ ================================================
+GDS, slice                      ``age_slice.gds``                slice layout with the cells' GDS, SRAMs empty
+GDS, top                        ``age_top.gds``                  top layout with the slice and cell GDS merged
+LEF abstract                    ``<level>.lef``                  layout tool on the routed level, every layer
+                                                                 closed over the die
+Liberty, per corner             ``<level>_<corner>.lib``         layout tool, each corner read alone, without
+                                                                 the input driving cell
+netlist                         ``<level>.v``                    sign-off's export of the routed level
+SPEF, per corner                ``<level>_<corner>.spef``        sign-off's extraction
+SDC, per mode                   ``<level>_func.sdc``,            the constraints of each mode
+                                ``<level>_shift.sdc``
+=============================== ================================ ================================================
 
-The slice port budgets (section 9), the pin orders (sections 6.2 and 6.3)
-and the bus plan (section 6.5) of the Pyroxenite-AGE design specification are
-handed over with them.
+The slice's timing views are written from the flow's own extraction of the
+slice, and the top's from sign-off's parasitics of the same corner, with the
+slices' views at that corner. The three SPEF files of a level hold the same
+parasitics, because the kit has one set of extraction rules. The top's views
+leave out exceptions given with ``-to``, which are the bounds of the
+crossings between ``clk`` and ``hclk``. The supply pins of the top's abstract
+are the M9 stubs at its north and south edges. The bumps of section 7 land on
+the M9 straps, which the abstract closes as obstruction, so their places are
+taken from the top's GDS. The SDC files source the port budget procedures of
+the sign-off command, which must be available where they are read.
+
+The folder also holds the files below, which are handed over with the views.
+
+=============================== ================================================
+File                            Content
+=============================== ================================================
+``budgets/``                    slice port budgets, as written by
+                                ``make port-budgets``
+``pin_order.csv``               pin order of both levels (section 9)
+``bus_plan.rst``,               bus plan, with each spine bus's width, stations,
+``bus_plan.csv``                layers and the slices it crosses
+``MANIFEST.csv``                size and SHA-256 of every other file
+=============================== ================================================
+
+``make handoff`` fails when the budgets folder is missing or empty. Before
+the manifest is written, a check reads each LEF and Liberty view back in the
+layout tool and compares its pins with the ports of the level's netlist. A
+view fails when it is missing, empty or unreadable, or when it lacks a port,
+has a pin that the netlist lacks, gives a pin the wrong direction, or has a
+LEF pin without a shape. The project's own checks run it once on a bad input,
+an abstract without one bit of a bus, which it must fail.
+
+The views of the routed top of commit e75d7ef were written and checked in
+this way, on 4 threads, with the results below. Its run made no port
+budgets, so that step was run on a stand-in folder and the budgets are
+unchecked.
+
+=============================== ================== ========================
+Step                            Time               Result
+=============================== ================== ========================
+top abstract                    1 s                2,404 pins
+top Liberty, each corner        5 s                2,404 pins
+view check, both levels         under 1 s          every port in every view
+whole ``make handoff``          19 s               26 files, 800 MB
+=============================== ================== ========================
+
+9 Pin order
+===========
+
+Every top port is on the south edge, with the centre of its pin 0.120 um
+inside the edge, and the pins alternate between M5 and M7. Every slice pin is
+on M4 at the spine edge. ``scripts/pin_order.py`` reads both orders from the
+routed top's DEF and the slice's abstract, and writes ``pin_order.csv`` with
+each port's group, direction, layer and position. Inside a group the pins
+follow the port declaration. The tables below were generated by that script
+from the routed top of commit e75d7ef.
+
+The top's ports are listed below by interface group, from west to east. The
+clock, reset and scan group (``clk``, ``rst_n``, ``scan_en``, ``scan_in``
+and ``scan_out``) sits at the foot of the spine. ``hclk`` and ``hresetn``
+enter with the AHB-Lite port.
+
+================ ===== ====== ============ =========== ============ ============
+Group            Ports Layers First x (um) Last x (um) First port   Last port
+================ ===== ====== ============ =========== ============ ============
+rx0              143   M5, M7 75.084       88.716      rx0_valid    rx0_credit
+drain0           146   M5, M7 88.784       102.732     drain0_valid drain0_ready
+rx1              143   M5, M7 102.800      116.432     rx1_valid    rx1_credit
+drain1           146   M5, M7 116.556      130.448     drain1_valid drain1_ready
+rx2              143   M5, M7 130.572      144.204     rx2_valid    rx2_credit
+drain2           146   M5, M7 144.272      158.220     drain2_valid drain2_ready
+rx3              143   M5, M7 158.288      171.920     rx3_valid    rx3_credit
+drain3           146   M5, M7 172.044      185.936     drain3_valid drain3_ready
+clock reset scan 139   M5, M7 186.060      199.308     clk          scan_out[67]
+rx4              143   M5, M7 199.376      213.008     rx4_valid    rx4_credit
+drain4           146   M5, M7 213.132      227.024     drain4_valid drain4_ready
+rx5              143   M5, M7 227.148      240.780     rx5_valid    rx5_credit
+drain5           146   M5, M7 240.848      254.796     drain5_valid drain5_ready
+rx6              143   M5, M7 254.864      268.496     rx6_valid    rx6_credit
+drain6           146   M5, M7 268.620      282.512     drain6_valid drain6_ready
+drain7           146   M5, M7 282.636      296.528     drain7_valid drain7_ready
+AHB-Lite         96    M5, M7 296.652      305.744     hclk         hresp
+================ ===== ====== ============ =========== ============ ============
+
+``make floorplan-check-top`` holds the routed top to this order. Every
+signal port must lie on the south edge and in one group, no pin of another
+group may lie inside a group's span, and the groups must run from west to
+east in the order above.
+
+The slice's pins are listed below from south to north. Their centres lie at
+x = 0.120 um in the east column (R0) and at x = 157.128 um in the west
+column, whose slices are placed MY. Mirroring changes only x, so y and the
+layer, and therefore the order along the spine, are the same in both
+columns.
+
+================ ==== ====== ============ =========== ================ ================
+Group            Pins Layers First y (um) Last y (um) First pin        Last pin
+================ ==== ====== ============ =========== ================ ================
+drain            143  M4     3.468        17.100      drain_valid      drain_ready
+credit return    7    M4     17.196       17.772      credit_return[0] credit_return[6]
+chunk end        1    M4     17.868       17.868      drain_chunk_end  drain_chunk_end
+error            7    M4     17.964       18.540      err_duplicate[0] err_duplicate[6]
+idle             1    M4     18.636       18.636      idle             idle
+broadcast lane 0 139  M4     18.732       31.980      bc_valid[0]      bc_data[127]
+broadcast lane 1 139  M4     32.076       45.324      bc_valid[1]      bc_data[255]
+broadcast lane 2 139  M4     45.420       58.668      bc_valid[2]      bc_data[383]
+broadcast lane 3 139  M4     58.764       72.012      bc_valid[3]      bc_data[511]
+broadcast lane 4 139  M4     72.108       85.356      bc_valid[4]      bc_data[639]
+broadcast lane 5 139  M4     85.452       98.700      bc_valid[5]      bc_data[767]
+broadcast lane 6 139  M4     98.796       112.044     bc_valid[6]      bc_data[895]
+configuration    127  M4     112.140      124.236     cfg_base[0]      cfg_load
+clock reset scan 19   M4     124.332      126.060     clk              scan_out[7]
+================ ==== ====== ============ =========== ================ ================
