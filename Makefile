@@ -182,7 +182,7 @@ top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(3) $(LAYOUT) flow/age_top/$
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
 .PHONY: top top-synth top-floorplan top-place top-picture top-cts top-route top-fill top-final \
-        top-gds top-route-picture bus-plan-check flat-timing power-sources power-sources-check ir-cells
+        top-gds top-route-picture bus-plan-check flat-timing port-budgets power-sources power-sources-check ir-cells
 
 top: top-gds
 top-synth: $(TOP)/1_synth.v
@@ -324,6 +324,26 @@ flat-timing:
 	mkdir -p $(TOP)/flat_timing
 	$(FLAT_ENV) $(LAYOUT) scripts/flat_timing.tcl 2>&1 | tee $(TOP)/flat_timing/flat_timing.log
 
+# The slice's port budgets in each of its eight placements, read from the
+# same flat design, with hold on the fast corner's parasitics.
+TOP_SPEF_FAST         ?= $(SIGNOFF_TOP)/parasitics/FF.spef
+SLICE_SPEF_FAST       ?= $(SIGNOFF_SLICE)/parasitics/FF.spef
+PORT_BUDGET_SDC_FUNC  ?= $(SLICE_FUNC_SDC)
+PORT_BUDGET_SDC_SHIFT ?= constraints/age_slice_shift.sdc
+PORT_BUDGETS          ?= $(TOP)/port_budgets
+
+BUDGET_ENV    = TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
+                TOP_SPEF_slow=$(TOP_SPEF) TOP_SPEF_fast=$(TOP_SPEF_FAST) \
+                SLICE_SPEF_slow=$(SLICE_SPEF) SLICE_SPEF_fast=$(SLICE_SPEF_FAST) \
+                FLAT_SDC_func=constraints/age_top_func.sdc FLAT_SDC_shift=constraints/age_top_shift.sdc \
+                BUDGET_SDC_func=$(PORT_BUDGET_SDC_FUNC) BUDGET_SDC_shift=$(PORT_BUDGET_SDC_SHIFT) \
+                REPORT_DIR=$(PORT_BUDGETS) THREADS=$(TOP_THREADS)
+
+port-budgets: THREADS = $(TOP_THREADS)
+port-budgets:
+	mkdir -p $(PORT_BUDGETS)
+	$(BUDGET_ENV) $(LAYOUT) scripts/check_port_budgets.tcl 2>&1 | tee $(PORT_BUDGETS)/port_budgets.log
+
 # ---- picture ----------------------------------------------------------------------------
 
 # The cells vanish below about four pixels per micron, so the picture is
@@ -455,7 +475,7 @@ latency:
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # level in turn, then the project's own checks. Outside CI.
 OWN_CHECKS = floorplan-check-slice slvt-check scan-shift-slice scan-shift-top xcheck \
-             latency flat-timing bus-plan-check ir-cells checks-fail-once
+             latency flat-timing port-budgets bus-plan-check ir-cells checks-fail-once
 
 .PHONY: signoff
 signoff:
