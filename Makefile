@@ -408,7 +408,7 @@ CI_CHECKS     = lock bench-top bench-slice coverage-top coverage-slice mutants-s
 
 .PHONY: ci test lock bench-top bench-slice coverage-top coverage-slice mutants-slice mutants-top \
         floorplan-check-slice \
-        slvt-check early-top latency checks-fail-once
+        slvt-check early-top latency checks-fail-once checks-fail-once-signoff
 
 ci test:
 	scripts/run_checks.sh $(CI_CHECKS)
@@ -449,9 +449,13 @@ slvt-check: $(SLICE)/3_place.v
 	python3 scripts/check_slvt.py --level age_slice $(SLICE)/3_place.v
 	python3 scripts/check_slvt.py --level age_top $(CI_TOP)/1_synth.v
 
-# Each check of the project's own must fail on a bad input.
+# Each check of the project's own must fail on a bad input. The checks
+# that read both levels' sign-off runs are shown to fail after those runs.
 checks-fail-once: $(SLICE)/3_place.def
 	scripts/checks_fail_once.sh
+
+checks-fail-once-signoff:
+	scripts/checks_fail_once.sh signoff
 
 # the scan shift and reset checks on a given chain list or top source
 scan-shift-slice-with:
@@ -475,7 +479,8 @@ latency:
 # Both levels from a clean checkout to GDS, the sign-off command on each
 # level in turn, then the project's own checks. Outside CI.
 OWN_CHECKS = floorplan-check-slice slvt-check scan-shift-slice scan-shift-top xcheck \
-             latency flat-timing port-budgets bus-plan-check ir-cells checks-fail-once
+             latency flat-timing port-budgets bus-plan-check ir-cells checks-fail-once \
+             checks-fail-once-signoff
 
 .PHONY: signoff
 signoff:

@@ -4,7 +4,14 @@
 # ----------------------------------------------------------------------
 set -u
 
-work=build/checks/fail-once
+# With 'signoff', only the cases that read both levels' sign-off runs,
+# which a landing does not build.
+stage=${1:-landing}
+case "$stage" in
+  landing) work=build/checks/fail-once ;;
+  signoff) work=build/checks/fail-once-signoff ;;
+  *) echo "FAIL fail-once: unknown stage $stage"; exit 2 ;;
+esac
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -27,6 +34,22 @@ expect_failure() {
     echo "PASS fail-once $name: $(grep -m 1 -- "$expected" "$log")"
   fi
 }
+
+finish() {
+  echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
+  [ "$failed" -eq 0 ]
+  exit
+}
+
+# ---- slice port budgets -----------------------------------------------------
+
+# drain_ready held to 250 ps in the functional mode, at setup only
+if [ "$stage" = signoff ]; then
+  expect_failure port_budgets "MISS func setup u_slice_[0-7] drain_ready" \
+    env BUDGET_MODES=func BUDGET_CHECKS=setup make --no-print-directory port-budgets \
+      PORT_BUDGET_SDC_FUNC=tests/cases/port_budgets_tight.sdc PORT_BUDGETS="$work/port_budgets"
+  finish
+fi
 
 # ---- SLVT share ----------------------------------------------------------
 
@@ -88,5 +111,4 @@ expect_failure ir_cells "FAIL ir-cells VDD" \
   python3 scripts/check_ir_cells.py --ir-dir tests/cases/ir_over_limit --supply 0.7 \
     --limits signoff/age_top.limits.toml --exclude 'u_slice_*'
 
-echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
-[ "$failed" -eq 0 ]
+finish
