@@ -186,3 +186,234 @@ SDC, ``func`` and ``shift``     slice and top  timing of each mode
 The slice port budgets (section 9), the pin orders (sections 6.2 and 6.3)
 and the bus plan (section 6.5) of the Pyroxenite-AGE design specification are
 handed over with them.
+
+9 Slice port budgets
+====================
+
+Every ``age_slice`` instance is built and signed off against one set of
+port budgets, which the slice's implementation and mode constraints put on
+every spine port. A budget is the delay outside the slice, counted from the
+rising edge of ``clk`` at the mean clock arrival of the slice's registers
+(section 9.1). The maximum and minimum delay of each port group are given
+below in picoseconds.
+
+========================= ============================================= ====== ========== ==========
+Port group                Ports                                         Dir    ``func``   ``shift``
+========================= ============================================= ====== ========== ==========
+broadcast                 ``bc_valid``, ``bc_line``, ``bc_data``        in     550 / 0    3000 / 0
+configuration             ``cfg_base``, ``cfg_mask``,                   in     550 / 0    3000 / 0
+                          ``cfg_chunk_mask``, ``cfg_load``
+reset and scan enable     ``rst_n``, ``scan_en``                        in     550 / 0    3000 / 0
+credit return             ``credit_return[6:0]``                        out    550 / 0    3000 / 0
+duplicate error and idle  ``err_duplicate[6:0]``, ``idle``              out    550 / 0    3000 / 0
+drain out                 ``drain_valid``, ``drain_src``,               out    550 / 0    3000 / 0
+                          ``drain_line``, ``drain_data``,
+                          ``drain_chunk_end``
+drain ready               ``drain_ready``                               in     550 / 0    3000 / 0
+scan data                 ``scan_in[7:0]``, ``scan_out[7:0]``           both   550 / 0    3000 / 0
+========================= ============================================= ====== ========== ==========
+
+``clk`` has a period of 943 ps in ``func`` and 10 ns in ``shift``, and the
+slice's constraints add 28 ps of setup and 8 ps of hold uncertainty.
+``scan_en`` is held low in ``func`` and high in ``shift`` by case analysis,
+so it has no timing in either mode.
+
+9.1 Reference
+-------------
+
+The slice's constraints take the mean clock arrival over all of the slice's
+rising-edge registers, midway between the early and the late arrival, with
+the SRAMs and clock gates left out. Each budget then counts from the
+register whose clock pin lies nearest that mean. The slice's own timing
+launches its inputs at the late arrival of that pin and captures its
+outputs at the early arrival, and hold takes the reverse. The slice's
+port registers lie within 14.9 ps of the mean in its sign-off run of
+commit f632b45.
+
+In the flat design each instance ``u_slice_<k>`` gets its own reference.
+Over the same registers of the instance, the mean of the early clock
+arrivals (R\ :sub:`early`) and the mean of the late ones (R\ :sub:`late`)
+are taken at the corner of the check. R\ :sub:`late` stands where the
+slice's timing takes the late arrival of its reference pin, and
+R\ :sub:`early` where it takes the early one.
+
+9.2 Figures and rules
+---------------------
+
+Each figure is read at the leaf pins of the net that crosses the slice
+boundary, and the whole wire of that net is charged to the top. Setup reads
+the slice's side of the net, which is the arrival at the slice's input
+loads and the required time at the slice's output driver. Hold reads the
+top's side, which is the arrival at the top's driver and the hold required
+time at the top's loads. On the worst broadcast net of ``u_slice_7`` this
+adds 15.6 ps at SS, from the top's driver to the slice's input buffer.
+
+A port group meets its budget in a placement when every timed port of the
+group meets the rule below, with T the period.
+
+=============== ========= ============================================ ===================================
+Check           Ports     Figure                                       Rule
+=============== ========= ============================================ ===================================
+setup at SS     inputs    latest arrival − R\ :sub:`late`              at most the maximum budget
+setup at SS     outputs   earliest required time − R\ :sub:`early`     at least T − 28 ps − maximum budget
+hold at FF      inputs    earliest arrival − R\ :sub:`early`           at least the minimum budget
+hold at FF      outputs   latest hold required time − R\ :sub:`late`   at most 8 ps − minimum budget
+=============== ========= ============================================ ===================================
+
+In ``func`` the top must leave at least 365 ps after the reference at a
+slice output, so that its own path from the pin to its capturing register,
+with that register's setup time and clock offset, takes at most 550 ps. In
+``shift`` it must leave 6,972 ps. The hold rule for outputs allows the top's
+hold requirement to reach 8 ps after the reference, as the slice's own hold
+check with a minimum output delay of 0 ps assumes.
+
+The top's mode constraints are read as in flat timing, so the top's own
+port budgets count from the mean arrival at the top's registers, as in the
+top's sign-off, where each slice is a macro.
+
+9.3 Check
+---------
+
+``make port-budgets`` times the flat design from the netlists and extracted
+parasitics of both levels' sign-off runs, in one session for each mode and
+check, and reads the budgets from the slice's mode constraints. It writes
+the worst port of each group, placement, mode and check to
+``build/age_top/port_budgets/port_budgets.csv`` and a table of margins to
+``port_budgets.txt`` beside it. The check fails on any of the following:
+
+* a group that misses its budget in any placement
+* a port that belongs to no group or has no budget, or a group with no
+  timed port
+* a data pin launched by anything but the rising edge of ``clk``, or a pin
+  that is neither timed nor constant
+* a missing input, a session that stops or runs past 30 minutes, or a line
+  of its output that cannot be read
+
+It is seen to fail on a slice budget file that holds ``drain_ready`` to
+250 ps (``make checks-fail-once-signoff``). Setup at FF and hold at SS are
+not checked, and neither is the boundary's electrical side, which is the
+slew that the top's drivers give the slice inputs and the load that the
+top puts on the slice outputs against the budgeted 10 fF.
+
+10 Port budgets in the eight placements
+=======================================
+
+The check was run on the routed top of commit e75d7ef and the slice of
+commit f632b45, with the netlists and parasitics of both levels' sign-off
+runs, as ``make port-budgets`` with ``SIGNOFF_SLICE`` and ``SIGNOFF_TOP``
+set to the output folders of those runs. It finds 28 misses in 288 groups and placements, and it fails. The
+constraints and the design were left as they are. Flat timing of the
+functional mode passes on the same layout (run record "Top layout closure
+and sign-off ECO rounds", section 5), because the slice's own paths at the
+missed ports are much shorter than their budgets allow.
+
+10.1 Reference by placement
+---------------------------
+
+The references of the eight placements are given below in picoseconds.
+The clock trunk is a chain of four buffers up the spine, and row k takes
+its clock from buffer k (``clk_trunk_<k>``), so the reference rises by 123
+to 193 ps from row 0 to row 3. The top's own mean arrival in its sign-off run is
+507.8 ps at SS and 320.5 ps at FF.
+
+==================== ======= ======= ======= ======= ======= ======= ======= =======
+Reference            0       1       2       3       4       5       6       7
+==================== ======= ======= ======= ======= ======= ======= ======= =======
+SS, R\ :sub:`early`  343.2   413.0   469.1   512.7   343.6   414.2   469.3   512.8
+SS, R\ :sub:`late`   400.6   479.6   543.5   593.5   401.1   481.1   543.7   593.6
+FF, R\ :sub:`early`  224.5   275.4   314.6   347.2   224.9   276.5   314.8   347.2
+FF, R\ :sub:`late`   259.9   317.5   362.1   399.5   260.4   318.8   362.3   399.6
+==================== ======= ======= ======= ======= ======= ======= ======= =======
+
+10.2 Margins
+------------
+
+The tables below give the worst margin of each group in each placement
+(``u_slice_0`` to ``u_slice_7``) in picoseconds. A negative margin is a
+miss. Setup in the functional mode is given first.
+
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+``func``, setup at SS      0       1       2       3       4       5       6       7
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+broadcast                     40.8    42.9    12.4     3.5    38.1    41.6    10.1     2.6
+configuration                 58.8    78.4    70.7    76.1    92.3   116.0    87.3    81.3
+reset and scan enable         73.6   338.0   406.5   308.8   184.2   302.1   391.7   275.7
+credit return                222.9   175.4    87.5    -9.6   204.2   234.4    58.7   -22.0
+duplicate error and idle     142.2   243.4   144.4    26.4   206.0   229.5   128.9     6.2
+drain out                    137.4   118.8    39.8   -64.5    91.5   218.6    38.6   -26.8
+drain ready                  212.8   186.1   231.8   212.4   218.3   223.1   228.4   203.9
+scan data in                  51.8    40.2    72.2    75.7    72.8    47.0    36.6    39.6
+scan data out                 72.0    99.1   124.5    22.6     8.5   102.9    88.9    20.5
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+
+Setup in the shift mode is given below.
+
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+``shift``, setup at SS     0       1       2       3       4       5       6       7
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+broadcast                   2490.8  2492.9  2462.4  2453.5  2488.1  2491.6  2460.1  2452.6
+configuration               2508.8  2528.4  2520.7  2526.1  2542.3  2566.0  2537.3  2531.3
+reset and scan enable       2523.6  2788.0  2856.5  2758.8  2634.2  2752.1  2841.7  2725.7
+credit return               2672.9  2625.4  2537.5  2440.4  2654.2  2684.4  2508.7  2428.0
+duplicate error and idle    2592.2  2693.4  2594.4  2476.4  2656.0  2679.5  2578.9  2456.2
+drain out                   2587.4  2568.8  2489.8  2385.5  2541.5  2668.6  2488.6  2423.2
+drain ready                 2662.8  2636.1  2681.8  2662.4  2668.3  2673.1  2678.4  2653.9
+scan data in                -398.2  -409.8  -377.8  -374.3  -377.2  -403.0  -413.4  -410.4
+scan data out               -378.0  -350.9  -325.5  -427.4  -441.5  -347.1  -361.1  -429.5
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+
+Hold gives the same margins in both modes to the 0.1 ps printed, so one
+table serves for both.
+
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+Hold at FF                 0       1       2       3       4       5       6       7
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+broadcast                    111.9   110.0   140.6   132.9   113.4   125.1   140.2   145.3
+configuration                122.3    66.8    54.5    82.3   120.3    65.7    53.8    72.5
+reset and scan enable        205.7    87.1    42.0    70.0   155.0    99.4    44.9    77.3
+credit return                  2.5    81.6   177.5   250.7     2.2    75.6   179.7   239.6
+duplicate error and idle     -16.7    73.8   168.1   240.6   -21.7    97.5   192.3   290.1
+drain out                    -50.9    37.1   157.4   137.6   -38.3    34.8   150.3   228.9
+drain ready                  147.4   167.8   141.8   148.7   130.2   152.7   146.9   160.8
+scan data in                 116.3   138.9   132.2   152.0   138.6   126.7   140.4   167.3
+scan data out                 48.9   130.1   181.6   254.7   120.0   145.7   180.1   250.7
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+
+10.3 Misses
+-----------
+
+Three kinds of miss were found, and all three stay open.
+
+The credit return and drain outputs of row 3 (``u_slice_3`` and
+``u_slice_7``) miss functional setup by up to 64.5 ps. The mean clock
+arrival of row 3 lies 45 ps after the top's at SS (553.1 against 507.8 ps,
+midway between early and late), so the top leaves 300.5 ps after the
+reference at ``u_slice_3/drain_line[2]`` where 365 ps are budgeted. The
+report reads::
+
+  MISS func setup u_slice_3 drain_out output: u_slice_3/drain_line[2] at 300.5 ps from the reference, limit >= 365.0 ps, margin -64.5 ps
+
+The duplicate error, idle and drain outputs of row 0 (``u_slice_0`` and
+``u_slice_4``) miss hold by up to 50.9 ps in both modes. The mean clock
+arrival of row 0 lies 78 ps before the top's at FF (242.2 against
+320.5 ps), so the top's hold requirement at ``u_slice_0/drain_data[69]``
+lies 58.9 ps after the reference, where the slice assumes 8 ps.
+
+The scan data of every placement misses shift setup by 325.5 to 441.5 ps.
+The top's worst path to every slice scan input starts at one of its own
+``scan_in`` ports, and its worst path from every slice scan output ends at
+one of its ``scan_out`` ports. The top's own shift budget of 3.0 ns at those
+ports and the wires up the spine therefore add up to more than the slice's
+3.0 ns, and ``u_slice_6/scan_in[0]`` arrives 3,413.4 ps after the
+reference.
+
+The table below counts the misses by mode and check.
+
+============ ======= ====== ===========================================
+Mode         Check   Misses Groups and placements
+============ ======= ====== ===========================================
+``func``     setup   4      credit return and drain out, row 3
+``func``     hold    4      duplicate error and idle, drain out, row 0
+``shift``    setup   16     scan data in and out, every placement
+``shift``    hold    4      duplicate error and idle, drain out, row 0
+============ ======= ====== ===========================================
