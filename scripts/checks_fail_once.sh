@@ -4,7 +4,14 @@
 # ----------------------------------------------------------------------
 set -u
 
-work=build/checks/fail-once
+# With 'signoff', only the cases that read both levels' sign-off runs,
+# which a landing does not build.
+stage=${1:-landing}
+case "$stage" in
+  landing) work=build/checks/fail-once ;;
+  signoff) work=build/checks/fail-once-signoff ;;
+  *) echo "FAIL fail-once: unknown stage $stage"; exit 2 ;;
+esac
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -27,6 +34,22 @@ expect_failure() {
     echo "PASS fail-once $name: $(grep -m 1 -- "$expected" "$log")"
   fi
 }
+
+finish() {
+  echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
+  [ "$failed" -eq 0 ]
+  exit
+}
+
+# ---- slice port budgets -----------------------------------------------------
+
+# drain_ready held to 250 ps in the functional mode, at setup only
+if [ "$stage" = signoff ]; then
+  expect_failure port_budgets "MISS func setup u_slice_[0-7] drain_ready" \
+    env BUDGET_MODES=func BUDGET_CHECKS=setup make --no-print-directory port-budgets \
+      PORT_BUDGET_SDC_FUNC=tests/cases/port_budgets_tight.sdc PORT_BUDGETS="$work/port_budgets"
+  finish
+fi
 
 # ---- SLVT share ----------------------------------------------------------
 
@@ -118,5 +141,4 @@ expect_failure views_missing_pin "lacks port data_in" \
 expect_failure pin_order_top "FAIL pin order: drain1 starts" \
   python3 scripts/check_floorplan.py --level age_top --def tests/cases/top_pins_swapped.def
 
-echo "$([ $failed -eq 0 ] && echo PASS || echo FAIL) fail-once: $failed checks passed a bad input"
-[ "$failed" -eq 0 ]
+finish
