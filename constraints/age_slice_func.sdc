@@ -44,24 +44,37 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set spine_inputs  [get_ports {rst_n bc_* cfg_* drain_ready}]
-set spine_outputs [get_ports {credit_return* err_duplicate* idle drain_valid drain_src* drain_line* drain_data* drain_chunk_end}]
+# One set of budgets serves all eight placements. The trunk brings the
+# clock to the northern rows later than to the band, which leaves their
+# outputs less time, while the broadcast repeaters still take more than
+# the later clock gives its data inputs.
+set broadcast_data [get_ports {bc_line* bc_data*}]
+set spine_inputs   [get_ports {rst_n bc_valid* cfg_* drain_ready}]
+set drain_outputs  [get_ports {drain_valid drain_src* drain_line* drain_data* drain_chunk_end}]
+set credit_outputs [get_ports credit_return*]
+set status_outputs [get_ports {err_duplicate* idle}]
 
+set_input_delay  {*}$outside -max 600 $broadcast_data
 set_input_delay  {*}$outside -max 550 $spine_inputs
-set_input_delay  {*}$outside -min 0   $spine_inputs
-set_output_delay {*}$outside -max 550 $spine_outputs
-set_output_delay {*}$outside -min 0   $spine_outputs
+set_input_delay  {*}$outside -min 0   [concat $broadcast_data $spine_inputs]
+set_output_delay {*}$outside -max 630 $drain_outputs
+set_output_delay {*}$outside -max 600 $credit_outputs
+set_output_delay {*}$outside -max 580 $status_outputs
+set_output_delay {*}$outside -min 0   [concat $drain_outputs $credit_outputs $status_outputs]
 
 # ======================================================================
 # Scan
 # ======================================================================
 
 # The first flop of a chain can sit on a gated branch with a short
-# clock, so scan data takes the spine budget and not a tighter one.
-set scan_inputs  [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
+# clock, so scan data takes budgets like the spine ports' and not
+# tighter ones. Row 2's chains reach the foot of the spine last.
+set scan_enable   [get_ports scan_en]
+set scan_inputs   [get_ports scan_in*]
+set scan_outputs  [get_ports scan_out*]
 
-set_input_delay  {*}$outside -max 550 $scan_inputs
-set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 550 $scan_outputs
+set_input_delay  {*}$outside -max 550 $scan_enable
+set_input_delay  {*}$outside -max 580 $scan_inputs
+set_input_delay  {*}$outside -min 0   [concat $scan_enable $scan_inputs]
+set_output_delay {*}$outside -max 600 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs

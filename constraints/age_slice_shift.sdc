@@ -43,10 +43,17 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set shift_inputs  [get_ports {rst_n bc_* cfg_* drain_ready scan_en scan_in*}]
-set shift_outputs [get_ports {credit_return* err_duplicate* idle drain_valid drain_src* drain_line* drain_data* drain_chunk_end scan_out*}]
+# The top's own scan ports take 3 ns of the shift period outside, and the
+# wires up the spine add about 0.45 ns, so the slice's scan data ports
+# leave the top 3.8 ns.
+set shift_inputs  [get_ports {rst_n bc_* cfg_* drain_ready scan_en}]
+set scan_inputs   [get_ports scan_in*]
+set shift_outputs [get_ports {credit_return* err_duplicate* idle drain_valid drain_src* drain_line* drain_data* drain_chunk_end}]
+set scan_outputs  [get_ports scan_out*]
 
 set_input_delay  {*}$outside -max 3000 $shift_inputs
-set_input_delay  {*}$outside -min 0    $shift_inputs
+set_input_delay  {*}$outside -max 3800 $scan_inputs
+set_input_delay  {*}$outside -min 0    [concat $shift_inputs $scan_inputs]
 set_output_delay {*}$outside -max 3000 $shift_outputs
-set_output_delay {*}$outside -min 0    $shift_outputs
+set_output_delay {*}$outside -max 3800 $scan_outputs
+set_output_delay {*}$outside -min 0    [concat $shift_outputs $scan_outputs]

@@ -24,14 +24,51 @@ sdc  = ["constraints/age_slice_shift.sdc"]
 # Port budgets
 # ==================================================================
 
-# spine ports, first cut for all eight placements
+# The budgets hold in all eight placements (make port-budgets). The
+# drain, credit and status outputs of the northern rows leave the top less
+# time.
 [[timing.port]]
-name      = ["rst_n", "bc_*", "cfg_*", "drain_*", "credit_return*", "err_duplicate*", "idle", "scan_*"]
+name      = ["bc_line*", "bc_data*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.580]
+
+[[timing.port]]
+name      = ["rst_n", "bc_valid*", "cfg_*", "drain_ready", "scan_en"]
 modes     = ["func"]
 input_ns  = [0.0, 0.550]
-output_ns = [0.0, 0.550]
 
-# every port in scan shift
+[[timing.port]]
+name      = ["drain_valid", "drain_src*", "drain_line*", "drain_data*", "drain_chunk_end"]
+modes     = ["func"]
+output_ns = [0.0, 0.630]
+
+[[timing.port]]
+name      = ["credit_return*"]
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["err_duplicate*", "idle"]
+modes     = ["func"]
+output_ns = [0.0, 0.580]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.600]
+
+# Scan data crosses the top's own 3 ns budget and the spine.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
