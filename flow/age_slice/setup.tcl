@@ -62,6 +62,8 @@ set route_iterations    64
 
 set eco_setup_margin    10
 set eco_hold_margin     10
+set eco_rounds          2
+set eco_later_hold      2
 
 # ---- scan -------------------------------------------------------------------
 
