@@ -174,7 +174,39 @@ lassign [arrivals fast] fast_top fast_slice
 puts $balance_report [format "%-8s %8d %10.1f %10.1f %8.1f" fast $added $fast_top $fast_slice [expr {$fast_slice - $fast_top}]]
 close $balance_report
 
-set_dont_touch [get_cells {clk_foot_buffer clk_trunk_* clk_balance_*}]
+# ======================================================================
+# Row 0 tap
+# ======================================================================
+
+# The trunk reaches row 0 about 90 ps before the band registers that
+# capture its drain, credit and status outputs, so the top's hold there
+# asks more of those outputs than the slice's budget gives. A short chain
+# in front of row 0's slices delays them alone, after the balance, so
+# that the band and the rows above keep their clock.
+set row_net  [$block findNet clk_row_0]
+set tap_x    [um [lindex [[lindex $trunk_cells 1] getLocation] 0]]
+set tap_y    [um [lindex [[lindex $trunk_cells 1] getLocation] 1]]
+set row_pins {}
+foreach iterm [$row_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $slice_master} {
+    lappend row_pins $iterm
+  }
+}
+set feed $row_net
+for {set index 1} {$index <= $row_zero_delay} {incr index} {
+  set link [odb::dbNet_create $block clk_row_0_delay_$index]
+  $link setSigType CLOCK
+  new_buffer clk_row_0_delay_buffer_$index $balance_buffer $feed $link \
+    $tap_x [expr {$tap_y + 0.27 * $index}]
+  set feed $link
+}
+foreach iterm $row_pins {
+  $iterm disconnect
+  $iterm connect $feed
+}
+detailed_placement
+
+set_dont_touch [get_cells {clk_foot_buffer clk_trunk_* clk_balance_* clk_row_0_delay_buffer_*}]
 
 # ======================================================================
 # Timing repair

@@ -97,6 +97,7 @@ set clock_cluster_span  40
 set trunk_buffer        BUFx16f_ASAP7_75t_L
 set balance_buffer      BUFx4_ASAP7_75t_L
 set balance_limit       16
+set row_zero_delay      3
 set clock_setup_margin  10
 set hold_margin         5
 set hold_buffer_percent 30

@@ -241,6 +241,9 @@ if {$round == 1} {
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold 0 $route_hold_buffer_percent
 }
+
+# A hold buffer that lands on a long wire can break the slew limit.
+repair_design
 global_connect
 detailed_placement
 filler_placement [concat $decap_cells $fill_cells]
