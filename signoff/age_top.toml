@@ -200,15 +200,6 @@ sources.VDD = [
   ["M9", 316.580, 17.000],
   ["M9", 316.580, 25.000],
   ["M9", 316.580, 33.000],
-  ["M9", 379.080, 17.000],
-  ["M9", 379.080, 25.000],
-  ["M9", 379.080, 33.000],
-  ["M9", 372.830, 17.000],
-  ["M9", 372.830, 25.000],
-  ["M9", 372.830, 33.000],
-  ["M9", 366.580, 17.000],
-  ["M9", 366.580, 25.000],
-  ["M9", 366.580, 33.000],
   ["M9", 29.080, 67.000],
   ["M9", 29.080, 75.000],
   ["M9", 29.080, 83.000],
@@ -272,15 +263,6 @@ sources.VDD = [
   ["M9", 316.580, 67.000],
   ["M9", 316.580, 75.000],
   ["M9", 316.580, 83.000],
-  ["M9", 379.080, 67.000],
-  ["M9", 379.080, 75.000],
-  ["M9", 379.080, 83.000],
-  ["M9", 372.830, 67.000],
-  ["M9", 372.830, 75.000],
-  ["M9", 372.830, 83.000],
-  ["M9", 366.580, 67.000],
-  ["M9", 366.580, 75.000],
-  ["M9", 366.580, 83.000],
   ["M9", 29.080, 117.000],
   ["M9", 29.080, 125.000],
   ["M9", 29.080, 133.000],
@@ -344,15 +326,6 @@ sources.VDD = [
   ["M9", 316.580, 117.000],
   ["M9", 316.580, 125.000],
   ["M9", 316.580, 133.000],
-  ["M9", 379.080, 117.000],
-  ["M9", 379.080, 125.000],
-  ["M9", 379.080, 133.000],
-  ["M9", 372.830, 117.000],
-  ["M9", 372.830, 125.000],
-  ["M9", 372.830, 133.000],
-  ["M9", 366.580, 117.000],
-  ["M9", 366.580, 125.000],
-  ["M9", 366.580, 133.000],
   ["M9", 29.080, 167.000],
   ["M9", 29.080, 175.000],
   ["M9", 29.080, 183.000],
@@ -416,15 +389,6 @@ sources.VDD = [
   ["M9", 316.580, 167.000],
   ["M9", 316.580, 175.000],
   ["M9", 316.580, 183.000],
-  ["M9", 379.080, 167.000],
-  ["M9", 379.080, 175.000],
-  ["M9", 379.080, 183.000],
-  ["M9", 372.830, 167.000],
-  ["M9", 372.830, 175.000],
-  ["M9", 372.830, 183.000],
-  ["M9", 366.580, 167.000],
-  ["M9", 366.580, 175.000],
-  ["M9", 366.580, 183.000],
   ["M9", 29.080, 217.000],
   ["M9", 29.080, 225.000],
   ["M9", 29.080, 233.000],
@@ -488,15 +452,6 @@ sources.VDD = [
   ["M9", 316.580, 217.000],
   ["M9", 316.580, 225.000],
   ["M9", 316.580, 233.000],
-  ["M9", 379.080, 217.000],
-  ["M9", 379.080, 225.000],
-  ["M9", 379.080, 233.000],
-  ["M9", 372.830, 217.000],
-  ["M9", 372.830, 225.000],
-  ["M9", 372.830, 233.000],
-  ["M9", 366.580, 217.000],
-  ["M9", 366.580, 225.000],
-  ["M9", 366.580, 233.000],
   ["M9", 29.080, 267.000],
   ["M9", 29.080, 275.000],
   ["M9", 29.080, 283.000],
@@ -560,15 +515,6 @@ sources.VDD = [
   ["M9", 316.580, 267.000],
   ["M9", 316.580, 275.000],
   ["M9", 316.580, 283.000],
-  ["M9", 379.080, 267.000],
-  ["M9", 379.080, 275.000],
-  ["M9", 379.080, 283.000],
-  ["M9", 372.830, 267.000],
-  ["M9", 372.830, 275.000],
-  ["M9", 372.830, 283.000],
-  ["M9", 366.580, 267.000],
-  ["M9", 366.580, 275.000],
-  ["M9", 366.580, 283.000],
   ["M9", 29.080, 317.000],
   ["M9", 29.080, 325.000],
   ["M9", 29.080, 333.000],
@@ -632,15 +578,6 @@ sources.VDD = [
   ["M9", 316.580, 317.000],
   ["M9", 316.580, 325.000],
   ["M9", 316.580, 333.000],
-  ["M9", 379.080, 317.000],
-  ["M9", 379.080, 325.000],
-  ["M9", 379.080, 333.000],
-  ["M9", 372.830, 317.000],
-  ["M9", 372.830, 325.000],
-  ["M9", 372.830, 333.000],
-  ["M9", 366.580, 317.000],
-  ["M9", 366.580, 325.000],
-  ["M9", 366.580, 333.000],
   ["M9", 29.080, 367.000],
   ["M9", 29.080, 375.000],
   ["M9", 29.080, 383.000],
@@ -704,15 +641,6 @@ sources.VDD = [
   ["M9", 316.580, 367.000],
   ["M9", 316.580, 375.000],
   ["M9", 316.580, 383.000],
-  ["M9", 379.080, 367.000],
-  ["M9", 379.080, 375.000],
-  ["M9", 379.080, 383.000],
-  ["M9", 372.830, 367.000],
-  ["M9", 372.830, 375.000],
-  ["M9", 372.830, 383.000],
-  ["M9", 366.580, 367.000],
-  ["M9", 366.580, 375.000],
-  ["M9", 366.580, 383.000],
   ["M9", 29.080, 417.000],
   ["M9", 29.080, 425.000],
   ["M9", 29.080, 433.000],
@@ -776,15 +704,6 @@ sources.VDD = [
   ["M9", 316.580, 417.000],
   ["M9", 316.580, 425.000],
   ["M9", 316.580, 433.000],
-  ["M9", 379.080, 417.000],
-  ["M9", 379.080, 425.000],
-  ["M9", 379.080, 433.000],
-  ["M9", 372.830, 417.000],
-  ["M9", 372.830, 425.000],
-  ["M9", 372.830, 433.000],
-  ["M9", 366.580, 417.000],
-  ["M9", 366.580, 425.000],
-  ["M9", 366.580, 433.000],
   ["M9", 29.080, 467.000],
   ["M9", 29.080, 475.000],
   ["M9", 29.080, 483.000],
@@ -848,15 +767,6 @@ sources.VDD = [
   ["M9", 316.580, 467.000],
   ["M9", 316.580, 475.000],
   ["M9", 316.580, 483.000],
-  ["M9", 379.080, 467.000],
-  ["M9", 379.080, 475.000],
-  ["M9", 379.080, 483.000],
-  ["M9", 372.830, 467.000],
-  ["M9", 372.830, 475.000],
-  ["M9", 372.830, 483.000],
-  ["M9", 366.580, 467.000],
-  ["M9", 366.580, 475.000],
-  ["M9", 366.580, 483.000],
   ["M9", 29.080, 517.000],
   ["M9", 29.080, 525.000],
   ["M9", 29.080, 533.000],
@@ -920,15 +830,6 @@ sources.VDD = [
   ["M9", 316.580, 517.000],
   ["M9", 316.580, 525.000],
   ["M9", 316.580, 533.000],
-  ["M9", 379.080, 517.000],
-  ["M9", 379.080, 525.000],
-  ["M9", 379.080, 533.000],
-  ["M9", 372.830, 517.000],
-  ["M9", 372.830, 525.000],
-  ["M9", 372.830, 533.000],
-  ["M9", 366.580, 517.000],
-  ["M9", 366.580, 525.000],
-  ["M9", 366.580, 533.000],
   ["M9", 29.080, 567.000],
   ["M9", 29.080, 575.000],
   ["M9", 29.080, 583.000],
@@ -992,15 +893,6 @@ sources.VDD = [
   ["M9", 316.580, 567.000],
   ["M9", 316.580, 575.000],
   ["M9", 316.580, 583.000],
-  ["M9", 379.080, 567.000],
-  ["M9", 379.080, 575.000],
-  ["M9", 379.080, 583.000],
-  ["M9", 372.830, 567.000],
-  ["M9", 372.830, 575.000],
-  ["M9", 372.830, 583.000],
-  ["M9", 366.580, 567.000],
-  ["M9", 366.580, 575.000],
-  ["M9", 366.580, 583.000],
 ]
 sources.VSS = [
   ["M9", 57.205, 17.000],
@@ -1057,15 +949,6 @@ sources.VSS = [
   ["M9", 294.705, 17.000],
   ["M9", 294.705, 25.000],
   ["M9", 294.705, 33.000],
-  ["M9", 357.205, 17.000],
-  ["M9", 357.205, 25.000],
-  ["M9", 357.205, 33.000],
-  ["M9", 350.955, 17.000],
-  ["M9", 350.955, 25.000],
-  ["M9", 350.955, 33.000],
-  ["M9", 344.705, 17.000],
-  ["M9", 344.705, 25.000],
-  ["M9", 344.705, 33.000],
   ["M9", 57.205, 67.000],
   ["M9", 57.205, 75.000],
   ["M9", 57.205, 83.000],
@@ -1120,15 +1003,6 @@ sources.VSS = [
   ["M9", 294.705, 67.000],
   ["M9", 294.705, 75.000],
   ["M9", 294.705, 83.000],
-  ["M9", 357.205, 67.000],
-  ["M9", 357.205, 75.000],
-  ["M9", 357.205, 83.000],
-  ["M9", 350.955, 67.000],
-  ["M9", 350.955, 75.000],
-  ["M9", 350.955, 83.000],
-  ["M9", 344.705, 67.000],
-  ["M9", 344.705, 75.000],
-  ["M9", 344.705, 83.000],
   ["M9", 57.205, 117.000],
   ["M9", 57.205, 125.000],
   ["M9", 57.205, 133.000],
@@ -1183,15 +1057,6 @@ sources.VSS = [
   ["M9", 294.705, 117.000],
   ["M9", 294.705, 125.000],
   ["M9", 294.705, 133.000],
-  ["M9", 357.205, 117.000],
-  ["M9", 357.205, 125.000],
-  ["M9", 357.205, 133.000],
-  ["M9", 350.955, 117.000],
-  ["M9", 350.955, 125.000],
-  ["M9", 350.955, 133.000],
-  ["M9", 344.705, 117.000],
-  ["M9", 344.705, 125.000],
-  ["M9", 344.705, 133.000],
   ["M9", 57.205, 167.000],
   ["M9", 57.205, 175.000],
   ["M9", 57.205, 183.000],
@@ -1246,15 +1111,6 @@ sources.VSS = [
   ["M9", 294.705, 167.000],
   ["M9", 294.705, 175.000],
   ["M9", 294.705, 183.000],
-  ["M9", 357.205, 167.000],
-  ["M9", 357.205, 175.000],
-  ["M9", 357.205, 183.000],
-  ["M9", 350.955, 167.000],
-  ["M9", 350.955, 175.000],
-  ["M9", 350.955, 183.000],
-  ["M9", 344.705, 167.000],
-  ["M9", 344.705, 175.000],
-  ["M9", 344.705, 183.000],
   ["M9", 57.205, 217.000],
   ["M9", 57.205, 225.000],
   ["M9", 57.205, 233.000],
@@ -1309,15 +1165,6 @@ sources.VSS = [
   ["M9", 294.705, 217.000],
   ["M9", 294.705, 225.000],
   ["M9", 294.705, 233.000],
-  ["M9", 357.205, 217.000],
-  ["M9", 357.205, 225.000],
-  ["M9", 357.205, 233.000],
-  ["M9", 350.955, 217.000],
-  ["M9", 350.955, 225.000],
-  ["M9", 350.955, 233.000],
-  ["M9", 344.705, 217.000],
-  ["M9", 344.705, 225.000],
-  ["M9", 344.705, 233.000],
   ["M9", 57.205, 267.000],
   ["M9", 57.205, 275.000],
   ["M9", 57.205, 283.000],
@@ -1372,15 +1219,6 @@ sources.VSS = [
   ["M9", 294.705, 267.000],
   ["M9", 294.705, 275.000],
   ["M9", 294.705, 283.000],
-  ["M9", 357.205, 267.000],
-  ["M9", 357.205, 275.000],
-  ["M9", 357.205, 283.000],
-  ["M9", 350.955, 267.000],
-  ["M9", 350.955, 275.000],
-  ["M9", 350.955, 283.000],
-  ["M9", 344.705, 267.000],
-  ["M9", 344.705, 275.000],
-  ["M9", 344.705, 283.000],
   ["M9", 57.205, 317.000],
   ["M9", 57.205, 325.000],
   ["M9", 57.205, 333.000],
@@ -1435,15 +1273,6 @@ sources.VSS = [
   ["M9", 294.705, 317.000],
   ["M9", 294.705, 325.000],
   ["M9", 294.705, 333.000],
-  ["M9", 357.205, 317.000],
-  ["M9", 357.205, 325.000],
-  ["M9", 357.205, 333.000],
-  ["M9", 350.955, 317.000],
-  ["M9", 350.955, 325.000],
-  ["M9", 350.955, 333.000],
-  ["M9", 344.705, 317.000],
-  ["M9", 344.705, 325.000],
-  ["M9", 344.705, 333.000],
   ["M9", 57.205, 367.000],
   ["M9", 57.205, 375.000],
   ["M9", 57.205, 383.000],
@@ -1498,15 +1327,6 @@ sources.VSS = [
   ["M9", 294.705, 367.000],
   ["M9", 294.705, 375.000],
   ["M9", 294.705, 383.000],
-  ["M9", 357.205, 367.000],
-  ["M9", 357.205, 375.000],
-  ["M9", 357.205, 383.000],
-  ["M9", 350.955, 367.000],
-  ["M9", 350.955, 375.000],
-  ["M9", 350.955, 383.000],
-  ["M9", 344.705, 367.000],
-  ["M9", 344.705, 375.000],
-  ["M9", 344.705, 383.000],
   ["M9", 57.205, 417.000],
   ["M9", 57.205, 425.000],
   ["M9", 57.205, 433.000],
@@ -1561,15 +1381,6 @@ sources.VSS = [
   ["M9", 294.705, 417.000],
   ["M9", 294.705, 425.000],
   ["M9", 294.705, 433.000],
-  ["M9", 357.205, 417.000],
-  ["M9", 357.205, 425.000],
-  ["M9", 357.205, 433.000],
-  ["M9", 350.955, 417.000],
-  ["M9", 350.955, 425.000],
-  ["M9", 350.955, 433.000],
-  ["M9", 344.705, 417.000],
-  ["M9", 344.705, 425.000],
-  ["M9", 344.705, 433.000],
   ["M9", 57.205, 467.000],
   ["M9", 57.205, 475.000],
   ["M9", 57.205, 483.000],
@@ -1624,15 +1435,6 @@ sources.VSS = [
   ["M9", 294.705, 467.000],
   ["M9", 294.705, 475.000],
   ["M9", 294.705, 483.000],
-  ["M9", 357.205, 467.000],
-  ["M9", 357.205, 475.000],
-  ["M9", 357.205, 483.000],
-  ["M9", 350.955, 467.000],
-  ["M9", 350.955, 475.000],
-  ["M9", 350.955, 483.000],
-  ["M9", 344.705, 467.000],
-  ["M9", 344.705, 475.000],
-  ["M9", 344.705, 483.000],
   ["M9", 57.205, 517.000],
   ["M9", 57.205, 525.000],
   ["M9", 57.205, 533.000],
@@ -1687,15 +1489,6 @@ sources.VSS = [
   ["M9", 294.705, 517.000],
   ["M9", 294.705, 525.000],
   ["M9", 294.705, 533.000],
-  ["M9", 357.205, 517.000],
-  ["M9", 357.205, 525.000],
-  ["M9", 357.205, 533.000],
-  ["M9", 350.955, 517.000],
-  ["M9", 350.955, 525.000],
-  ["M9", 350.955, 533.000],
-  ["M9", 344.705, 517.000],
-  ["M9", 344.705, 525.000],
-  ["M9", 344.705, 533.000],
   ["M9", 57.205, 567.000],
   ["M9", 57.205, 575.000],
   ["M9", 57.205, 583.000],
@@ -1750,14 +1543,5 @@ sources.VSS = [
   ["M9", 294.705, 567.000],
   ["M9", 294.705, 575.000],
   ["M9", 294.705, 583.000],
-  ["M9", 357.205, 567.000],
-  ["M9", 357.205, 575.000],
-  ["M9", 357.205, 583.000],
-  ["M9", 350.955, 567.000],
-  ["M9", 350.955, 575.000],
-  ["M9", 350.955, 583.000],
-  ["M9", 344.705, 567.000],
-  ["M9", 344.705, 575.000],
-  ["M9", 344.705, 583.000],
 ]
 # <<< end of bump feed points
