@@ -341,28 +341,30 @@ goes on landing and draining traffic with the configuration that it holds.
 
 Sections 6.1 to 6.3 give the first-plan figures, derived before the first
 synthesis. The table below compares them with the outlines as laid out. The
-slice grew wider because its first outline, set by the pin column and the
-bank row, left the 855 pins beside the bank row a strip of 16.6 um, and
-global routing then overflowed on 35% of the die. A west channel of 38.7 um
-for those pins and a channel of 8.1 um above the bank row, both kept free of
-logic, cleared it. The top follows from the wider slice.
+slice is sized to start at 54% utilization: its cells, counted at the size
+of their scan twins, its taps and its four SRAMs fill 54% of the core once
+the scan swap and the taps are in, before any repair. Its width is the
+nearest 1.728 um step to that, a whole number of M5 and M7 pitches and
+sites. The bank row then takes that width, with three logic strips of
+12 um between the banks and the rest, 27.2 um, as the west channel for the
+940 pins beside the row, which uses 71% of its M3 and M5 tracks. A channel
+of 8.1 um above the bank row opens each strip at its north end. The top
+follows from the slice. The runs that set these figures are recorded in the
+runs folder.
 
 =============================== ================ ================
 Item                            First plan       As laid out
 =============================== ================ ================
-Slice outline (um)              135.2 x 130.1    157.248 x 129.6
-Slice utilization               54%              52.2%
-Top outline (um)                345 x 600        385.344 x 596.160
+Slice outline (um)              135.2 x 130.1    138.24 x 129.6
+Slice utilization at start      54%              54.0%
+Top outline (um)                345 x 600        347.328 x 596.160
 Spine width (um)                60               60.48
 South band height (um)          40               47.52
 Row channels (um)               10               8.64
 =============================== ================ ================
 
 The slice height is set by its 1,278 pins on M4 at 0.096 um (122.7 um, with
-margins 129.6 um). Its width is the largest of the width for 54%
-utilization, the bank row with its logic strips, and the west pin channel,
-rounded to 1.728 um, a whole number of M5 and M7 pitches and sites. The
-figures as laid out come from the layout records in the runs folder.
+margins 129.6 um).
 
 6.1 Slice outline
 -----------------
@@ -389,10 +391,9 @@ tracks.
 
 The four SRAMs form one row along the north edge, unrotated, with their pin
 edge toward the spine. They take 66.9 um of the width and 84 um of the
-height. Each has a logic strip of about 17 um on its spine side, and a band of
-about 46 um runs across the south of the slice. Strips narrower than 14 um
-are avoided, because rows beside a macro shorter than that are left without
-tap cells.
+height. Each has a logic strip of 12 um on its spine side, whose rows get a
+tap cell at both ends, and a band of about 35 um runs across the south of
+the slice.
 
 6.2 Slice pins
 --------------
@@ -518,10 +519,20 @@ slices, which route on M1 to M5.
 
 ``clk`` enters at the foot of the spine and rises in a trunk up the spine,
 with one tap for each slice row. The top's tree is balanced against the
-slices' insertion delay as their timing views give it, so that the port
-registers of each slice and S0 see the same mean arrival. ``hclk`` reaches
+slices' insertion delay as their timing views give it, so that the top's own
+registers arrive at the mean of the slices' registers. ``hclk`` reaches
 only the AHB-Lite slave and the fabric side of the crossings, at the east end
 of the south band.
+
+Because the trunk rises with the broadcast, each row takes its clock later
+than the one below it, about 60 ps a row at SS. The broadcast gains that
+time, while the drain, credit and status outputs of the northern rows lose
+it on their way back to the band. Row 0 takes its clock about 90 ps before
+the band registers that capture its outputs, so the top's hold there would
+ask the slice to keep its outputs longer than its budget allows. Three
+buffers in front of the row 0 slices, added after the balance, delay them
+alone. The slice's port budgets, which hold in all eight placements, are
+given per port group in the integration notes.
 
 The port budgets of the top count from the mean clock arrival at the port
 registers. The registers of each interface must therefore lie within 5% of
