@@ -49,6 +49,70 @@ puts [format "spine station: %d registers in %.3f %.3f %.3f %.3f" $members \
   [expr {double($spine_x0) / $dbu}] [expr {double($station_y0) / $dbu}] \
   [expr {double($spine_x1) / $dbu}] [expr {double($band_y1) / $dbu}]]
 
+# ---- drain stations ---------------------------------------------------------
+
+# The cells on the drain pins of rows 1 to 3 are held to the band, each
+# bus's over its own drain ports. Left free, the placer pulls them up the
+# spine towards their slices, and their buses then never cross the slices
+# below. A region excludes all other cells, so each is kept narrow, and
+# neighbours meet halfway between their ports.
+source flow/age_top/drain_buses.tcl
+set core_y0 [[$block getCoreArea] yMin]
+set margin [expr {round($station_margin * $dbu)}]
+set spans {}
+foreach pin [upper_drain_pins] {
+  lassign $pin inst
+  dict lappend station_pins [$inst getName] $pin
+}
+dict for {slice pins} $station_pins {
+  set index [string range $slice [string length u_slice_] end]
+  set x0 [[$block getDieArea] xMax]
+  set x1 0
+  foreach term [$block getBTerms] {
+    if {![string match drain${index}_* [$term getName]]} continue
+    set x0 [expr {min($x0, [[$term getBBox] xMin])}]
+    set x1 [expr {max($x1, [[$term getBBox] xMax])}]
+  }
+  lappend spans [list $slice [expr {$x0 - $margin}] [expr {$x1 + $margin}] $x0 $x1]
+}
+set spans [lsort -integer -index 1 $spans]
+for {set i 1} {$i < [llength $spans]} {incr i} {
+  set west [lindex $spans [expr {$i - 1}]]
+  set east [lindex $spans $i]
+  if {[lindex $west 2] > [lindex $east 1]} {
+    set middle [expr {([lindex $west 4] + [lindex $east 3]) / 2}]
+    lset spans [expr {$i - 1}] 2 $middle
+    lset spans $i 1 $middle
+  }
+}
+
+set held 0
+foreach span $spans {
+  lassign $span slice x0 x1
+  set index [string range $slice [string length u_slice_] end]
+  set region [odb::dbRegion_create $block drain_station_$index]
+  odb::dbBox_create $region $x0 $core_y0 $x1 $band_y1
+  set group [odb::dbGroup_create $region drain_station_$index]
+  set cells {}
+  foreach pin [dict get $station_pins $slice] {
+    lassign [drain_trace [lindex $pin 3]] nets repeaters ends
+    foreach end $ends {
+      set term [lindex $end 0]
+      if {[string match *dbITerm $term]} {
+        lappend cells [$term getInst]
+      }
+    }
+  }
+  foreach inst [lsort -unique $cells] {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr held
+    }
+  }
+  puts [format "drain station %s: x %.3f to %.3f" $index [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+}
+puts "drain station cells held to the band: $held"
+
 # ---- placement ------------------------------------------------------------
 
 # The placer's route estimate sees the drain corridors. It leaves the
