@@ -29,6 +29,8 @@ slice_signoff (4)        69a9b5c slice SIGNOFF PASS         +11.9    0        +9
 top_signoff (whole 1)    5c7de95 top   whole sign-off, FAIL -        -        -         none                         0   -
 slice_signoff (5)        f632b45 slice SIGNOFF PASS         +11.9    0        +9.0      none                         0   -, 51.8%
 top_signoff (whole 2)    e75d7ef top   whole sign-off, FAIL +25.7    0        +6.3      none                         0   7,226 um2, -
+top_bus_plan (before)    cfa12e1 top   fill                 -        -        -         none                         0   7,378 um2, 75.3%
+top_bus_plan (after)     5a193a4 top   fill                 -        -        -         none                         0   6,715 um2, 75.0%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked
