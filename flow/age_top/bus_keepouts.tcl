@@ -91,6 +91,12 @@ foreach column [slice_columns] {
     set x $sx0
     foreach interval $open {
       lassign $interval x0 x1 top
+      # The drain buses route inside their corridors by a margin, because
+      # the detailed router strays up to about 1.4 um from the guides.
+      if {$corridor_use eq "drains"} {
+        set x0 [expr {$x0 + $corridor_inset}]
+        set x1 [expr {$x1 - $corridor_inset}]
+      }
       keep_out M7 $x $sy0 $x0 $sy1
       keep_out M7 $x0 $top $x1 $sy1
       corridor_part M7 $x0 $sy0 $x1 $top
