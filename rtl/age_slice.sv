@@ -321,6 +321,12 @@ module age_slice
   // a LOAD is taken only while the slice is idle
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) !(load && !(&queue_empty)));
 
+  // a broadcast valid in any lane clears idle at the next edge
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1 || !checks_armed) |bc_valid |=> !idle);
+
+  // an edge in reset empties the drain read pipeline
+  assert property (@(posedge clk) disable iff (!checks_armed) !reset_n |=> !read_valid);
+
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
