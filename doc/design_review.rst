@@ -230,3 +230,72 @@ relied on them.
      - The core's request synchronizer has no reset, so the request seen
        after a core reset is the fabric's true level.
      - message model; ``test=handshake_reset``
+
+5 Review of the outline change
+==============================
+
+The slice was narrowed to start at 54% utilization, which narrowed the top,
+and the slice's port budgets were set per port group with a delay in front
+of the row 0 slices' clock. The change was reviewed by one reviewer who had
+no part in it and had only the requirements and the specification. The
+findings are listed below, with the runs recorded in the runs folder
+(slice floorplan and top on the new outline).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The logic strips between the banks are 12 um, under the 14 um below
+       which, as the specification stated, a row beside a macro gets no tap
+       cell, so the strip rows would be untapped or lost.
+     - high
+     - No change to the strips. The 14 um limit is the top flow's own
+       setting for the pieces of row at the die edges, not a limit of the
+       tap insertion. Every strip row of the slice has a tap cell at each
+       end (650 tap cells in each strip), and the specification now says
+       so.
+     - tap cells counted in the slice's floorplan; sign-off DRC of the
+       slice
+   * - O2
+     - The west channel's 71% track use counts only the 940 port nets
+       beside the bank row. Bank 0 faces the same channel, and its 267
+       nets raise the use to about 91% where they all cross.
+     - medium
+     - The figure is corrected in the run record. The channel routes: the
+       router's later passes left no gcell edge short of tracks and the
+       detailed route closed with no violation. Mirroring pairs of banks to
+       share a strip was not needed.
+     - slice floorplan, try A; sign-off routing check of the slice
+   * - O3
+     - With 550 ps on every slice output, the drain, credit and status
+       outputs of row 3 miss by up to about 100 ps, because the trunk
+       clocks row 3 about 106 ps after the band. The specification also
+       said that the clock taps were balanced per row, against its own
+       clocking section.
+     - high
+     - Output budgets of 630 ps (drain), 600 ps (credit) and 580 ps (status),
+       and the specification's budget section rewritten with the row lag.
+       Balancing all rows to one arrival was not taken, because the
+       broadcast to rows 2 and 3 relies on their later clock.
+     - ``make port-budgets`` on the routed top, every group and placement
+   * - O4
+     - Scan data out in the functional mode cannot hold 550 ps from the
+       northern rows, whose scan outputs run without a station to the foot
+       of the spine.
+     - low
+     - 600 ps for scan data out in the functional mode, and 3.8 ns for scan
+       data in and out in shift mode.
+     - ``make port-budgets`` on the routed top
+
+The reviewer also worked these cases and found no fault: the broadcast into
+row 3 at 600 ps, the inputs and outputs of row 0 behind its three buffers,
+input hold at rows 2 and 3 with a minimum of 0 ps, the bumps and the top's
+VSS drop on the narrower die (estimated at 1.9% against 2.0%), the pin and
+track counts of both outlines, the fill of the south band, and the slice's
+start utilization.

@@ -347,7 +347,9 @@ the scan swap and the taps are in, before any repair. Its width is the
 nearest 1.728 um step to that, a whole number of M5 and M7 pitches and
 sites. The bank row then takes that width, with three logic strips of
 12 um between the banks and the rest, 27.2 um, as the west channel for the
-940 pins beside the row, which uses 71% of its M3 and M5 tracks. A channel
+940 pins beside the row. Those take 71% of its M3 and M5 tracks, and with
+the 267 nets of bank 0, which faces the same channel, up to 91% where they
+all cross. A channel
 of 8.1 um above the bank row opens each strip at its north end. The top
 follows from the slice. The runs that set these figures are recorded in the
 runs folder.
@@ -483,8 +485,9 @@ checks this share, and a wider spine widens the die by the same amount.
 The row channels are 10 um wide, which is the requirement's limit. The
 channel above row 0 carries the repeaters for the drain buses of rows 1 to 3,
 432 wires per column, and holds them at a few percent of its area. The outer
-edges hold no standard-cell rows, since rows beside a macro narrower than
-14 um are left without tap cells.
+edges hold no standard-cell rows, because the top's flow drops every piece
+of row narrower than 14 um beside a slice, which would otherwise hold cells
+5 um from the die edge.
 
 6.5 Bus plan
 ------------
@@ -639,17 +642,17 @@ to about 2.1%.
 9 Slice port budgets
 ====================
 
-All functional slice ports have 550 ps of input or output delay, counted from
-the mean clock arrival at the slice's port registers. These budgets are the
-project's first cut and are not locked. The minimum delay is 0 ps, so hold is
-checked against a direct connection. Scan ports have 3.0 ns in shift mode.
+The slice's port budgets count from the mean clock arrival at the slice's
+port registers. The first cut gave every functional port 550 ps of input or
+output delay, from the estimate below, and every port 3.0 ns in shift mode.
+The minimum delay is 0 ps, so hold is checked against a direct connection.
 
-The budget is set by the longest top wire, which runs from S0 to the highest
-broadcast pin of row 3. That pin is 3 x 140 + 112 = 532 um above the south
-band, and with about 30 um across the spine and 10 um inside the band the
-path is about 570 um. With repeaters on M5 and M7 it is estimated at 525 ps at
-SS from the S0 clock pin, clock-to-output included. The period is divided as
-follows.
+The first cut was set by the longest top wire, which runs from S0 to the
+highest broadcast pin of row 3. That pin is 3 x 140 + 112 = 532 um above the
+south band, and with about 30 um across the spine and 10 um inside the band
+the path is about 570 um. With repeaters on M5 and M7 it is estimated at
+525 ps at SS from the S0 clock pin, clock-to-output included. The period is
+divided as follows.
 
 ==================================== ======
 Share                                ps
@@ -662,28 +665,39 @@ clock uncertainty (setup)            28
 
 The slice registers its inputs at its spine edge and drives its outputs
 straight from registers, so its 365 ps covers an input buffer, a short wire
-and setup, or clock-to-output and an output buffer. The top's 550 ps leaves
-25 ps over the 525 ps estimate for the broadcast, about what the 5% OCV on
-that path takes. This is why the spare edge of section 2.1 is held for a
-second spine station.
+and setup, or clock-to-output and an output buffer.
 
-The return pins of row 3 (``credit_return``, ``err_duplicate``, ``idle``)
-sit about 440 um above the south band, and their registers beside S0 are
-about 470 um away. The top keeps only the counter increment between a
-``credit_return`` pin and its register. The longest drain path is that of
-slice 7, which runs about 430 um south over slices 6, 5 and 4 and about 120 um
-east to the drain7 pins next to the AHB-Lite port. At about 570 um it is as
-long as the broadcast and is held to the same 550 ps. Drain 3, the other
-row-3 drain, ends beside the foot of the spine and is much shorter.
+The budgets must hold in all eight placements. MY and R0 copies have their
+pins at the same heights and the same distance from the spine, but the rows
+do not see the same clock. The trunk of section 7 reaches each row about
+60 ps after the one below it, so a northern row gives its inputs more time
+and its outputs less, measured against the band registers at the other end.
+The first routed top on the 138.24 um slices missed the first cut in 31
+cases: the drain, credit and status outputs of rows 2 and 3, the broadcast
+data into row 2, the outputs' hold at row 0, and scan data in shift mode,
+whose top ports alone take 3.0 ns of the period. The budgets below hold on
+the routed top, checked by ``make port-budgets``, with the row 0 delay of
+section 7 in place.
 
-The configuration bus changes only at an accepted LOAD, while the slices are
-idle, but it is timed like the other ports and needs no exception.
+=============================== ================ ================
+Port group                      ``func`` (ps)    ``shift`` (ps)
+=============================== ================ ================
+broadcast line and data in      600              3,000
+broadcast valid, configuration, 550              3,000
+reset, scan enable, drain ready
+scan data in                    580              3,800
+drain outputs                   630              3,000
+credit return out               600              3,000
+duplicate error and idle out    580              3,000
+scan data out                   600              3,800
+every minimum                   0                0
+=============================== ================ ================
 
-The budget holds in all eight placements. Rows 0 to 2 are closer to the south
-band than row 3, and MY and R0 copies have their pins at the same heights and
-the same distance from the spine. The clock taps are balanced per row, so the
-mean arrival does not depend on the row. Flat timing across both levels with
-extracted parasitics checks the sum.
+The slice then keeps 287 ps for clock-to-output on its drain outputs, which
+come straight from registers beside the pins, and 315 ps for the way from a
+broadcast data pin to its input register. The configuration bus changes only
+at an accepted LOAD, while the slices are idle, but it is timed like the
+other ports and needs no exception.
 
 10 Scan
 =======

@@ -37,7 +37,10 @@ lose its taps. Together they needed 157.2 um. The strips carry the 267
 wires of one bank (read data at the south end of its pin edge, write data
 above, address and controls at the north end) and are open at both ends,
 so 12 um leaves them at about half of their M3 and M5 tracks. The channel
-then gets 27.2 um, 71% of its vertical tracks.
+then gets 27.2 um, and the 940 pins beside the row take 71% of its vertical
+tracks. Bank 0 faces the same channel, and its 267 nets raise that to about
+91% where they all cross, so the channel was judged by the router and not by
+the share alone.
 
 3 Tries
 =======
