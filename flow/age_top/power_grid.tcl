@@ -50,10 +50,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- slices -------------------------------------------------------------------
 
-# Each slice's M5 supply pins reach the M8 mesh through via stacks.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
-  -halo [lrepeat 4 $macro_halo]
+# Each slice's M5 supply pins reach the M8 mesh through via stacks. The
+# slice grid lays M8 straps of its own over the slices, so that every
+# 0.12 um slice strap meets a stack of its rail every 3.2 um instead of
+# every 12.5 um. They are 0.96 um wide, because M8 wires of 1 um or more
+# need 1 um of space at this length. The grid has no halo, since a halo
+# also cuts the core's M8 straps in the row channels.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo 0
+add_pdn_stripe -grid slices -layer M8 -width $slice_m8_width -pitch $slice_m8_pitch \
+  -offset $slice_m8_offset -number_of_straps $slice_m8_sets
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
+add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

@@ -78,6 +78,10 @@ set m8_offset           3.000
 set m9_width            2.000
 set m9_pitch            6.250
 set m9_offset           3.000
+set slice_m8_width      0.960
+set slice_m8_pitch      3.200
+set slice_m8_offset     1.600
+set slice_m8_sets       40
 
 # ---- placement -------------------------------------------------------------------
 
@@ -108,7 +112,7 @@ set clock_cluster_span  40
 set trunk_buffer        BUFx16f_ASAP7_75t_L
 set balance_buffer      BUFx4_ASAP7_75t_L
 set balance_limit       16
-set row_zero_delay      3
+set row_zero_delay      4
 set clock_setup_margin  10
 set hold_margin         5
 set hold_buffer_percent 30
