@@ -162,7 +162,7 @@ TOP          := build/age_top
 TOP_JSON     := designs/age_top.json
 TOP_RTL      ?= $(call design_files,$(TOP_JSON))
 TOP_SDC      ?= constraints/age_top.sdc
-TOP_THREADS  ?= 4
+TOP_THREADS  ?= 8
 
 # The slice's abstract, its timing view at each corner and its layout.
 SLICE_LEF         ?= $(SLICE)/age_slice.lef
