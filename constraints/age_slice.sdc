@@ -44,7 +44,9 @@ set outside [at_mean_arrival clk]
 # One set of budgets serves all eight placements. The trunk brings the
 # clock to the northern rows later than to the band, which leaves their
 # outputs less time, while the broadcast repeaters still take more than
-# the later clock gives its data inputs.
+# the later clock gives its data inputs. Row 0 takes its clock before
+# the band, so its outputs must stay 30 ps longer, which the registers
+# that drive them give with about 45 ps to spare at FF.
 set broadcast_data [get_ports {bc_line* bc_data*}]
 set spine_inputs   [get_ports {rst_n bc_valid* cfg_* drain_ready}]
 set drain_outputs  [get_ports {drain_valid drain_src* drain_line* drain_data* drain_chunk_end}]
@@ -57,7 +59,7 @@ set_input_delay  {*}$outside -min 0   [concat $broadcast_data $spine_inputs]
 set_output_delay {*}$outside -max 630 $drain_outputs
 set_output_delay {*}$outside -max 600 $credit_outputs
 set_output_delay {*}$outside -max 580 $status_outputs
-set_output_delay {*}$outside -min 0   [concat $drain_outputs $credit_outputs $status_outputs]
+set_output_delay {*}$outside -min -30 [concat $drain_outputs $credit_outputs $status_outputs]
 
 # ======================================================================
 # Scan

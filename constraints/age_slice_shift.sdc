@@ -56,4 +56,5 @@ set_input_delay  {*}$outside -max 3800 $scan_inputs
 set_input_delay  {*}$outside -min 0    [concat $shift_inputs $scan_inputs]
 set_output_delay {*}$outside -max 3000 $shift_outputs
 set_output_delay {*}$outside -max 3800 $scan_outputs
-set_output_delay {*}$outside -min 0    [concat $shift_outputs $scan_outputs]
+set_output_delay {*}$outside -min -30  $shift_outputs
+set_output_delay {*}$outside -min 0    $scan_outputs

@@ -26,7 +26,7 @@ sdc  = ["constraints/age_slice_shift.sdc"]
 
 # The budgets hold in all eight placements (make port-budgets). The
 # drain, credit and status outputs of the northern rows leave the top less
-# time.
+# time, and those of row 0 must stay 30 ps longer for the top's hold.
 [[timing.port]]
 name      = ["bc_line*", "bc_data*"]
 modes     = ["func"]
@@ -45,17 +45,17 @@ input_ns  = [0.0, 0.550]
 [[timing.port]]
 name      = ["drain_valid", "drain_src*", "drain_line*", "drain_data*", "drain_chunk_end"]
 modes     = ["func"]
-output_ns = [0.0, 0.630]
+output_ns = [-0.030, 0.630]
 
 [[timing.port]]
 name      = ["credit_return*"]
 modes     = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [-0.030, 0.600]
 
 [[timing.port]]
 name      = ["err_duplicate*", "idle"]
 modes     = ["func"]
-output_ns = [0.0, 0.580]
+output_ns = [-0.030, 0.580]
 
 [[timing.port]]
 name      = ["scan_out*"]
