@@ -277,7 +277,9 @@ $(TOP)/7_1_eco.odb: \
 
 # Sign-off extracts each ECO's layout, which that ECO wrote as the final
 # one. The first sign-off ECO balances the band clock on those parasitics,
-# the second repairs what still misses, and its views are handed on.
+# the second and third repair what still misses, and the third's views are
+# handed on. The route after each repair moves slack by up to about 15 ps,
+# which one repair round alone left as misses.
 define signoff_eco
 $(TOP)/signoff_eco$(1)/parasitics/SS.spef: $(TOP)/$(2).odb
 	signoff run signoff/age_top.toml --only parasitics --out $(TOP)/signoff_eco$(1) -j $$(SIGNOFF_JOBS) \
@@ -292,8 +294,9 @@ $(TOP)/$(3).odb: $(call routed_inputs,$(TOP)/$(2).odb $(TOP_SDC) flow/age_top/si
 endef
 $(eval $(call signoff_eco,1,7_1_eco,7_2_signoff_eco))
 $(eval $(call signoff_eco,2,7_2_signoff_eco,7_3_signoff_eco))
+$(eval $(call signoff_eco,3,7_3_signoff_eco,7_4_signoff_eco))
 
-$(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: $(TOP)/7_3_signoff_eco.odb
+$(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: $(TOP)/7_4_signoff_eco.odb
 
 # The SRAM has no layout in the kit, so the slice layout holds it as an
 # empty cell, as the slice's own layout does.

@@ -11,9 +11,9 @@ source flow/age_top/setup.tcl
 source flow/age_top/corners.tcl
 
 # The first round balances the band clock and skews late drain stations,
-# the second repairs what still misses on the parasitics of the first.
+# the later ones repair what still misses on the parasitics of the last.
 set round  $::env(ECO_ROUND)
-set stages {7_1_eco 7_2_signoff_eco 7_3_signoff_eco}
+set stages {7_1_eco 7_2_signoff_eco 7_3_signoff_eco 7_4_signoff_eco}
 set tag    signoff_eco$round
 open_top_stage [lindex $stages [expr {$round - 1}]] $timing_corners
 set ::clock_tree_built 1
