@@ -141,9 +141,22 @@ if {$round == 1} {
     set to_slice    [expr {[worst_setup -from $clock_pins -to $slice_inputs] - $shift}]
     set to_ports    [worst_setup -from $clock_pins -to [all_outputs]]
     set room        [expr {min($to_slice, $to_ports)}]
+
+    # The station's registers are port registers as well, so its clock may
+    # move only while the latest of them stays inside the port skew window
+    # around the mean of the port registers: 5% of the period (47.15 ps),
+    # less 10 ps for the route.
+    set port_skew_room 37.0
+    set latest -1e9
+    foreach pin $clock_pins {
+      set latest [expr {max($latest, [clock_arrival $pin slow])}]
+    }
+    set window [expr {$port_skew_room - ($latest - $top_mean)}]
+
     set buffers 0
     while {$from_slice + $buffers * $step < $eco_setup_margin &&
-           $room - ($buffers + 1) * $step >= $eco_setup_margin} {
+           $room - ($buffers + 1) * $step >= $eco_setup_margin &&
+           ($buffers + 1) * $step <= $window} {
       incr buffers
     }
     dict set skews $k [list $buffers $from_slice $room]
