@@ -37,8 +37,10 @@ set route_iterations    64
 
 # ---- drain buses -----------------------------------------------------------
 
+# The drain repeaters are held once placed, so repair cannot size them,
+# and each drives about 140 um of M7 between two row channels.
 set repeater_masters    {BUF* HB* INV* CKINV*}
-set drain_repeater      BUFx4_ASAP7_75t_L
+set drain_repeater      BUFx8_ASAP7_75t_L
 set drain_inverter      INVx3_ASAP7_75t_L
 set spine_pin_margin    1.2
 set spine_foot_margin   5.4
