@@ -47,21 +47,15 @@ global_route -start_incremental
 if {$round == 1} {
   # ---- band balance ---------------------------------------------------------
 
-  # Row 0's slices count with the clock at the head of their own delay
-  # chain, as the balance of the tree did, so that the band does not
-  # follow that delay away from the rows above.
+  # Row 0's slices count with their delayed clock, so that the band
+  # follows the mean of all slices. A band earlier than that left the
+  # drain line of row 3 short at its station.
   proc slice_mean {corner} {
-    set block [ord::get_db_block]
-    set row_head [$block findInst clk_row_0_delay_buffer_1]
     set sum 0.0
     set count 0
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] getName] ne $::slice_master} continue
-      set pin [get_pins [$inst getName]/clk]
-      if {$row_head ne "NULL" && [string match clk_row_0_delay* [get_full_name [get_nets -of_objects $pin]]]} {
-        set pin [get_pins clk_row_0_delay_buffer_1/A]
-      }
-      set sum [expr {$sum + [clock_arrival $pin $corner]}]
+      set sum [expr {$sum + [clock_arrival [get_pins [$inst getName]/clk] $corner]}]
       incr count
     }
     expr {$sum / $count + [slice_insertion $corner]}
