@@ -319,7 +319,7 @@ proc budget_record {kind args} {
         dict set flags $word [lindex $args [incr i]]
       }
       default {
-        if {[string index $word 0] eq "-"} {
+        if {[string index $word 0] eq "-" && ![string is double -strict $word]} {
           error "$kind option $word is not read"
         }
         lappend values $word
