@@ -125,7 +125,7 @@ proc drain_trace {iterm} {
         continue
       }
       lappend repeaters $inst
-      set flip [string match INV* [[$inst getMaster] getName]]
+      set flip [regexp {^(CK)?INV} [[$inst getMaster] getName]]
       set next [expr {$forward ? [$inst findITerm Y] : [$inst findITerm A]}]
       if {[$next getNet] ne "NULL"} {
         lappend pending [list [$next getNet] [expr {$inverted ^ $flip}]]
