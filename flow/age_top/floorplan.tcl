@@ -159,6 +159,7 @@ create_blockage -soft -region [list $spine_x0 $band $spine_x1 $slices_top]
 # there climbs back to the spine through the corridor of the row above.
 # The closed parts lose their taps, since no cell may stand there.
 set closed {}
+set open_stretches {}
 for {set row 0} {$row < $column_rows - 1} {incr row} {
   set y0 [expr {$band + $row * $row_pitch + $slice_height}]
   set y1 [expr {$y0 + $channel}]
@@ -168,6 +169,7 @@ for {set row 0} {$row < $column_rows - 1} {incr row} {
   set east_x1 [expr {$spine_x1 + $corridor_gap + ($column_rows - 1) * $corridor_width}]
   create_blockage -soft -region [list $west_x0 $y0 $west_x1 $y1]
   create_blockage -soft -region [list $east_x0 $y0 $east_x1 $y1]
+  lappend open_stretches [list $west_x0 $y0 $west_x1 $y1] [list $east_x0 $y0 $east_x1 $y1]
   lappend closed [list $core_x0 $y0 $west_x0 $y1] [list $west_x1 $y0 $spine_x0 $y1] \
     [list $spine_x1 $y0 $east_x0 $y1] [list $east_x1 $y0 $core_x1 $y1]
 }
@@ -189,6 +191,46 @@ foreach inst [$block getInsts] {
   }
 }
 puts "taps dropped in closed channels: $dropped"
+
+# An open stretch of a channel can be narrower than the tap pitch and so
+# hold no tap of the row grid, which leaves its cells untapped. Each of its
+# row pieces gets a tap at both ends.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width  [$tap_master getWidth]
+set site       [expr {round($site_width * $dbu)}]
+set core_left  [[$block getCoreArea] xMin]
+set taps_at [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tap_master} continue
+  lassign [$inst getLocation] tap_x tap_y
+  dict lappend taps_at $tap_y $tap_x
+}
+set added 0
+foreach region $open_stretches {
+  lassign $region x0 y0 x1 y1
+  set left  [expr {$core_left + int(ceil((round($x0 * $dbu) - $core_left) / double($site))) * $site}]
+  set right [expr {$core_left + int(floor((round($x1 * $dbu) - $tap_width - $core_left) / double($site))) * $site}]
+  foreach row [$block getRows] {
+    set row_y [lindex [$row getOrigin] 1]
+    if {$row_y < round($y0 * $dbu) || $row_y >= round($y1 * $dbu)} continue
+    foreach x [list $left $right] {
+      set clash 0
+      foreach tap_x [expr {[dict exists $taps_at $row_y] ? [dict get $taps_at $row_y] : {}}] {
+        if {abs($tap_x - $x) < $tap_width} {
+          set clash 1
+        }
+      }
+      if {$clash} continue
+      dict lappend taps_at $row_y $x
+      set tap [odb::dbInst_create $block $tap_master TAP_channel_$added]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $x $row_y
+      $tap setPlacementStatus FIXED
+      incr added
+    }
+  }
+}
+puts "taps added in open channel stretches: $added"
 
 # ======================================================================
 # Pins

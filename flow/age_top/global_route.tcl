@@ -8,9 +8,8 @@ source flow/lib/reports.tcl
 source flow/age_top/checks.tcl
 source flow/age_top/setup.tcl
 source flow/age_top/corners.tcl
-source flow/age_top/drain_buses.tcl
 
-open_top_stage 4_2_drain_route $timing_corners
+open_top_stage 4_1_clock_tree $timing_corners
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -27,33 +26,13 @@ foreach {layer resistance} $mesh_layer_rc {
 
 # ---- route -------------------------------------------------------------------
 
-# The drain buses of rows 1 to 3 keep the routes of their own stage, and
-# every other net is routed around them with the corridors closed.
-set block [ord::get_db_block]
-set drain_nets [dict create]
-foreach name [upper_drain_nets] {
-  dict set drain_nets $name 1
-}
-set other_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $drain_nets [$net getName]]} continue
-  lappend other_nets [$net getName]
-}
-set_nets_to_route $other_nets
-puts "nets routed around [dict size $drain_nets] drain nets: [llength $other_nets]"
-
-# The corridors keep less capacity than the drain routes there take, so
-# the adjusted capacity overflows by design and the route is let through.
-# Whether any edge is really short of tracks shows at the end of the
-# incremental route below.
 set bus_obstructions 1
-set corridor_use others
 source flow/age_top/bus_keepouts.tcl
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route \
   -congestion_report_file $report_dir/congestion.rpt \
-  -allow_congestion \
   -verbose
+write_guides $build_dir/5_1_route.guide
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -76,11 +55,7 @@ detailed_placement
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
 global_route -end_incremental
-
-# Repair may have led routes of drain nets elsewhere, so their guides are
-# taken again from the drain stage.
-write_guides $build_dir/5_1_others.guide
-merge_guides $build_dir/4_2_drain.guide $build_dir/5_1_others.guide $build_dir/5_1_route.guide $drain_nets
+write_guides $build_dir/5_1_route.guide
 
 check_placement -verbose
 check_supplies {VDD VSS}

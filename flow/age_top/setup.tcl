@@ -35,18 +35,6 @@ set mesh_layer_rc       {M8 8.4e-3 M9 8.9e-3}
 set mesh_capacitance    1.47e-01
 set route_iterations    64
 
-# ---- drain buses -----------------------------------------------------------
-
-# The drain repeaters are held once placed, so repair cannot size them,
-# and each drives about 140 um of M7 between two row channels.
-set repeater_masters    {BUF* HB* INV* CKINV*}
-set drain_repeater      BUFx8_ASAP7_75t_L
-set drain_inverter      INVx3_ASAP7_75t_L
-set spine_pin_margin    1.2
-set spine_foot_margin   5.4
-set corridor_closure    0.9
-set corridor_inset      2.0
-
 # ---- floorplan ---------------------------------------------------------------
 
 set slice_count         8
@@ -90,7 +78,6 @@ set slice_m8_sets       40
 set place_density       0.55
 set station_cells       u_spine_s0.*
 set station_height      19.0
-set station_margin      4.0
 set setup_margin        0
 
 # ---- scan ---------------------------------------------------------------------------
