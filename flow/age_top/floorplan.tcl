@@ -225,7 +225,7 @@ foreach region $open_stretches {
       set tap [odb::dbInst_create $block $tap_master TAP_channel_$added]
       $tap setOrient [$row getOrient]
       $tap setLocation $x $row_y
-      $tap setPlacementStatus FIXED
+      $tap setPlacementStatus FIRM
       incr added
     }
   }
