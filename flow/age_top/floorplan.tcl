@@ -194,7 +194,7 @@ puts "taps dropped in closed channels: $dropped"
 
 # An open stretch of a channel can be narrower than the tap pitch and so
 # hold no tap of the row grid, which leaves its cells untapped. Each of its
-# row pieces gets a tap at both ends.
+# row pieces outside the slices' halos gets a tap at both ends.
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set tap_width  [$tap_master getWidth]
 set site       [expr {round($site_width * $dbu)}]
@@ -212,7 +212,8 @@ foreach region $open_stretches {
   set right [expr {$core_left + int(floor((round($x1 * $dbu) - $tap_width - $core_left) / double($site))) * $site}]
   foreach row [$block getRows] {
     set row_y [lindex [$row getOrigin] 1]
-    if {$row_y < round($y0 * $dbu) || $row_y >= round($y1 * $dbu)} continue
+    set row_top [expr {$row_y + [[$row getSite] getHeight]}]
+    if {$row_y < round(($y0 + $macro_halo) * $dbu) || $row_top > round(($y1 - $macro_halo) * $dbu)} continue
     foreach x [list $left $right] {
       set clash 0
       foreach tap_x [expr {[dict exists $taps_at $row_y] ? [dict get $taps_at $row_y] : {}}] {
