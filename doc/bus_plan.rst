@@ -27,9 +27,9 @@ follows.
 Item                            Size (um)
 =============================== ============
 edge margin, each side          5.184
-slice width                     157.248
+slice width                     138.240
 spine                           60.480
-**die width**                   **385.344**
+**die width**                   **347.328**
 south band                      47.520
 slice height                    129.600
 row channel                     8.640
@@ -60,10 +60,10 @@ u_slice_0   0     MY            5.184     47.520
 u_slice_1   1     MY            5.184     185.760
 u_slice_2   2     MY            5.184     324.000
 u_slice_3   3     MY            5.184     462.240
-u_slice_4   0     R0            222.912   47.520
-u_slice_5   1     R0            222.912   185.760
-u_slice_6   2     R0            222.912   324.000
-u_slice_7   3     R0            222.912   462.240
+u_slice_4   0     R0            203.904   47.520
+u_slice_5   1     R0            203.904   185.760
+u_slice_6   2     R0            203.904   324.000
+u_slice_7   3     R0            203.904   462.240
 =========== ===== ============= ========= =========
 
 1.3 Pins
@@ -81,7 +81,7 @@ Item                            Value
 layers                          M5 and M7, alternating
 pitch on each layer             0.192 um (4 M5 or 3 M7 tracks)
 pin pitch                       0.096 um
-span                            75.072 to 305.760 um
+span of pin centres            56.076 to 286.736 um
 =============================== ================================
 
 Alternating the layers leaves three of every four M5 tracks and two of every
@@ -143,7 +143,7 @@ The corridors step outward from the spine edge in row order, with 4 um left
 free at the spine edge. A bus that turns out of the spine then meets its own
 corridor first. Each corridor is 20 um wide, 312 M7 tracks, so a bus takes
 46% of it. Over a slice of row 0 the three corridors of its column take 60 um
-of the 157.2 um width.
+of the 138.24 um width.
 
 In the west column the corridors run in the opposite order to the drain pins
 (drain1 is the westmost pin group), so the buses of rows 1 to 3 cross each

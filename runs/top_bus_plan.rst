@@ -110,15 +110,43 @@ A real shortage of tracks would show only in the detailed router's
 markers. The drain paths keep the buffers of the drain stage, and repair
 cannot resize them.
 
-5 Wider slices
-==============
+5 On the 54% outline
+===================
 
-The corridors, turn strips and band regions are derived from the slice
-placements and pins, so the flow follows the outline. With slices
-150.336 um wide the die is 371.520 um wide, the west spine edge lies at
-155.520 um and the east one at 216.000 um. The ``corridor_x`` figures of
-the bus plan then become 131.520 to 151.520, 111.520 to 131.520 and
-91.520 to 111.520 um for drains 1 to 3, and 220.000 to 240.000,
-240.000 to 260.000 and 260.000 to 280.000 um for drains 5 to 7. The
-``turn_top_y`` figures follow the drain pins of the new slice abstract,
-and the slice placements of the bus plan move with the outline.
+The stage was taken to the 138.24 um slices, whose corridors it derives
+from the placements, and the bus plan's corridors moved with them. The
+table below gives the check on the routed tops of that outline.
+
+============================================ ============ ============
+Layout                                       Bus plan     Setup (ps)
+============================================ ============ ============
+first routed top with the stage (afa8d9b)    14 of 15     +3.2
+with the slice straps over the slices        12 of 15     -16.6
+with BUFx8 drain repeaters                   9 of 15      -34.3
+============================================ ============ ============
+
+Sign-off's whole checks then showed three faults of the stage, none of
+which the runs above had looked at:
+
+* The trace of a drain wire counted only ``INV*`` cells as inverting. Bit
+  115 of drain 2 passed a ``CKINVDCx16`` and an ``INVx3`` that repair had
+  put there, and the rebuilt chain ended on an inverter, so the station
+  took that bit inverted. Sign-off's workload run on the final netlist
+  failed on it::
+
+    BENCH FAIL test=workload cycle 114 time 107.030 ns: drain 2 source 0 offset 2 data f1a8a47a40dd4b4da4b41066df276d77, expected f1a0a47a40dd4b4da4b41066df276d77
+
+  The trace now counts ``CKINV*`` as inverting (commit bb18e09).
+* The band regions of the drain stations exclude every other cell, and
+  the sign-off ECO rounds legalized 130 hold buffers of S0 inside them,
+  which breaks sign-off's placement rule for regions.
+* The held chains cannot be resized by repair. Drain 3's valid reached its
+  station 34 to 91 ps late on the layouts with the slice straps, 357 ps of
+  it in the chain's wire.
+
+With the release due, the stage was taken out of the flow (commit
+1f672dc), and the release layout is routed with the keep-outs of the
+record "Top layout closure and sign-off ECO rounds" alone. The scripts
+stand in the history at commit 97e1778. Before the stage can return, its
+regions must admit the ECO's buffers, its chains need sizing that repair
+can reach, and its corridor stretches need taps.
