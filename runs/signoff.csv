@@ -4,33 +4,33 @@ age_slice,bench_cycles,9121
 age_slice,bench_stall_backlog_after,84.7
 age_slice,bench_stall_backlog_before,84.4
 age_slice,bench_sustained_flits_per_cycle,7
-age_slice,cell_area_um2,4630.51
-age_slice,core_area_um2,19987.4
-age_slice,die_area_um2,20379.3
+age_slice,cell_area_um2,4653.69
+age_slice,core_area_um2,17544.5
+age_slice,die_area_um2,17915.9
 age_slice,excepted_endpoints,0
 age_slice,exceptions,2
-age_slice,hold_slack_ns,0.008971
+age_slice,hold_slack_ns,0.009976
 age_slice,period_ns,0.943
-age_slice,power_mw,32.4954
-age_slice,setup_slack_ns,0.011863
-age_slice,synth_cells,22132
+age_slice,power_mw,32.7353
+age_slice,setup_slack_ns,0.011667
+age_slice,synth_cells,22207
 age_slice,timed_endpoints,25654
-age_slice,wire_length_um,335192
+age_slice,wire_length_um,327164
 age_top,bench_conflict_credit_wait,10
 age_top,bench_cycles,9121
 age_top,bench_stall_backlog_after,84.7
 age_top,bench_stall_backlog_before,84.4
 age_top,bench_sustained_flits_per_cycle,7
-age_top,cell_area_um2,7226.3
-age_top,core_area_um2,226338
-age_top,die_area_um2,229727
+age_top,cell_area_um2,6976.28
+age_top,core_area_um2,203911
+age_top,die_area_um2,207063
 age_top,excepted_endpoints,506
 age_top,exceptions,14
-age_top,hold_slack_ns,0.006308
+age_top,hold_slack_ns,0.007612
 age_top,max_delays_ns,0.943
 age_top,period_ns,0.943
 age_top,power_mw,317.252
-age_top,setup_slack_ns,0.025693
-age_top,synth_cells,21227
+age_top,setup_slack_ns,-0.070845
+age_top,synth_cells,20722
 age_top,timed_endpoints,55688
-age_top,wire_length_um,1.61048e+06
+age_top,wire_length_um,1.66518e+06
