@@ -559,8 +559,11 @@ its 16 um pad.
 
 M9 runs vertically with a 2 um strap of each rail every 6.25 um, the widest
 that the layer allows, so that every pad lands on two or three straps of its
-rail. M8 runs horizontally with a 1.6 um strap of each rail every 12.5 um.
-Where the top has rows, its M6 straps run on the same 12.5 um pitch midway
+rail. M8 runs horizontally with a 1.6 um strap of each rail every 12.5 um,
+and over each slice the top adds M8 straps of 0.96 um every 3.2 um per rail,
+so that each 0.12 um slice strap meets a via stack of its rail every 3.2 um
+rather than every 12.5 um. The 0.96 um width keeps them apart by the 0.64 um
+that M8 wires under 1 um wide need. Where the top has rows, its M6 straps run on the same 12.5 um pitch midway
 between the M8 straps, because no via stack from M5 to M8 is made where an
 M8 strap covers an M6 strap, and each stack keeps to seven rows of cuts so
 that its M6 pad stays within the 0.64 um that M6 allows across. For

@@ -31,6 +31,13 @@ slice_signoff (5)        f632b45 slice SIGNOFF PASS         +11.9    0        +9
 top_signoff (whole 2)    e75d7ef top   whole sign-off, FAIL +25.7    0        +6.3      none                         0   7,226 um2, -
 top_bus_plan (before)    cfa12e1 top   fill                 -        -        -         none                         0   7,378 um2, 75.3%
 top_bus_plan (after)     5a193a4 top   fill                 -        -        -         none                         0   6,715 um2, 75.0%
+slice_floorplan (A)      cb96343 slice sign-off slack       +18.1    0        +8.5      none                         0   4,840 um2, 54.0%
+top_outline (s3)         cb96343 top   sign-off slack       +9.8     0        +2.0      none                         0   -
+top_outline (s5)         7097e15 top   sign-off slack       +11.0    0        +7.7      none                         0   -
+top_outline (s7)         afa8d9b top   sign-off slack       +3.2     0        +4.4      none                         0   -
+top_ir_grid (after)      9f9a2c9 top   sign-off IR, slack   +11.2    0        +4.1      none                         0   -
+top_outline (s8)         b6855b7 top   sign-off slack       -16.6    -63      -0.8      none                         0   -
+top_outline (s12)        bafd2cd top   sign-off slack       -34.3    -86      +4.7      none                         0   -
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked
