@@ -492,7 +492,8 @@ latency:
 # ==== full sign-off ==================================================================
 
 # Both levels from a clean checkout to GDS, the sign-off command on each
-# level in turn, then the project's own checks. Outside CI.
+# level in turn, then the project's own checks and the hand-off views,
+# which are written even when a check misses. Outside CI.
 OWN_CHECKS = floorplan-check-slice slvt-check scan-shift-slice scan-shift-top xcheck \
              latency flat-timing port-budgets bus-plan-check ir-cells ir-levels floorplan-check-top \
              checks-fail-once checks-fail-once-signoff
@@ -503,8 +504,7 @@ signoff:
 	signoff run signoff/age_slice.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) top-gds top-route-picture power-sources-check
 	signoff run signoff/age_top.toml -j $(SIGNOFF_JOBS)
-	scripts/run_checks.sh $(OWN_CHECKS)
-	$(MAKE) handoff
+	scripts/run_checks.sh $(OWN_CHECKS); status=$$?; $(MAKE) handoff && exit $$status
 
 # ==== hand-off =====================================================================
 
