@@ -203,3 +203,15 @@ that window, the same grid settings can be taken through the flow again.
 * The kit's DRC deck was not run on the new M8 straps and their V7 and V8
   arrays.
 * The unchanged layout's sign-off routing check was not run.
+
+6 Taken into the flow
+=====================
+
+The two faults that kept the grid out lay in the sign-off ECO rounds and
+not in the grid, so the grid was taken into the flow (commit f5551fc)
+together with their fixes. The ECO now repairs slew after its hold repair
+(commit 9dbcb6a), and a drain station's clock skew stays inside the port
+skew window of 5% of the period less 10 ps (commit 3cbbb9b). On the routed
+top of the release flow, sign-off's IR run passes both rails at the slices
+with the slices' own power drawn, as the release record gives, and the two
+IR rows left the pending list (commit c250804).
