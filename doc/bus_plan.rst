@@ -199,32 +199,32 @@ read or a missing input (``make bus-plan-check``).
 5 Routed top
 ============
 
-The top was routed with the slice's routed abstract and timing views and
-the reservation of section 3. The detailed route ended with no marker. The
-check of section 4 gave the results below.
+The release layout was routed with the slice's routed abstract and timing
+views and the reservation of section 3, and the detailed route ended with
+no marker. The check of section 4 gave the results below on it (release
+run, commit 71a72fc).
 
 =========================== ========= ================================================
 Bus                         Verdict   Miss
 =========================== ========= ================================================
-broadcast                   FAIL      19 wires in corridors of slices 1, 4, 5
-configuration               FAIL      27 wires in corridors of slices 4, 5
-credit return               FAIL      6 wires in corridors of slices 0, 1, 4, 5
-duplicate error and idle    FAIL      14 wires in corridors of slices 1, 4, 5
-slice scan in and out       PASS
+broadcast                   FAIL      96 wires over slices 1 and 5
+configuration               FAIL      14 wires over slice 5
+credit return               FAIL      21 wires over slices 0, 1 and 5
+duplicate error and idle    FAIL      18 wires over slices 1 and 5
+slice scan in and out       FAIL      6 wires over slice 1
 slice reset and scan enable PASS
 drain0, drain4              PASS
-drain1, drain2, drain5      FAIL      descend in the spine, no slice crossed
-drain3                      FAIL      112 gates outside the band, 18 wires off its corridor, slice 2 not crossed
-drain6                      FAIL      4 wires off its corridor, slice 4 not crossed
-drain7                      FAIL      4 gates outside the band, 26 wires off its corridor, slices 4 and 6 not crossed
-other nets of the top       FAIL      11 nets in corridors
+drain1, drain5, drain6      FAIL      descend in the spine, no slice crossed
+drain2                      FAIL      3 wires off its corridor, slice 0 not crossed
+drain3                      FAIL      105 registers of its station above the band, 9 wires off its corridor
+drain7                      FAIL      one gate above the band, 9 wires off its corridor
+other nets of the top       FAIL      7 nets over slices
 =========================== ========= ================================================
 
-Every width matches the plan, and no signal wire lies on M8 or M9. Over the
-slices, wires lie only in the corridors and turn strips that the
-obstructions leave open. Closing the channels outside the corridors took
-the spine bus wires in corridors from 327 to 66, but three drain buses
-now descend in the spine instead of their corridors. Obstructions cannot tell a spine bus from the drain bus
-that owns a corridor, so the next route needs layer and region rules for
-each bus, or the drain repeaters held to their corridors.
-
+Every width matches the plan, and no signal wire lies on M8 or M9. A stage
+that routed the drain buses of rows 1 to 3 ahead of the other nets, with
+repeaters held in the corridor stretches of the row channels and the drain
+stations held to the band, passed 14 of 15 on one layout of this outline,
+and is described with its faults in the run record "Top bus plan: drain
+buses routed as a stage". It is not in the release flow, so drains 1, 5 and
+6 again descend in the spine and drain 3's station climbs it.

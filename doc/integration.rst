@@ -140,19 +140,19 @@ registers, and the registers of each interface lie within 5% of the period of
 each other. The clocks of the link, bridge and fabric registers outside the
 engine are balanced against the insertion delay from the engine's clock pin
 to those port registers, given below. The figures come from the routed
-top of commit e75d7ef, read from its final database by the flow's timer on
-the flow's own extraction, and are not sign-off figures. The spread is the largest distance
-of a register from the group's mean, in percent of the period.
+top of the release run (section 12), as the flow's timer reported them at
+the end of the last ECO round, and are not sign-off figures. The spread is the largest distance of a register from the
+group's mean, in percent of the period.
 
 ==================== ======== ============== ============== ==========
 Port registers       Clock    SS (ps)        FF (ps)        Spread
 ==================== ======== ============== ============== ==========
-receive capture      ``clk``  501.4          312.7          0.78%
-link credit          ``clk``  490.9          307.3          0.81%
-drain data           ``clk``  503.9          314.8          2.23%
-drain ready          ``clk``  496.5          310.8          1.47%
-AHB-Lite inputs      ``hclk`` 148.1          94.5           0.05%
-AHB-Lite outputs     ``hclk`` 148.1          94.3           0.06%
+receive capture      ``clk``  526.0          313.3          0.54%
+link credit          ``clk``  527.6          314.4          0.53%
+drain data           ``clk``  530.4          315.4          2.34%
+drain ready          ``clk``  528.7          314.3          0.46%
+AHB-Lite inputs      ``hclk`` 114.7          68.6           0.13%
+AHB-Lite outputs     ``hclk`` 116.3          69.5           0.11%
 ==================== ======== ============== ============== ==========
 
 7 Power
@@ -335,17 +335,19 @@ below in picoseconds.
 ========================= ============================================= ====== ========== ==========
 Port group                Ports                                         Dir    ``func``   ``shift``
 ========================= ============================================= ====== ========== ==========
-broadcast                 ``bc_valid``, ``bc_line``, ``bc_data``        in     550 / 0    3000 / 0
+broadcast                 ``bc_line``, ``bc_data``                      in     600 / 0    3000 / 0
+broadcast valid           ``bc_valid``                                  in     550 / 0    3000 / 0
 configuration             ``cfg_base``, ``cfg_mask``,                   in     550 / 0    3000 / 0
                           ``cfg_chunk_mask``, ``cfg_load``
 reset and scan enable     ``rst_n``, ``scan_en``                        in     550 / 0    3000 / 0
-credit return             ``credit_return[6:0]``                        out    550 / 0    3000 / 0
-duplicate error and idle  ``err_duplicate[6:0]``, ``idle``              out    550 / 0    3000 / 0
-drain out                 ``drain_valid``, ``drain_src``,               out    550 / 0    3000 / 0
+credit return             ``credit_return[6:0]``                        out    600 / -30  3000 / -30
+duplicate error and idle  ``err_duplicate[6:0]``, ``idle``              out    580 / -30  3000 / -30
+drain out                 ``drain_valid``, ``drain_src``,               out    630 / -30  3000 / -30
                           ``drain_line``, ``drain_data``,
                           ``drain_chunk_end``
 drain ready               ``drain_ready``                               in     550 / 0    3000 / 0
-scan data                 ``scan_in[7:0]``, ``scan_out[7:0]``           both   550 / 0    3000 / 0
+scan data in              ``scan_in[7:0]``                              in     580 / 0    3800 / 0
+scan data out             ``scan_out[7:0]``                             out    600 / 0    3800 / 0
 ========================= ============================================= ====== ========== ==========
 
 ``clk`` has a period of 943 ps in ``func`` and 10 ns in ``shift``, and the
@@ -433,31 +435,35 @@ top puts on the slice outputs against the budgeted 10 fF.
 11 Port budgets in the eight placements
 =======================================
 
-The check was run on the routed top of commit e75d7ef and the slice of
-commit f632b45, with the netlists and parasitics of both levels' sign-off
-runs, as ``make port-budgets`` with ``SIGNOFF_SLICE`` and ``SIGNOFF_TOP``
-set to the output folders of those runs. It finds 28 misses in 288 groups and placements, and it fails. The
-constraints and the design were left as they are. Flat timing of the
-functional mode passes on the same layout (run record "Top layout closure
-and sign-off ECO rounds", section 5), because the slice's own paths at the
-missed ports are much shorter than their budgets allow.
+``make port-budgets`` ran on the routed top of release 1.0 (commit
+71a72fc), with the netlists and parasitics of both levels' sign-off runs of
+that release. It finds one miss in 288 groups and placements, by 0.9 ps,
+and fails::
+
+  MISS func setup u_slice_7 error_idle output: u_slice_7/err_duplicate[5] at 334.1 ps from the reference, limit >= 335.0 ps, margin -0.9 ps
+
+The miss stands in the pending list. The top's repair times each slice by
+its Liberty view and not by its budgets, so the margins below move by tens
+of picoseconds from one layout to the next, and the check had between 1 and
+31 misses on the layouts of this outline (run record "Top on the 54% slice:
+budgets, clock, supply").
 
 11.1 Reference by placement
 ---------------------------
 
-The references of the eight placements are given below in picoseconds.
-The clock trunk is a chain of four buffers up the spine, and row k takes
-its clock from buffer k (``clk_trunk_<k>``), so the reference rises by 123
-to 193 ps from row 0 to row 3. The top's own mean arrival in its sign-off run is
-507.8 ps at SS and 320.5 ps at FF.
+The references of the eight placements are given below in picoseconds. The
+clock trunk is a chain of four buffers up the spine, and row k takes its
+clock from buffer k, so the reference rises from row 1 to row 3. Row 0
+takes its clock through four further buffers, which put it between rows 1
+and 2.
 
 ==================== ======= ======= ======= ======= ======= ======= ======= =======
 Reference            0       1       2       3       4       5       6       7
 ==================== ======= ======= ======= ======= ======= ======= ======= =======
-SS, R\ :sub:`early`  343.2   413.0   469.1   512.7   343.6   414.2   469.3   512.8
-SS, R\ :sub:`late`   400.6   479.6   543.5   593.5   401.1   481.1   543.7   593.6
-FF, R\ :sub:`early`  224.5   275.4   314.6   347.2   224.9   276.5   314.8   347.2
-FF, R\ :sub:`late`   259.9   317.5   362.1   399.5   260.4   318.8   362.3   399.6
+SS, R\ :sub:`early`  496.0   454.6   514.4   552.3   497.2   455.3   515.6   551.8
+SS, R\ :sub:`late`   572.5   525.9   593.5   637.1   573.9   526.7   595.0   636.5
+FF, R\ :sub:`early`  315.8   309.0   351.2   378.8   316.9   309.7   352.4   378.4
+FF, R\ :sub:`late`   361.9   354.9   402.7   434.3   363.2   355.7   404.1   433.8
 ==================== ======= ======= ======= ======= ======= ======= ======= =======
 
 11.2 Margins
@@ -465,90 +471,130 @@ FF, R\ :sub:`late`   259.9   317.5   362.1   399.5   260.4   318.8   362.3   399
 
 The tables below give the worst margin of each group in each placement
 (``u_slice_0`` to ``u_slice_7``) in picoseconds. A negative margin is a
-miss. Setup in the functional mode is given first.
+miss.
 
-========================== ======= ======= ======= ======= ======= ======= ======= =======
-``func``, setup at SS      0       1       2       3       4       5       6       7
-========================== ======= ======= ======= ======= ======= ======= ======= =======
-broadcast                     40.8    42.9    12.4     3.5    38.1    41.6    10.1     2.6
-configuration                 58.8    78.4    70.7    76.1    92.3   116.0    87.3    81.3
-reset and scan enable         73.6   338.0   406.5   308.8   184.2   302.1   391.7   275.7
-credit return                222.9   175.4    87.5    -9.6   204.2   234.4    58.7   -22.0
-duplicate error and idle     142.2   243.4   144.4    26.4   206.0   229.5   128.9     6.2
-drain out                    137.4   118.8    39.8   -64.5    91.5   218.6    38.6   -26.8
-drain ready                  212.8   186.1   231.8   212.4   218.3   223.1   228.4   203.9
-scan data in                  51.8    40.2    72.2    75.7    72.8    47.0    36.6    39.6
-scan data out                 72.0    99.1   124.5    22.6     8.5   102.9    88.9    20.5
-========================== ======= ======= ======= ======= ======= ======= ======= =======
+``func`` setup at SS:
 
-Setup in the shift mode is given below.
+========================== ====== ====== ====== ====== ====== ====== ====== ======
+Group                      0      1      2      3      4      5      6      7
+========================== ====== ====== ====== ====== ====== ====== ====== ======
+broadcast                  190.9  104.5  87.7   84.4   219.7  109.3  94.3   84.3
+configuration              157.2  71.6   83.0   69.9   102.0  109.6  118.5  74.5
+reset, scan enable         240.6  315.4  407.1  445.6  224.5  281.6  381.8  448.8
+drain ready                277.8  202.4  218.4  166.0  346.8  224.6  157.1  201.7
+scan data in               243.4  107.4  106.4  91.5   217.0  125.5  111.1  65.5
+credit return              387.3  242.6  91.4   56.1   368.0  238.1  117.3  57.7
+error and idle             440.8  285.2  63.3   39.3   356.4  261.5  109.0  -0.9
+drain out                  408.6  197.3  66.5   9.6    309.5  236.3  90.1   10.3
+scan data out              290.8  143.0  48.3   64.4   201.7  187.6  59.0   75.1
+========================== ====== ====== ====== ====== ====== ====== ====== ======
 
-========================== ======= ======= ======= ======= ======= ======= ======= =======
-``shift``, setup at SS     0       1       2       3       4       5       6       7
-========================== ======= ======= ======= ======= ======= ======= ======= =======
-broadcast                   2490.8  2492.9  2462.4  2453.5  2488.1  2491.6  2460.1  2452.6
-configuration               2508.8  2528.4  2520.7  2526.1  2542.3  2566.0  2537.3  2531.3
-reset and scan enable       2523.6  2788.0  2856.5  2758.8  2634.2  2752.1  2841.7  2725.7
-credit return               2672.9  2625.4  2537.5  2440.4  2654.2  2684.4  2508.7  2428.0
-duplicate error and idle    2592.2  2693.4  2594.4  2476.4  2656.0  2679.5  2578.9  2456.2
-drain out                   2587.4  2568.8  2489.8  2385.5  2541.5  2668.6  2488.6  2423.2
-drain ready                 2662.8  2636.1  2681.8  2662.4  2668.3  2673.1  2678.4  2653.9
-scan data in                -398.2  -409.8  -377.8  -374.3  -377.2  -403.0  -413.4  -410.4
-scan data out               -378.0  -350.9  -325.5  -427.4  -441.5  -347.1  -361.1  -429.5
-========================== ======= ======= ======= ======= ======= ======= ======= =======
+``func`` hold at FF:
 
-Hold gives the same margins in both modes to the 0.1 ps printed, so one
-table serves for both.
+========================== ====== ====== ====== ====== ====== ====== ====== ======
+Group                      0      1      2      3      4      5      6      7
+========================== ====== ====== ====== ====== ====== ====== ====== ======
+broadcast                  17.2   82.7   102.1  96.3   22.8   86.9   107.4  96.8
+configuration              48.2   35.7   30.5   59.5   37.1   57.0   29.3   59.9
+reset, scan enable         103.5  72.6   26.6   3.0    105.1  84.5   34.4   2.1
+drain ready                69.3   100.8  120.6  151.2  51.4   93.9   144.2  136.7
+scan data in               48.4   96.9   102.5  131.3  59.4   107.3  116.0  129.8
+credit return              75.4   158.6  245.2  303.7  76.9   155.3  267.6  331.3
+error and idle             68.1   156.8  271.9  303.8  68.2   136.6  272.1  346.0
+drain out                  57.8   109.8  250.8  188.7  58.7   110.0  258.8  314.4
+scan data out              113.6  190.2  267.1  293.7  147.9  176.4  268.3  285.4
+========================== ====== ====== ====== ====== ====== ====== ====== ======
 
-========================== ======= ======= ======= ======= ======= ======= ======= =======
-Hold at FF                 0       1       2       3       4       5       6       7
-========================== ======= ======= ======= ======= ======= ======= ======= =======
-broadcast                    111.9   110.0   140.6   132.9   113.4   125.1   140.2   145.3
-configuration                122.3    66.8    54.5    82.3   120.3    65.7    53.8    72.5
-reset and scan enable        205.7    87.1    42.0    70.0   155.0    99.4    44.9    77.3
-credit return                  2.5    81.6   177.5   250.7     2.2    75.6   179.7   239.6
-duplicate error and idle     -16.7    73.8   168.1   240.6   -21.7    97.5   192.3   290.1
-drain out                    -50.9    37.1   157.4   137.6   -38.3    34.8   150.3   228.9
-drain ready                  147.4   167.8   141.8   148.7   130.2   152.7   146.9   160.8
-scan data in                 116.3   138.9   132.2   152.0   138.6   126.7   140.4   167.3
-scan data out                 48.9   130.1   181.6   254.7   120.0   145.7   180.1   250.7
-========================== ======= ======= ======= ======= ======= ======= ======= =======
+``shift`` setup at SS:
 
-11.3 Misses
------------
+========================== ====== ====== ====== ====== ====== ====== ====== ======
+Group                      0      1      2      3      4      5      6      7
+========================== ====== ====== ====== ====== ====== ====== ====== ======
+broadcast                  2640.9 2504.5 2487.7 2484.4 2669.7 2509.3 2494.3 2484.3
+configuration              2607.2 2521.6 2533.0 2519.9 2552.0 2559.6 2568.5 2524.5
+reset, scan enable         2690.6 2765.4 2857.1 2895.6 2674.5 2731.6 2831.8 2898.8
+drain ready                2727.8 2652.4 2668.4 2616.0 2796.8 2674.6 2607.1 2651.7
+scan data in               563.4  427.4  426.4  411.5  537.0  445.5  431.1  385.6
+credit return              2787.3 2642.6 2491.4 2456.1 2768.0 2638.1 2517.3 2457.7
+error and idle             2860.8 2705.2 2483.3 2459.3 2776.4 2681.5 2529.0 2419.1
+drain out                  2778.6 2567.3 2436.5 2379.6 2679.5 2606.3 2460.1 2380.3
+scan data out              590.8  443.0  348.3  364.4  501.7  487.5  359.0  375.1
+========================== ====== ====== ====== ====== ====== ====== ====== ======
 
-Three kinds of miss were found, and all three stay open.
+``shift`` hold at FF:
 
-The credit return and drain outputs of row 3 (``u_slice_3`` and
-``u_slice_7``) miss functional setup by up to 64.5 ps. The mean clock
-arrival of row 3 lies 45 ps after the top's at SS (553.1 against 507.8 ps,
-midway between early and late), so the top leaves 300.5 ps after the
-reference at ``u_slice_3/drain_line[2]`` where 365 ps are budgeted. The
-report reads::
+========================== ====== ====== ====== ====== ====== ====== ====== ======
+Group                      0      1      2      3      4      5      6      7
+========================== ====== ====== ====== ====== ====== ====== ====== ======
+broadcast                  17.2   82.7   102.1  96.3   22.8   86.9   107.4  96.8
+configuration              48.2   35.7   30.5   59.5   37.1   57.0   29.3   59.9
+reset, scan enable         103.5  72.6   26.6   3.0    105.1  84.5   34.4   2.1
+drain ready                69.3   100.8  120.6  151.2  51.4   93.9   144.2  136.7
+scan data in               48.4   96.9   102.5  131.3  59.4   107.3  116.0  129.8
+credit return              75.4   158.6  245.2  303.7  76.9   155.3  267.6  331.3
+error and idle             68.1   156.8  271.9  303.8  68.2   136.6  272.1  346.0
+drain out                  57.8   109.8  250.8  188.7  58.7   110.0  258.8  314.4
+scan data out              113.6  190.2  267.1  293.7  147.9  176.4  268.3  285.4
+========================== ====== ====== ====== ====== ====== ====== ====== ======
 
-  MISS func setup u_slice_3 drain_out output: u_slice_3/drain_line[2] at 300.5 ps from the reference, limit >= 365.0 ps, margin -64.5 ps
+12 Release 1.0
+==============
 
-The duplicate error, idle and drain outputs of row 0 (``u_slice_0`` and
-``u_slice_4``) miss hold by up to 50.9 ps in both modes. The mean clock
-arrival of row 0 lies 78 ps before the top's at FF (242.2 against
-320.5 ps), so the top's hold requirement at ``u_slice_0/drain_data[69]``
-lies 58.9 ps after the reference, where the slice assumes 8 ps.
+Release 1.0 is commit 71a72fc. One run of ``make signoff`` from a clean
+clone of it, with an empty build folder, built both levels, ran the
+sign-off command's whole run on each and the project's own checks, and
+wrote the hand-off views of section 8 in 53 minutes. The results are listed
+below.
 
-The scan data of every placement misses shift setup by 325.5 to 441.5 ps.
-The top's worst path to every slice scan input starts at one of its own
-``scan_in`` ports, and its worst path from every slice scan output ends at
-one of its ``scan_out`` ports. The top's own shift budget of 3.0 ns at those
-ports and the wires up the spine therefore add up to more than the slice's
-3.0 ns, and ``u_slice_6/scan_in[0]`` arrives 3,413.4 ps after the
-reference.
+=============================== ============================================
+Item                            Result
+=============================== ============================================
+slice sign-off                  SIGNOFF PASS, 29 checks
+top sign-off                    SIGNOFF OPEN, 29 checks pass and the setup
+                                of drain 3's outputs stays open (-70.8 ps)
+project's own checks            11 pass, flat timing, port budgets and the
+                                bus plan miss
+hand-off                        32 files, 910 MB, every view checked
+=============================== ============================================
 
-The table below counts the misses by mode and check.
+12.1 Static IR drop
+-------------------
 
-============ ======= ====== ===========================================
-Mode         Check   Misses Groups and placements
-============ ======= ====== ===========================================
-``func``     setup   4      credit return and drain out, row 3
-``func``     hold    4      duplicate error and idle, drain out, row 0
-``shift``    setup   16     scan data in and out, every placement
-``shift``    hold    4      duplicate error and idle, drain out, row 0
-============ ======= ====== ===========================================
+The drops of the release run are given below at TT, with every SRAM at its
+estimated 3 mW. The top's IR run draws each slice's current at one node of
+each of its M5 straps, and ``make ir-levels`` gives the drop where the
+top's via stacks land on those straps, 1,000 stacks per rail and slice.
+
+=============================== =========== =========== ===========
+Place                           VDD         VSS         Limit
+=============================== =========== =========== ===========
+slice, its own run              0.21%       0.21%       1.0%
+top, at the slices' draw nodes  1.65%       1.73%       2.0%
+top, own cells                  0.99%       1.28%       2.0%
+top, at the stacks (worst)      1.20%       1.39%       2.0%
+stacks and slice together       1.42%       1.60%       3.0%
+=============================== =========== =========== ===========
+
+The top draws 318.6 mW at TT, 261.9 mW of it in the eight slices.
+
+12.2 Open items
+---------------
+
+The items below stay open. Each stands in the pending list with its
+figure.
+
+* The outputs of drain 3's station miss setup by 70.8 ps at SS (7 of 1,245
+  output endpoints), and flat timing of both levels reads 97.5 ps on the
+  same paths. The placer puts 105 of the station's registers above the
+  band, toward slice 3. Band regions for the drain stations kept them in
+  the band on other layouts but broke the placement rule of the regions
+  with the ECO's hold buffers.
+* The bus plan check passes 3 of 15 buses. A stage that routed the drain
+  buses of rows 1 to 3 first passed 14 of 15 on one layout, and was taken
+  out of the flow for the faults that the run record "Top bus plan: drain
+  buses routed as a stage" lists.
+* One slice port budget misses by 0.9 ps (section 11).
+* The DRC check ran on 420 of the top's 2,100 windows of 10 um in the
+  release run. Two further draws with other seeds are recorded in the
+  release record of the runs folder.
+* The protocol models pass only at reduced sizes.

@@ -583,10 +583,9 @@ per slice and 96 mW over the die, which alone draw about 137 mA at 0.70 V.
 --------------------------
 
 The two shares meet where the top's via stacks from M8 land on the slices'
-M5 straps. Each strap takes a stack every 12.5 um, so a slice has 290 stacks
-per rail, or 319 where a further row falls on its edge. The top's drop at
-the worst stack must be at most 2.0%, and that drop plus the slice's own
-must be at most 3% per rail.
+M5 straps. Each strap takes a stack of its rail every 3.2 um, so a slice
+has 1,000 stacks per rail. The top's drop at the worst stack must be at
+most 2.0%, and that drop plus the slice's own must be at most 3% per rail.
 
 The sign-off IR run of the top draws each slice's current at one node of
 every M5 strap, in the slice's centre row, and its voltage file holds only
@@ -597,51 +596,36 @@ the terminal row, adding each segment's current from the run's current file
 times its resistance of 3.86 ohm per um (0.463 ohm per square on 0.12 um).
 The direction of each segment follows from the balance of the currents at
 its nodes. The check fails when a node does not balance within 0.2%, when
-the straps of a slice do not carry the current of its own run (46.4 mA),
-when a slice or rail has no stack, or when an input is missing or cannot be
-parsed. Where one segment joins two cell terminals on the top's M1 rails,
-the run's voltages fit the same resistance model within 3%.
+the straps of a slice do not carry the current of its own run, when a slice
+or rail has no stack, or when an input is missing or cannot be parsed. The
+sheet resistance is the one that the sign-off IR run sets for M5, given to
+the check as a figure.
 
-The figures below come from the top's whole sign-off run on the routed top
-of commit e75d7ef, with that commit's bump feed points, and from the
-slice's sign-off run on commit f632b45. The VSS bumps then stood at
-(50 + 50i, 50 + 50j) um, and their move into the VDD rows in commit b49fa94
-is not in the run. The check read ``ir/VDD.voltage.csv``,
-``ir/VSS.voltage.csv``, ``ir/VDD.current.csv``, ``ir/VSS.current.csv``
-and ``layout/final.def`` of the top's run, the slice's LEF abstract and
-``report.json`` of the slice's run, as ``make ir-levels`` with
-``SIGNOFF_TOP``, ``SIGNOFF_SLICE`` and ``SLICE_LEF`` set to the kept outputs
-of the two runs. The SRAMs count at their estimated 3 mW, so all figures are
-estimates.
-
-The table below gives, for each slice, the drop that sign-off reports at
-the terminal and the rebuilt drop at the worst stack.
+The figures below come from the sign-off runs of release 1.0 (commit
+71a72fc), at TT with every SRAM at its estimated 3 mW, so all of them are
+estimates. The table gives, for each slice, the drop that sign-off reports
+at the terminal and the rebuilt drop at the worst stack.
 
 =========== ============== ============ ============== ============
 Instance    VDD terminal   VDD stacks   VSS terminal   VSS stacks
 =========== ============== ============ ============== ============
-u_slice_0   3.18%          1.03%        2.58%          1.57%
-u_slice_1   3.08%          1.17%        2.93%          1.59%
-u_slice_2   2.76%          1.21%        3.34%          1.65%
-u_slice_3   2.33%          1.19%        3.58%          1.65%
-u_slice_4   3.17%          1.02%        2.49%          1.30%
-u_slice_5   3.07%          1.17%        2.84%          1.27%
-u_slice_6   2.75%          1.20%        3.25%          1.33%
-u_slice_7   2.33%          1.18%        3.48%          1.28%
+u_slice_0   1.50%          1.08%        1.54%          1.23%
+u_slice_1   1.65%          1.20%        1.73%          1.39%
+u_slice_2   1.48%          1.05%        1.59%          1.28%
+u_slice_3   1.32%          0.92%        1.42%          1.13%
+u_slice_4   1.50%          1.08%        1.45%          1.13%
+u_slice_5   1.64%          1.20%        1.65%          1.30%
+u_slice_6   1.48%          1.05%        1.51%          1.18%
+u_slice_7   1.32%          0.92%        1.33%          1.03%
 =========== ============== ============ ============== ============
 
-The top's worst drop at the stacks is 1.21% on VDD and 1.65% on VSS,
-within its 2.0% share. With the slice's own 0.24% and 0.28%, the worst sums
-are 1.45% and 1.93%, both at ``u_slice_2``, against 3%.
-
-The figure at the stacks is still pessimistic, because the two stacks next
-to the terminal row carry nearly all of a strap's 1.6 mA, which the slice
-spreads over ten stacks. The drop along a strap between two stacks is in
-neither run, since the slice's run holds its straps at the supply. With
-0.16 mA spread evenly over the 12.5 um (48 ohm) between two stacks it is
-estimated at about 1 mV (0.14%) midway, which would bring the worst VSS sum
-to about 2.1%.
-
+The top's worst drop at the stacks is 1.20% on VDD and 1.39% on VSS,
+within its 2.0% share. With the slice's own 0.21% on each rail, the worst
+sums are 1.42% and 1.60% against 3%. The drop along a strap between two
+stacks is in neither run, since the slice's run holds its straps at the
+supply. An even spread of a strap's current gave about 0.14% midway between
+stacks 12.5 um apart, and a quarter of the length with a quarter of the
+current gives about 0.01% at 3.2 um.
 9 Slice port budgets
 ====================
 
