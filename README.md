@@ -12,70 +12,77 @@ region configuration and reads status.
 
 ![Routed top, slices in the two outer columns, spine in the middle](doc/images/age_top_route.png)
 
-**The design is not signed off.** The slice passes the whole sign-off
-(SIGNOFF PASS on commit f632b45). The top's whole sign-off on commit
-e75d7ef passes 28 checks, DRC and LVS among them (on ASAP7 the LVS check
-traces metal and vias to the cells' pins), and fails only the static IR
-drop, which stands in the pending list as a limit of the sign-off command
-itself (see below). The picture shows that routed top.
+Release 1.0 is commit 71a72fc, built and judged by one `make signoff` from
+a clean clone ([release record](runs/release.rst)). Later commits bring the
+documents and the reasons of the pending list to that run's figures and
+change nothing that the build reads. **The design is not signed off.** The
+slice passes its whole sign-off (SIGNOFF PASS). The top's whole sign-off
+ends SIGNOFF OPEN: 29 checks pass, and one setup miss at the outputs of
+drain station 3 stays open in the pending list. Of the project's own
+checks, flat timing (the same paths), the bus plan and one slice port
+budget miss. The picture shows the routed top of the release.
 
 ## Targets and results
 
-The table below gives each target of the specification against the measured
-figure, with the run and commit that made it. Timing figures are the
-sign-off command's, on extracted parasitics, unless marked otherwise. The
-runs are recorded in [the run table](runs/runs.rst).
+The table below gives each target of the specification against the figure
+of the release run on commit 71a72fc, unless another run is named. Timing
+figures are the sign-off command's, on extracted parasitics. The runs are
+recorded in [the run table](runs/runs.rst).
 
-| Target | Bound | Measured | Run, commit |
+| Target | Bound | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, sequential offsets | at least 6.65 flits per cycle | 7.000 | bench `test=workload`, e75d7ef |
-| Receive pin to SRAM write, farthest slice | at most 6 cycles | 5 in every slice | latency bench, e75d7ef |
-| Freed queue entry to top credit counter | at most 4 cycles | 2 | latency bench, e75d7ef |
-| Slice setup at SS, 943 ps, both modes | slack at least 0 | +11.9 ps | slice sign-off, f632b45 |
-| Slice hold at SS, TT and FF, both modes | slack at least 0 | +9.0 ps | slice sign-off, f632b45 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice sign-off, f632b45 |
-| Top setup at SS, 943 ps, both modes | slack at least 0 | +25.7 ps | top sign-off, e75d7ef |
-| Top hold at SS, TT and FF, both modes | slack at least 0 | +6.3 ps | top sign-off, e75d7ef |
-| Flat timing across both levels | slack at least 0 | setup +15.8 ps at SS, hold +6.3 ps at FF | `make flat-timing` on both sign-off runs, e75d7ef |
-| Slice cells | estimate 24,000, ceiling 48,000 | 22,132 synthesized | slice sign-off size check, f632b45 |
-| Top own cells | planned 21,656 (first synthesis), ceiling 32,000 | 21,227 synthesized | top sign-off size check, e75d7ef |
-| Top outline | about 345 x 600 um | 385.344 x 596.160 um | top floorplan, 574955f |
-| SLVT share | at most 25% per level | 0% in both levels | `scripts/check_slvt.py` on the final netlists, e75d7ef |
-| Slice utilization | 54% at the start | 52.2% routed | slice_route_first run 7, 0caa9aa |
-| Plain channels | at most 10 um | 8.64 um | top floorplan, 574955f |
-| Static IR drop, slice | at most 1.0% | 0.28% | slice sign-off, f632b45 |
-| Static IR drop, top | at most 2.0% | 3.18% VDD and 3.38% VSS at the slices' single feed nodes (pending, tool); 0.90% VDD and 1.39% VSS at the top's own cells | `signoff run --only power,ir` and `make ir-cells` on its output, b49fa94 on the layout of e75d7ef |
-| Power | none | 317 mW at TT (each slice 32.5 mW) | top sign-off, e75d7ef |
-| Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | top sign-off, e75d7ef |
-| Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs, e75d7ef |
-| Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top`, e75d7ef |
-| Bus plan | routed top matches it | 4 of 15 buses | `make bus-plan-check`, e75d7ef |
+| Sustained throughput, sequential offsets | at least 6.65 flits per cycle | 7.0 | bench `test=workload` in both sign-off runs |
+| Receive pin to SRAM write, farthest slice | at most 6 cycles | 5 in every slice | `make latency` |
+| Freed queue entry to top credit counter | at most 4 cycles | 2 | `make latency` |
+| Slice setup at SS, 943 ps, both modes | slack at least 0 | +11.7 ps | slice sign-off |
+| Slice hold at SS, TT and FF, both modes | slack at least 0 | +10.0 ps | slice sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice sign-off |
+| Top setup at SS, 943 ps, both modes | slack at least 0 | -70.8 ps on drain 3's outputs (open) | top sign-off |
+| Top hold at SS, TT and FF, both modes | slack at least 0 | +7.6 ps | top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, slack open | top sign-off |
+| Flat timing across both levels | slack at least 0 | setup -97.5 ps at SS (open), hold +7.6 ps at FF, shift met | `make flat-timing` |
+| Slice cells | estimate 24,000, ceiling 48,000 | 22,207 synthesized | slice sign-off |
+| Top own cells | planned 21,656 (first synthesis), ceiling 32,000 | 20,722 synthesized | top sign-off |
+| Slice utilization | 54% at the start | 53.97% | `make floorplan-check-slice` |
+| Slice outline | at most 19,500 um2 | 138.24 x 129.6 um, 17,916 um2 | slice sign-off goals |
+| Top outline | at most 221,500 um2 | 347.328 x 596.160 um, 207,063 um2 | top sign-off goals |
+| Plain channels | at most 10 um | 8.64 um | top floorplan |
+| SLVT share | at most 25% per level | 0% in both levels | `make slvt-check` |
+| Static IR drop, slice | at most 1.0% | 0.21% | slice sign-off |
+| Static IR drop, top | at most 2.0% | 1.65% VDD, 1.73% VSS | top sign-off; `make ir-cells`, `make ir-levels` |
+| Static IR drop, both levels | at most 3% | 1.42% VDD, 1.60% VSS at the stacks | `make ir-levels` |
+| Power | none | 318.6 mW at TT (each slice 32.7 mW) | top sign-off |
+| Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | top sign-off |
+| Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs |
+| Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top` |
+| Slice port budgets in all eight placements | no miss | 1 of 288 misses by 0.9 ps (open) | `make port-budgets` |
+| Bus plan | routed top matches it | 3 of 15 buses (open) | `make bus-plan-check` |
 
 ## Open items
 
-- Static IR drop at the top. The sign-off command draws each slice's
-  current at one node of each of its 0.12 um M5 supply straps, at the
-  slice's centre row, so about 1.1 mA runs 4 to 8 um along each strap to
-  the nearest M8 stack, and the slices read 3.18% (VDD) and 3.38% (VSS)
-  against 2.0%. This stands as a pending item whose reason starts with
-  `tool:`. The project's own check, `make ir-cells`, reads the same run's
-  voltages at the top's own cells: 0.90% and 1.39%. The whole top run of
-  e75d7ef had the VSS bumps in rows of their own between the VDD rows, with
-  none in the band, and read 3.58% and 1.97% for VSS.
-- DRC at the top ran on 468 of the die's 2,340 windows, the sign-off
-  command's own draw, and found nothing beyond the 12 rules that stock
-  blocks break too. The other windows were not run.
-- The bus plan check passes 4 of 15 buses. Corridor keep-outs, layer rules
-  for the drain nets and a placement region for the drain stations in the
-  band have each been tried. The spine buses still leave some wires over
-  slices 1 and 5, and several drain buses leave their corridors.
-- Two of the top's mutants survive, the slice idle term of source 5 and
-  the drain select's reset of `read_valid`. Neither can be seen at the top's
-  ports, since other logic covers both: the spine station holds its busy
-  flag for two cycles after each broadcast, and `read_valid` is cleared again
-  while the rest of the slice is still in reset.
+- Setup of drain 3's outputs at the top: 70.8 ps short at SS on 7 output
+  endpoints of drain station 3, and 97.5 ps in flat timing. The placer puts
+  105 of the station's registers above the south band, toward slice 3.
+  Band regions for the drain stations, three sign-off ECO rounds and a
+  clock skew of the station bounded by the port skew window were tried.
+- The bus plan check passes 3 of 15 buses. A stage that routed the drain
+  buses of rows 1 to 3 ahead of the other nets passed 14 of 15 on one
+  layout of this outline. It was taken out of the flow because its band
+  regions took the ECO's hold buffers against the placement rule, its held
+  repeater chains left drain 3 up to 91 ps short, and its trace mistook
+  the polarity of one bit ([run record](runs/top_bus_plan.rst)).
+- One slice port budget misses by 0.9 ps. The top's repair times the
+  slices by their Liberty views, not by their budgets, so the margins move
+  from layout to layout.
+- DRC ran on sampled windows only: 420 of the top's 2,100 windows of 10 um
+  in the release run, and two more draws with other seeds as the
+  [release record](runs/release.rst) gives.
+- Two of the top's mutants survive, because the ports cannot show them.
+  The slice now asserts the invariants that they break (see the RTL freeze
+  below).
 - The protocol models pass only at reduced sizes, which the protocol model
   document lists.
+- All power and IR figures count the SRAMs at their estimated 3 mW.
 
 The sign-off misses stand in `signoff/pending` with their figures.
 
@@ -83,16 +90,19 @@ The sign-off misses stand in `signoff/pending` with their figures.
 
 The RTL was frozen at commit d8e8fe4. A later RTL change needs a reason
 from a report, a review finding or a failing test, and is recorded in
-[the run table](runs/runs.rst) with that reason. Two have been made since,
-both asked for by the top's first whole sign-off:
+[the run table](runs/runs.rst) with that reason. Three have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
 | a1f22ac | each drain station entry is a register of its own | sign-off's RTL check could not map the two-entry array written on two gated clocks (`$mem_v2`) |
 | 21041f8 | the RTL assertions arm after eight edges in reset | gate simulation of the top's synthesized netlist fired the slice's LOAD assertion from a random start, before the real reset arrived |
+| 26394eb | assertions that a broadcast valid clears the slice's idle at the next edge and that an edge in reset empties the drain read pipeline | two mutants of the top survive that the ports cannot show, so the invariants that they break are stated and checked in every bench run |
 
-The second change leaves the slice netlist unchanged, and the sign-off runs
-of both levels use the RTL of commit 21041f8.
+The last two add no logic, and the release uses the RTL of commit
+26394eb. The sign-off command's mutant check
+simulates a netlist without the assertions, so its counts are unchanged.
+Each assertion was seen to fire on its mutant, applied by hand to a scratch
+copy of the RTL, in the simulator.
 
 ## Building and testing
 
@@ -108,11 +118,15 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make slice` | slice from RTL to GDS, abstract and timing views |
-| `make top` | top from RTL to the assembled GDS, with two last ECO rounds on the parasitics of sign-off's own extraction |
-| `make signoff` | both levels to GDS, the sign-off command on each, then the project's own checks |
+| `make top` | top from RTL to the assembled GDS, with three last ECO rounds on the parasitics of sign-off's own extraction |
+| `make signoff` | both levels to GDS, the sign-off command on each, the project's own checks and the hand-off views |
+| `make handoff` | every hand-off view of both levels in `build/handoff`, with their check and a manifest |
 | `make flat-timing` | flat timing of both levels on the parasitics of their sign-off runs |
+| `make port-budgets` | the slice's port budgets in all eight placements, on both levels' sign-off runs |
 | `make ir-cells` | static drop at the top's own cells from the top's sign-off run |
+| `make ir-levels` | static drop across both levels at the top's via stacks on each slice |
 | `make bus-plan-check` | the routed top against the bus plan |
+| `make floorplan-check-top` | the routed top's pin order |
 | `make model` | the protocol models (outside CI, needs `rumur`) |
 
 `build/` may be a link to a cache folder, and every result is rebuilt from
@@ -133,9 +147,9 @@ Debian for the protocol models.
 |---|---|
 | [Specification](doc/plan.rst) | the design, with floorplan, clocking and derivations |
 | [Interface specification](doc/interface.rst) | ports, registers and the rules at them |
-| [Integration notes](doc/integration.rst) | link-layer rules, reset sequencing, insertion delays, hand-off views |
+| [Integration notes](doc/integration.rst) | link-layer rules, reset sequencing, insertion delays, supply and IR drop, hand-off views, pin order, slice port budgets, release 1.0 |
 | [Bus plan](doc/bus_plan.rst) | spine and drain buses with widths, stations, layers and slices crossed |
 | [Design review](doc/design_review.rst) | review findings and the runs that cover them |
 | [Protocol models](doc/protocol_model.rst) | the protocol models, their sizes and what they found |
-| [Runs](runs/runs.rst) | the table of runs and a record of each run that decided something |
+| [Runs](runs/runs.rst) | the table of runs and a record of each run that decided something, release 1.0 among them |
 | [Tool layer](tools/README.rst) | tool versions and the tool of each step |
