@@ -45,7 +45,9 @@ The drain route stage of the record "Top bus plan: drain buses routed as a
 stage" was merged for the first routed top with the new budgets (commit
 97e1778), and the corridors moved with the 138.24 um slices. The bus plan
 check went from 4 to 14 of 15 on that layout. Routing the drain buses 2 um
-inside their corridors kept drains 1 and 2 inside them.
+inside their corridors kept drains 1 and 2 inside them. The stage was taken
+out again for the release (commit 1f672dc), for the faults that its own
+record lists.
 
 Sign-off's IR run on the same outline read 3.65% on VDD and 3.93% on VSS at
 the slices. M8 straps of the top's own at 3.2 um per rail over every slice
@@ -74,10 +76,12 @@ s11        152fe9b BUFx8 drain         -34.3       +4.7        -         9 of 15
                    repeaters
 s12        bafd2cd band balance with   -34.3       +4.7        10        9 of 15   -
                    row 0 again
+release    71a72fc drain stage out,    -70.8       +7.6        1         3 of 15   1.65 / 1.73%
+                   channel taps
 ========== ======= =================== =========== =========== ========= ========= ============
 
-The layout of s12 is the release layout. Its setup miss is one path
-family at drain 3's station::
+On the layout of s12 the setup miss was one path family at drain 3's
+station::
 
   fail setup/func/SS: -0.034324 ns (at least 0), u_slice_3/drain_valid to u_drain_3.ready_q$_DFF_P_/D; 4 of 26599 endpoints miss, by 0.08566 ns in all
 
@@ -92,8 +96,14 @@ the next, because the top's repair times each slice by its Liberty view and
 not by its budgets, so the spine paths end anywhere within the slices' real
 slack.
 
+Without the drain route stage, the release layout's miss moved to the
+outputs of the same station (-70.8 ps), whose registers the placer puts
+above the band, and the budget check fell to one miss by 0.9 ps. The
+release record gives the whole runs.
+
 4 Not checked
 =============
 
-The runs above used sign-off's slack, electrical and clock checks only.
-DRC, LVS, IR and the rest of the whole runs are recorded with the release.
+The runs s3 to s12 used sign-off's slack, electrical and clock checks, and
+some of them its IR check, and none of them its DRC, LVS or placement
+checks. The release record gives the whole runs on the release layout.

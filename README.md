@@ -14,8 +14,8 @@ region configuration and reads status.
 
 Release 1.0 is commit 71a72fc, built and judged by one `make signoff` from
 a clean clone ([release record](runs/release.rst)). Later commits bring the
-documents and the reasons of the pending list to that run's figures and
-change nothing that the build reads. **The design is not signed off.** The
+documents and the pending list to that run's figures and change nothing
+that the build reads. **The design is not signed off.** The
 slice passes its whole sign-off (SIGNOFF PASS). The top's whole sign-off
 ends SIGNOFF OPEN: 29 checks pass, and one setup miss at the outputs of
 drain station 3 stays open in the pending list. Of the project's own
