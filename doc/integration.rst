@@ -356,7 +356,7 @@ slice's constraints add 28 ps of setup and 8 ps of hold uncertainty.
 so it has no timing in either mode.
 
 10.1 Reference
--------------
+--------------
 
 The slice's constraints take the mean clock arrival over all of the slice's
 rising-edge registers, midway between the early and the late arrival, with
@@ -375,7 +375,7 @@ slice's timing takes the late arrival of its reference pin, and
 R\ :sub:`early` where it takes the early one.
 
 10.2 Figures and rules
----------------------
+----------------------
 
 Each figure is read at the leaf pins of the net that crosses the slice
 boundary, and the whole wire of that net is charged to the top. Setup reads
@@ -409,7 +409,7 @@ port budgets count from the mean arrival at the top's registers, as in the
 top's sign-off, where each slice is a macro.
 
 10.3 Check
----------
+----------
 
 ``make port-budgets`` times the flat design from the netlists and extracted
 parasitics of both levels' sign-off runs, in one session for each mode and

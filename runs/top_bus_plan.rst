@@ -111,7 +111,7 @@ markers. The drain paths keep the buffers of the drain stage, and repair
 cannot resize them.
 
 5 On the 54% outline
-===================
+====================
 
 The stage was taken to the 138.24 um slices, whose corridors it derives
 from the placements, and the bus plan's corridors moved with them. The

@@ -1,6 +1,6 @@
-===========================================
+============================================
 Top on the 54% slice: budgets, clock, supply
-===========================================
+============================================
 
 The slice of the 54% floorplan (record "Slice floorplan at 54% at
 start") is 138.24 um wide, so the top became 347.328 x 596.160 um
