@@ -81,7 +81,7 @@ Item                            Value
 layers                          M5 and M7, alternating
 pitch on each layer             0.192 um (4 M5 or 3 M7 tracks)
 pin pitch                       0.096 um
-span of pin centres            56.076 to 286.736 um
+span of pin centres             56.076 to 286.736 um
 =============================== ================================
 
 Alternating the layers leaves three of every four M5 tracks and two of every
