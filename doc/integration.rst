@@ -595,6 +595,7 @@ figure.
   buses routed as a stage" lists.
 * One slice port budget misses by 0.9 ps (section 11).
 * The DRC check ran on 420 of the top's 2,100 windows of 10 um in the
-  release run. Two further draws with other seeds are recorded in the
-  release record of the runs folder.
+  release run, and two further draws with other seeds ran 420 each, all
+  with no violation beyond the rules that stock blocks break. Between 420
+  and 1,260 windows were run, since the draws may repeat windows.
 * The protocol models pass only at reduced sizes.

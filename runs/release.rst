@@ -117,12 +117,14 @@ release run reproduced), as the table below gives.
 Draw        Windows           Violations  Markers in stock rules
 =========== ================= =========== ===========================
 own seed    420 of 2,100      0           243,267 in 14 rules
-seed 2      ⟨SEED2⟩
-seed 3      ⟨SEED3⟩
+seed 2      420 of 2,100      0           246,931 in 14 rules
+seed 3      420 of 2,100      0           245,560 in 14 rules
 =========== ================= =========== ===========================
 
 The draws are random, so windows may repeat between them. Which windows
-each draw took is not listed by the command, and was not worked out.
+each draw took is not listed by the command, and the union of the three
+was not worked out, so at least 420 and at most 1,260 of the 2,100 windows
+were run and the rest were not.
 
 5 Not met or not run
 ====================

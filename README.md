@@ -75,8 +75,10 @@ recorded in [the run table](runs/runs.rst).
   slices by their Liberty views, not by their budgets, so the margins move
   from layout to layout.
 - DRC ran on sampled windows only: 420 of the top's 2,100 windows of 10 um
-  in the release run, and two more draws with other seeds as the
-  [release record](runs/release.rst) gives.
+  in the release run and 420 in each of two more draws with other seeds,
+  all with no violation beyond the rules that stock blocks break. The union
+  of the draws was not worked out, so between 420 and 1,260 windows were
+  run ([release record](runs/release.rst)).
 - Two of the top's mutants survive, because the ports cannot show them.
   The slice now asserts the invariants that they break (see the RTL freeze
   below).
