@@ -80,7 +80,7 @@ The checks of ``make signoff`` gave the results below.
 =========================== ====== =================================================
 Check                       Result Figure
 =========================== ====== =================================================
-floorplan-check-slice       PASS   start utilization 53.97%
+floorplan-check-slice       PASS   start utilization 53.98%
 slvt-check                  PASS   0% SLVT on both levels
 scan-shift-slice            PASS   8 chains of 754 or 755 flops
 scan-shift-top              PASS   68 chains at the top's pins

@@ -43,7 +43,7 @@ recorded in [the run table](runs/runs.rst).
 | Flat timing across both levels | slack at least 0 | setup -97.5 ps at SS (open), hold +7.6 ps at FF, shift met | `make flat-timing` |
 | Slice cells | estimate 24,000, ceiling 48,000 | 22,207 synthesized | slice sign-off |
 | Top own cells | planned 21,656 (first synthesis), ceiling 32,000 | 20,722 synthesized | top sign-off |
-| Slice utilization | 54% at the start | 53.97% | `make floorplan-check-slice` |
+| Slice utilization | 54% at the start | 53.98% | `make floorplan-check-slice` |
 | Slice outline | at most 19,500 um2 | 138.24 x 129.6 um, 17,916 um2 | slice sign-off goals |
 | Top outline | at most 221,500 um2 | 347.328 x 596.160 um, 207,063 um2 | top sign-off goals |
 | Plain channels | at most 10 um | 8.64 um | top floorplan |
