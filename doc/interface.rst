@@ -172,7 +172,15 @@ slices. A line stays in the engine until it is accepted at the drain pin,
 however long the drain is stalled. The offsets that a drain port gives run
 on modulo 8,192 in steps of 8.
 
-3.3 Chunks
+3.3 Latency
+-----------
+
+A line is valid at drain port k 3 edges after slice k issues its SRAM read,
+or 4 edges for drain ports 3 and 7, whose lines pass a relay halfway along
+their bus. The requirements bound no drain latency, so this figure is given
+for integration only and is not a limit of the port.
+
+3.4 Chunks
 ----------
 
 A chunk of source s is an aligned block of C offsets, with C a power of two

@@ -47,8 +47,8 @@ so that each slice has its port edge on the spine.
 1.2 Top units
 -------------
 
-The top contains the units below. All of them except the spine repeaters sit
-in the south band.
+The top contains the units below. All of them except the spine repeaters and
+the drain relays sit in the south band.
 
 ========================= =======================================================
 Unit                      Contents
@@ -57,7 +57,11 @@ Ingress (7)               capture register, FIFO of three, eight per-slice credi
                           counters, dispatch, link credit return
 Spine station S0          one register stage for all seven lanes, at the foot of
                           the spine
-Drain stations (8)        two-entry skid buffers beside the drain pins
+Drain stations (8)        two-entry skid buffers beside the drain pins, every
+                          drain output driven from a register
+Drain relays (2)          two-entry skid buffers halfway along the drain buses
+                          of slices 3 and 7, in the row channel between rows
+                          1 and 2
 Chunk tracker             per source and slice counts of reported chunk ends
 AHB-Lite slave            staging registers, LOAD and status handshakes
 Reset and crossings       core reset synchronizer, fabric reset qualifier,
@@ -181,8 +185,9 @@ interface specification places on the link layer.
 A chunk of C offsets has C/8 lines in each slice. The top sends C/8 - 1 on
 ``cfg_chunk_mask``, and the slice raises ``drain_chunk_end`` with a line whose
 n satisfies (n & ``cfg_chunk_mask``) = ``cfg_chunk_mask``. The flag travels
-with the line through the drain station, and the station reports the slice
-and source to the chunk tracker when that line is accepted at the drain pin.
+with the line through the drain relay and station, and the station reports
+the slice and source to the chunk tracker when that line is accepted at the
+drain pin.
 A chunk is complete when all eight slices have reported it.
 
 The tracker keeps, per source and slice, a count of reported chunks not yet
@@ -192,10 +197,75 @@ slice can run ahead of another. When slice B stalls, its ring holds R lines
 beyond its drain pointer, its queue holds ``QUEUE_DEPTH`` more, and about 5
 read lines sit in its read pipeline and drain path ahead of the pin. The
 replay rule of the link then lets another slice A receive lines up to one
-further region ahead before the port stops. A can therefore deliver up to
-2R + 3 + 5 = 264 lines that B has not, which contain at most 33 chunk ends
-when C = 64. Each count therefore runs from 0 to 34 and needs 6 bits. With
-sequential offsets the distance is about one region (17 chunks).
+further region ahead before the port stops. The read pipeline and drain path
+hold up to 8 lines ahead of the pin: 4 in the slice's read pipeline and drain
+output, 2 in a drain relay and 2 in the drain station. A can therefore
+deliver up to 2R + 3 + 8 = 267 lines that B has not, which contain at most
+34 chunk ends when C = 64. Each count therefore runs from 0 to 35 and needs
+6 bits. With sequential offsets the distance is about one region
+(17 chunks).
+
+2.6 Drain path
+--------------
+
+The slice drives its drain outputs from registers. Between slice k and drain
+port k stand one or two skid buffers of the same kind: a drain relay on the
+buses of the far slices, and the drain station beside the pins. Each has an
+output register, a skid register and a registered ready toward its source.
+The rules below hold for each of them, with the slice or the relay as its
+source and the relay, the station or the drain port as its sink.
+
+* ``ready`` toward the source is a register, high after an edge exactly when
+  the buffer holds at most one line. The skid register is then empty, so it
+  takes the source's line in every cycle in which ``ready`` is high.
+* A line is accepted in a cycle with the source's valid and ``ready`` high. It
+  is passed on in a cycle with the output valid and the sink's ready high.
+* The output register loads whenever it is empty or its line leaves, from
+  the skid register if that holds a line and otherwise from the source.
+* Valid, source, line, chunk end and data leave straight from the output
+  register, with no logic between it and the sink.
+
+With the sink's ready held high a buffer never holds more than one line, so
+it passes one line per cycle and keeps ``ready`` high. When the sink drops
+its ready, the buffer can still accept the one line that its registered
+``ready`` lets in, keeps it in the skid register and lowers ``ready`` at the
+next edge. No line is lost or repeated, and lines keep their order. The
+station reports a chunk end to the chunk tracker one edge after the line
+that carries it is accepted at the drain pin.
+
+A drain bus gets a relay when its one hop from the slice to the band does
+not close with margin at SS. Each row takes its clock about 60 ps after the
+one below it, so the outputs of row 3 leave about 180 ps later, measured
+against the band registers, than those of row 0, and the wire to the band
+is about 440 um. A relay is placed where it splits that wire in two hops of
+about 150 and 290 um. Drains 2 and 6 get a relay too if the placed slack of
+their one hop is below 5% of the period (47 ps). The table below gives the
+relays as built.
+
+====== ======================= ============================ ============
+Slice  Relay                   Place                        Drain hops
+====== ======================= ============================ ============
+0, 4   none                    none                         1
+1, 5   none                    none                         1
+2, 6   none                    none                         1
+3      ``u_drain_relay_3``     row channel between rows 1   2
+                               and 2, in drain 3's corridor
+7      ``u_drain_relay_7``     row channel between rows 1   2
+                               and 2, in drain 7's corridor
+====== ======================= ============================ ============
+
+The drain latency is counted from the edge at which the slice issues a
+line's SRAM read. The read data is registered at the next edge and the
+slice's drain output one edge later. Without a stall, the line is valid at
+the drain pin after 3 edges from a slice without a relay and after 4 edges
+from slice 3 or 7. The requirements bound no drain latency. The write and
+credit bounds of section 2.1 do not involve the drain path and are
+unchanged.
+
+A relay counts toward the core's idle test like its station, and a core
+reset empties it, because it takes the reset copy of its slice's drain
+station. The relays take their clock from the tree of the row channel and
+are scanned in the top's chains.
 
 3 Credit loops
 ==============
@@ -266,8 +336,8 @@ before or during a core reset is never taken. The fabric drops a request that
 failed and starts another only after it has seen the acknowledge low.
 
 The core accepts the LOAD when it is out of reset and idle. Idle requires the
-registered ``idle`` output of all eight slices, empty drain stations, and no
-valid flit in any capture register, FIFO or S0. A slice's
+registered ``idle`` output of all eight slices, empty drain relays and
+stations, and no valid flit in any capture register, FIFO or S0. A slice's
 ``idle`` is high only if in the previous cycle its ``bc_valid`` was 0 and it
 held no flit in its input register or queues, no marked line in its
 scoreboard, and nothing in its read pipeline or drain output. An accepted
@@ -313,9 +383,9 @@ flip-flops. All registers use synchronous reset or none. The core is
 therefore in reset for up to 8 ``clk`` cycles after ``rst_n`` rises.
 
 A core reset empties the ingress buffers, S0, the slice queues, scoreboards
-and read pipelines and the drain stations, sets the drain pointers to 0,
-clears the status counters and LINK_ENABLED, and withholds link credits until
-the next accepted LOAD. The per-slice credit counters return to
+and read pipelines, the drain relays and stations, sets the drain pointers
+to 0, clears the status counters and LINK_ENABLED, and withholds link credits
+until the next accepted LOAD. The per-slice credit counters return to
 ``QUEUE_DEPTH``. The core's copy of the configuration is kept. The fabric
 synchronizes raw ``rst_n`` and the core running flag, so that a LOAD or status
 read that meets the core in reset ends in ERROR within 8 ``hclk`` cycles
@@ -484,7 +554,13 @@ checks this share, and a wider spine widens the die by the same amount.
 
 The row channels are 10 um wide, which is the requirement's limit. The
 channel above row 0 carries the repeaters for the drain buses of rows 1 to 3,
-432 wires per column, and holds them at a few percent of its area. The outer
+432 wires per column, and holds them at a few percent of its area. The
+channel between rows 1 and 2 holds the drain relays of slices 3 and 7, each
+in the stretch of the channel under its own bus's corridor and beside it.
+A relay has about 290 scan flip-flops and 150 other cells, about 150 um² at
+the size of their scan twins. The channel is 8.64 um high, so a relay takes
+about 30 um of its length at 60% of the rows, and the row pieces that it
+takes get a tap at both ends. The outer
 edges hold no standard-cell rows, because the top's flow drops every piece
 of row narrower than 14 um beside a slice, which would otherwise hold cells
 5 um from the die edge.
@@ -509,8 +585,9 @@ drain 1 and 5 (row 1)  144     drain     M7 south, M6 turns  0 and 4
                        each    station
 drain 2 and 6 (row 2)  144     drain     M7 south, M6 turns  1, 0 and 5, 4
                        each    station
-drain 3 and 7 (row 3)  144     drain     M7 south, M6 turns  2, 1, 0 and 6, 5, 4
-                       each    station
+drain 3 and 7 (row 3)  144     relay,    M7 south, M6 turns  2, 1, 0 and 6, 5, 4
+                       each    drain
+                               station
 ====================== ======= ========= =================== ======================
 
 Over a slice of row 0, the three drain buses of its column take 432 of about
