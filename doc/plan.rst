@@ -162,9 +162,15 @@ A line is marked when its SRAM write is issued, so a drain read cannot
 overtake the write. Line d of a source can drain when its slot is marked. One
 source is chosen per cycle, round robin among those that can drain, and the
 read clears the mark and advances d. The SRAM read data is registered in the
-cycle after the read, because the macro's output is valid only then, and the
-line then passes a skid buffer with a registered ready to the drain outputs.
-A read is issued only when the skid buffer can take it.
+cycle after the read, because the macro's output is valid only then. The
+line then enters the slice's drain output, an output register with three
+hold entries behind it. The slice keeps a count of free places, 4 after
+reset, which a read issue takes and a line accepted at the drain port
+returns at the next edge. A read is issued only while the registered count
+is above zero, so every line in flight has a place and ``drain_ready`` does
+not reach the read issue. The count covers the four cycles from a read to
+the return of its place, so the slice drains one line per cycle while
+``drain_ready`` stays high.
 
 Bank arbitration gives the drain read its bank first. Queue heads take the
 other three banks, round robin among the sources that want one bank. When all
@@ -194,8 +200,7 @@ The tracker keeps, per source and slice, a count of reported chunks not yet
 complete. On completion it decrements all eight counts and increments
 CHUNK_COUNT of the source. The count must cover the distance by which one
 slice can run ahead of another. When slice B stalls, its ring holds R lines
-beyond its drain pointer, its queue holds ``QUEUE_DEPTH`` more, and about 5
-read lines sit in its read pipeline and drain path ahead of the pin. The
+beyond its drain pointer and its queue holds ``QUEUE_DEPTH`` more. The
 replay rule of the link then lets another slice A receive lines up to one
 further region ahead before the port stops. The read pipeline and drain path
 hold up to 8 lines ahead of the pin: 4 in the slice's read pipeline and drain
@@ -216,12 +221,16 @@ The rules below hold for each of them, with the slice or the relay as its
 source and the relay, the station or the drain port as its sink.
 
 * ``ready`` toward the source is a register, high after an edge exactly when
-  the buffer holds at most one line. The skid register is then empty, so it
-  takes the source's line in every cycle in which ``ready`` is high.
+  the buffer holds at most one line after that edge. It is low in reset and
+  rises at the first edge after the reset ends.
 * A line is accepted in a cycle with the source's valid and ``ready`` high. It
   is passed on in a cycle with the output valid and the sink's ready high.
-* The output register loads whenever it is empty or its line leaves, from
-  the skid register if that holds a line and otherwise from the source.
+* The output register takes a line whenever it is empty or its line leaves,
+  from the skid register if that holds a line and otherwise the accepted
+  line, if any.
+* The skid register takes a line only when a line is accepted while the
+  output register holds a line that does not leave. Its data may follow the
+  source in other cycles, but it then holds no line.
 * Valid, source, line, chunk end and data leave straight from the output
   register, with no logic between it and the sink.
 
@@ -264,8 +273,8 @@ unchanged.
 
 A relay counts toward the core's idle test like its station, and a core
 reset empties it, because it takes the reset copy of its slice's drain
-station. The relays take their clock from the tree of the row channel and
-are scanned in the top's chains.
+station. The relays are sinks of the top's own clock tree, which is balanced with
+the band registers, and they are scanned in the top's chains.
 
 3 Credit loops
 ==============
@@ -346,6 +355,15 @@ LOAD copies the staged values into the core's configuration, pulses
 counters and, if it is the first since a core reset, starts the 4 link
 credits on all seven ports. The result bit is held in a core register without
 reset while the acknowledge is high.
+
+A line accepted at a drain pin at edge E empties its station at that edge.
+The station's registered empty flag rises at E + 1 and the core's idle
+register at E + 2, so a LOAD is accepted at E + 3 at the earliest and its
+``cfg_load`` clears the chunk tracker at E + 4. A chunk end carried by that
+line is reported at E + 1, and the tracker's count takes it at E + 3, one
+edge before the clear. A line still in a slice, relay or station is seen by
+the flag of the unit that holds it, since every flag lags its unit by the
+same one edge and the slice's ``idle`` by one more.
 
 A status read sends the register index with a request of the same kind. The
 core captures the addressed word into a 32-bit holding register without reset
@@ -757,7 +775,7 @@ scan data out                   600              3,800
 every minimum                   0                0
 =============================== ================ ================
 
-The slice then keeps 287 ps for clock-to-output on its drain outputs, which
+The slice then keeps 285 ps for clock-to-output on its drain outputs, which
 come straight from registers beside the pins, and 315 ps for the way from a
 broadcast data pin to its input register. The configuration bus changes only
 at an accepted LOAD, while the slices are idle, but it is timed like the
