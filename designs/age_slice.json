@@ -26,6 +26,7 @@
       "rtl/age_reset_sync.sv",
       "rtl/age_ingress.sv",
       "rtl/age_spine_station.sv",
+      "rtl/age_drain_relay.sv",
       "rtl/age_drain_station.sv",
       "rtl/age_chunk_tracker.sv",
       "rtl/age_dup_counter.sv",
