@@ -178,6 +178,15 @@ module age_top
   logic [SLICES-1:0]                  slice_drain_chunk_end;
   logic [SLICES-1:0]                  slice_drain_ready;
 
+  logic [SLICES-1:0]                  station_valid;
+  logic [SLICES-1:0][2:0]             station_src;
+  logic [SLICES-1:0][LINE_BITS-1:0]   station_line;
+  logic [SLICES-1:0][DATA_BITS-1:0]   station_data;
+  logic [SLICES-1:0]                  station_chunk_end;
+  logic [SLICES-1:0]                  station_ready;
+  logic [SLICES-1:0]                  station_empty;
+  logic [SLICES-1:0]                  relay_empty;
+
   logic [SLICES-1:0][LINE_BITS-1:0]   drain_line;
   logic [SLICES-1:0]                  drain_empty;
   logic [SLICES-1:0]                  chunk_valid;
@@ -542,6 +551,247 @@ module age_top
   );
 
   // ====================================================================
+  // Drain relays
+  // ====================================================================
+
+  // A set bit puts a relay in the row channel between slice k and its
+  // station, which adds one edge to that drain. Drains 3 and 7 come from
+  // the top row, three row channels away from the band.
+  localparam logic [SLICES-1:0] DRAIN_RELAYS = 8'b1000_1000;
+
+  if (DRAIN_RELAYS[0]) begin : g_relay_0
+    age_drain_relay u_drain_relay_0 (
+      .clk           (clk),
+      .rst_n         (core_rst_n[16]),
+      .scan_en       (scan_en),
+      .in_valid      (slice_drain_valid[0]),
+      .in_src        (slice_drain_src[0]),
+      .in_line       (slice_drain_line[0]),
+      .in_data       (slice_drain_data[0]),
+      .in_chunk_end  (slice_drain_chunk_end[0]),
+      .in_ready      (slice_drain_ready[0]),
+      .out_valid     (station_valid[0]),
+      .out_src       (station_src[0]),
+      .out_line      (station_line[0]),
+      .out_data      (station_data[0]),
+      .out_chunk_end (station_chunk_end[0]),
+      .out_ready     (station_ready[0]),
+      .empty         (relay_empty[0])
+    );
+  end else begin : g_direct_0
+    assign station_valid[0]     = slice_drain_valid[0];
+    assign station_src[0]       = slice_drain_src[0];
+    assign station_line[0]      = slice_drain_line[0];
+    assign station_data[0]      = slice_drain_data[0];
+    assign station_chunk_end[0] = slice_drain_chunk_end[0];
+    assign slice_drain_ready[0] = station_ready[0];
+    assign relay_empty[0]       = 1'b1;
+  end
+
+  if (DRAIN_RELAYS[1]) begin : g_relay_1
+    age_drain_relay u_drain_relay_1 (
+      .clk           (clk),
+      .rst_n         (core_rst_n[17]),
+      .scan_en       (scan_en),
+      .in_valid      (slice_drain_valid[1]),
+      .in_src        (slice_drain_src[1]),
+      .in_line       (slice_drain_line[1]),
+      .in_data       (slice_drain_data[1]),
+      .in_chunk_end  (slice_drain_chunk_end[1]),
+      .in_ready      (slice_drain_ready[1]),
+      .out_valid     (station_valid[1]),
+      .out_src       (station_src[1]),
+      .out_line      (station_line[1]),
+      .out_data      (station_data[1]),
+      .out_chunk_end (station_chunk_end[1]),
+      .out_ready     (station_ready[1]),
+      .empty         (relay_empty[1])
+    );
+  end else begin : g_direct_1
+    assign station_valid[1]     = slice_drain_valid[1];
+    assign station_src[1]       = slice_drain_src[1];
+    assign station_line[1]      = slice_drain_line[1];
+    assign station_data[1]      = slice_drain_data[1];
+    assign station_chunk_end[1] = slice_drain_chunk_end[1];
+    assign slice_drain_ready[1] = station_ready[1];
+    assign relay_empty[1]       = 1'b1;
+  end
+
+  if (DRAIN_RELAYS[2]) begin : g_relay_2
+    age_drain_relay u_drain_relay_2 (
+      .clk           (clk),
+      .rst_n         (core_rst_n[18]),
+      .scan_en       (scan_en),
+      .in_valid      (slice_drain_valid[2]),
+      .in_src        (slice_drain_src[2]),
+      .in_line       (slice_drain_line[2]),
+      .in_data       (slice_drain_data[2]),
+      .in_chunk_end  (slice_drain_chunk_end[2]),
+      .in_ready      (slice_drain_ready[2]),
+      .out_valid     (station_valid[2]),
+      .out_src       (station_src[2]),
+      .out_line      (station_line[2]),
+      .out_data      (station_data[2]),
+      .out_chunk_end (station_chunk_end[2]),
+      .out_ready     (station_ready[2]),
+      .empty         (relay_empty[2])
+    );
+  end else begin : g_direct_2
+    assign station_valid[2]     = slice_drain_valid[2];
+    assign station_src[2]       = slice_drain_src[2];
+    assign station_line[2]      = slice_drain_line[2];
+    assign station_data[2]      = slice_drain_data[2];
+    assign station_chunk_end[2] = slice_drain_chunk_end[2];
+    assign slice_drain_ready[2] = station_ready[2];
+    assign relay_empty[2]       = 1'b1;
+  end
+
+  if (DRAIN_RELAYS[3]) begin : g_relay_3
+    age_drain_relay u_drain_relay_3 (
+      .clk           (clk),
+      .rst_n         (core_rst_n[19]),
+      .scan_en       (scan_en),
+      .in_valid      (slice_drain_valid[3]),
+      .in_src        (slice_drain_src[3]),
+      .in_line       (slice_drain_line[3]),
+      .in_data       (slice_drain_data[3]),
+      .in_chunk_end  (slice_drain_chunk_end[3]),
+      .in_ready      (slice_drain_ready[3]),
+      .out_valid     (station_valid[3]),
+      .out_src       (station_src[3]),
+      .out_line      (station_line[3]),
+      .out_data      (station_data[3]),
+      .out_chunk_end (station_chunk_end[3]),
+      .out_ready     (station_ready[3]),
+      .empty         (relay_empty[3])
+    );
+  end else begin : g_direct_3
+    assign station_valid[3]     = slice_drain_valid[3];
+    assign station_src[3]       = slice_drain_src[3];
+    assign station_line[3]      = slice_drain_line[3];
+    assign station_data[3]      = slice_drain_data[3];
+    assign station_chunk_end[3] = slice_drain_chunk_end[3];
+    assign slice_drain_ready[3] = station_ready[3];
+    assign relay_empty[3]       = 1'b1;
+  end
+
+  if (DRAIN_RELAYS[4]) begin : g_relay_4
+    age_drain_relay u_drain_relay_4 (
+      .clk           (clk),
+      .rst_n         (core_rst_n[20]),
+      .scan_en       (scan_en),
+      .in_valid      (slice_drain_valid[4]),
+      .in_src        (slice_drain_src[4]),
+      .in_line       (slice_drain_line[4]),
+      .in_data       (slice_drain_data[4]),
+      .in_chunk_end  (slice_drain_chunk_end[4]),
+      .in_ready      (slice_drain_ready[4]),
+      .out_valid     (station_valid[4]),
+      .out_src       (station_src[4]),
+      .out_line      (station_line[4]),
+      .out_data      (station_data[4]),
+      .out_chunk_end (station_chunk_end[4]),
+      .out_ready     (station_ready[4]),
+      .empty         (relay_empty[4])
+    );
+  end else begin : g_direct_4
+    assign station_valid[4]     = slice_drain_valid[4];
+    assign station_src[4]       = slice_drain_src[4];
+    assign station_line[4]      = slice_drain_line[4];
+    assign station_data[4]      = slice_drain_data[4];
+    assign station_chunk_end[4] = slice_drain_chunk_end[4];
+    assign slice_drain_ready[4] = station_ready[4];
+    assign relay_empty[4]       = 1'b1;
+  end
+
+  if (DRAIN_RELAYS[5]) begin : g_relay_5
+    age_drain_relay u_drain_relay_5 (
+      .clk           (clk),
+      .rst_n         (core_rst_n[21]),
+      .scan_en       (scan_en),
+      .in_valid      (slice_drain_valid[5]),
+      .in_src        (slice_drain_src[5]),
+      .in_line       (slice_drain_line[5]),
+      .in_data       (slice_drain_data[5]),
+      .in_chunk_end  (slice_drain_chunk_end[5]),
+      .in_ready      (slice_drain_ready[5]),
+      .out_valid     (station_valid[5]),
+      .out_src       (station_src[5]),
+      .out_line      (station_line[5]),
+      .out_data      (station_data[5]),
+      .out_chunk_end (station_chunk_end[5]),
+      .out_ready     (station_ready[5]),
+      .empty         (relay_empty[5])
+    );
+  end else begin : g_direct_5
+    assign station_valid[5]     = slice_drain_valid[5];
+    assign station_src[5]       = slice_drain_src[5];
+    assign station_line[5]      = slice_drain_line[5];
+    assign station_data[5]      = slice_drain_data[5];
+    assign station_chunk_end[5] = slice_drain_chunk_end[5];
+    assign slice_drain_ready[5] = station_ready[5];
+    assign relay_empty[5]       = 1'b1;
+  end
+
+  if (DRAIN_RELAYS[6]) begin : g_relay_6
+    age_drain_relay u_drain_relay_6 (
+      .clk           (clk),
+      .rst_n         (core_rst_n[22]),
+      .scan_en       (scan_en),
+      .in_valid      (slice_drain_valid[6]),
+      .in_src        (slice_drain_src[6]),
+      .in_line       (slice_drain_line[6]),
+      .in_data       (slice_drain_data[6]),
+      .in_chunk_end  (slice_drain_chunk_end[6]),
+      .in_ready      (slice_drain_ready[6]),
+      .out_valid     (station_valid[6]),
+      .out_src       (station_src[6]),
+      .out_line      (station_line[6]),
+      .out_data      (station_data[6]),
+      .out_chunk_end (station_chunk_end[6]),
+      .out_ready     (station_ready[6]),
+      .empty         (relay_empty[6])
+    );
+  end else begin : g_direct_6
+    assign station_valid[6]     = slice_drain_valid[6];
+    assign station_src[6]       = slice_drain_src[6];
+    assign station_line[6]      = slice_drain_line[6];
+    assign station_data[6]      = slice_drain_data[6];
+    assign station_chunk_end[6] = slice_drain_chunk_end[6];
+    assign slice_drain_ready[6] = station_ready[6];
+    assign relay_empty[6]       = 1'b1;
+  end
+
+  if (DRAIN_RELAYS[7]) begin : g_relay_7
+    age_drain_relay u_drain_relay_7 (
+      .clk           (clk),
+      .rst_n         (core_rst_n[23]),
+      .scan_en       (scan_en),
+      .in_valid      (slice_drain_valid[7]),
+      .in_src        (slice_drain_src[7]),
+      .in_line       (slice_drain_line[7]),
+      .in_data       (slice_drain_data[7]),
+      .in_chunk_end  (slice_drain_chunk_end[7]),
+      .in_ready      (slice_drain_ready[7]),
+      .out_valid     (station_valid[7]),
+      .out_src       (station_src[7]),
+      .out_line      (station_line[7]),
+      .out_data      (station_data[7]),
+      .out_chunk_end (station_chunk_end[7]),
+      .out_ready     (station_ready[7]),
+      .empty         (relay_empty[7])
+    );
+  end else begin : g_direct_7
+    assign station_valid[7]     = slice_drain_valid[7];
+    assign station_src[7]       = slice_drain_src[7];
+    assign station_line[7]      = slice_drain_line[7];
+    assign station_data[7]      = slice_drain_data[7];
+    assign station_chunk_end[7] = slice_drain_chunk_end[7];
+    assign slice_drain_ready[7] = station_ready[7];
+    assign relay_empty[7]       = 1'b1;
+  end
+
+  // ====================================================================
   // Drain stations
   // ====================================================================
 
@@ -549,12 +799,12 @@ module age_top
     .clk             (clk),
     .rst_n           (core_rst_n[16]),
     .scan_en         (scan_en),
-    .slice_valid     (slice_drain_valid[0]),
-    .slice_src       (slice_drain_src[0]),
-    .slice_line      (slice_drain_line[0]),
-    .slice_data      (slice_drain_data[0]),
-    .slice_chunk_end (slice_drain_chunk_end[0]),
-    .slice_ready     (slice_drain_ready[0]),
+    .slice_valid     (station_valid[0]),
+    .slice_src       (station_src[0]),
+    .slice_line      (station_line[0]),
+    .slice_data      (station_data[0]),
+    .slice_chunk_end (station_chunk_end[0]),
+    .slice_ready     (station_ready[0]),
     .drain_valid     (drain0_valid),
     .drain_src       (drain0_src),
     .drain_line      (drain_line[0]),
@@ -562,19 +812,19 @@ module age_top
     .drain_ready     (drain0_ready),
     .chunk_valid     (chunk_valid[0]),
     .chunk_src       (chunk_src[0]),
-    .empty           (drain_empty[0])
+    .empty           (station_empty[0])
   );
 
   age_drain_station u_drain_1 (
     .clk             (clk),
     .rst_n           (core_rst_n[17]),
     .scan_en         (scan_en),
-    .slice_valid     (slice_drain_valid[1]),
-    .slice_src       (slice_drain_src[1]),
-    .slice_line      (slice_drain_line[1]),
-    .slice_data      (slice_drain_data[1]),
-    .slice_chunk_end (slice_drain_chunk_end[1]),
-    .slice_ready     (slice_drain_ready[1]),
+    .slice_valid     (station_valid[1]),
+    .slice_src       (station_src[1]),
+    .slice_line      (station_line[1]),
+    .slice_data      (station_data[1]),
+    .slice_chunk_end (station_chunk_end[1]),
+    .slice_ready     (station_ready[1]),
     .drain_valid     (drain1_valid),
     .drain_src       (drain1_src),
     .drain_line      (drain_line[1]),
@@ -582,19 +832,19 @@ module age_top
     .drain_ready     (drain1_ready),
     .chunk_valid     (chunk_valid[1]),
     .chunk_src       (chunk_src[1]),
-    .empty           (drain_empty[1])
+    .empty           (station_empty[1])
   );
 
   age_drain_station u_drain_2 (
     .clk             (clk),
     .rst_n           (core_rst_n[18]),
     .scan_en         (scan_en),
-    .slice_valid     (slice_drain_valid[2]),
-    .slice_src       (slice_drain_src[2]),
-    .slice_line      (slice_drain_line[2]),
-    .slice_data      (slice_drain_data[2]),
-    .slice_chunk_end (slice_drain_chunk_end[2]),
-    .slice_ready     (slice_drain_ready[2]),
+    .slice_valid     (station_valid[2]),
+    .slice_src       (station_src[2]),
+    .slice_line      (station_line[2]),
+    .slice_data      (station_data[2]),
+    .slice_chunk_end (station_chunk_end[2]),
+    .slice_ready     (station_ready[2]),
     .drain_valid     (drain2_valid),
     .drain_src       (drain2_src),
     .drain_line      (drain_line[2]),
@@ -602,19 +852,19 @@ module age_top
     .drain_ready     (drain2_ready),
     .chunk_valid     (chunk_valid[2]),
     .chunk_src       (chunk_src[2]),
-    .empty           (drain_empty[2])
+    .empty           (station_empty[2])
   );
 
   age_drain_station u_drain_3 (
     .clk             (clk),
     .rst_n           (core_rst_n[19]),
     .scan_en         (scan_en),
-    .slice_valid     (slice_drain_valid[3]),
-    .slice_src       (slice_drain_src[3]),
-    .slice_line      (slice_drain_line[3]),
-    .slice_data      (slice_drain_data[3]),
-    .slice_chunk_end (slice_drain_chunk_end[3]),
-    .slice_ready     (slice_drain_ready[3]),
+    .slice_valid     (station_valid[3]),
+    .slice_src       (station_src[3]),
+    .slice_line      (station_line[3]),
+    .slice_data      (station_data[3]),
+    .slice_chunk_end (station_chunk_end[3]),
+    .slice_ready     (station_ready[3]),
     .drain_valid     (drain3_valid),
     .drain_src       (drain3_src),
     .drain_line      (drain_line[3]),
@@ -622,19 +872,19 @@ module age_top
     .drain_ready     (drain3_ready),
     .chunk_valid     (chunk_valid[3]),
     .chunk_src       (chunk_src[3]),
-    .empty           (drain_empty[3])
+    .empty           (station_empty[3])
   );
 
   age_drain_station u_drain_4 (
     .clk             (clk),
     .rst_n           (core_rst_n[20]),
     .scan_en         (scan_en),
-    .slice_valid     (slice_drain_valid[4]),
-    .slice_src       (slice_drain_src[4]),
-    .slice_line      (slice_drain_line[4]),
-    .slice_data      (slice_drain_data[4]),
-    .slice_chunk_end (slice_drain_chunk_end[4]),
-    .slice_ready     (slice_drain_ready[4]),
+    .slice_valid     (station_valid[4]),
+    .slice_src       (station_src[4]),
+    .slice_line      (station_line[4]),
+    .slice_data      (station_data[4]),
+    .slice_chunk_end (station_chunk_end[4]),
+    .slice_ready     (station_ready[4]),
     .drain_valid     (drain4_valid),
     .drain_src       (drain4_src),
     .drain_line      (drain_line[4]),
@@ -642,19 +892,19 @@ module age_top
     .drain_ready     (drain4_ready),
     .chunk_valid     (chunk_valid[4]),
     .chunk_src       (chunk_src[4]),
-    .empty           (drain_empty[4])
+    .empty           (station_empty[4])
   );
 
   age_drain_station u_drain_5 (
     .clk             (clk),
     .rst_n           (core_rst_n[21]),
     .scan_en         (scan_en),
-    .slice_valid     (slice_drain_valid[5]),
-    .slice_src       (slice_drain_src[5]),
-    .slice_line      (slice_drain_line[5]),
-    .slice_data      (slice_drain_data[5]),
-    .slice_chunk_end (slice_drain_chunk_end[5]),
-    .slice_ready     (slice_drain_ready[5]),
+    .slice_valid     (station_valid[5]),
+    .slice_src       (station_src[5]),
+    .slice_line      (station_line[5]),
+    .slice_data      (station_data[5]),
+    .slice_chunk_end (station_chunk_end[5]),
+    .slice_ready     (station_ready[5]),
     .drain_valid     (drain5_valid),
     .drain_src       (drain5_src),
     .drain_line      (drain_line[5]),
@@ -662,19 +912,19 @@ module age_top
     .drain_ready     (drain5_ready),
     .chunk_valid     (chunk_valid[5]),
     .chunk_src       (chunk_src[5]),
-    .empty           (drain_empty[5])
+    .empty           (station_empty[5])
   );
 
   age_drain_station u_drain_6 (
     .clk             (clk),
     .rst_n           (core_rst_n[22]),
     .scan_en         (scan_en),
-    .slice_valid     (slice_drain_valid[6]),
-    .slice_src       (slice_drain_src[6]),
-    .slice_line      (slice_drain_line[6]),
-    .slice_data      (slice_drain_data[6]),
-    .slice_chunk_end (slice_drain_chunk_end[6]),
-    .slice_ready     (slice_drain_ready[6]),
+    .slice_valid     (station_valid[6]),
+    .slice_src       (station_src[6]),
+    .slice_line      (station_line[6]),
+    .slice_data      (station_data[6]),
+    .slice_chunk_end (station_chunk_end[6]),
+    .slice_ready     (station_ready[6]),
     .drain_valid     (drain6_valid),
     .drain_src       (drain6_src),
     .drain_line      (drain_line[6]),
@@ -682,19 +932,19 @@ module age_top
     .drain_ready     (drain6_ready),
     .chunk_valid     (chunk_valid[6]),
     .chunk_src       (chunk_src[6]),
-    .empty           (drain_empty[6])
+    .empty           (station_empty[6])
   );
 
   age_drain_station u_drain_7 (
     .clk             (clk),
     .rst_n           (core_rst_n[23]),
     .scan_en         (scan_en),
-    .slice_valid     (slice_drain_valid[7]),
-    .slice_src       (slice_drain_src[7]),
-    .slice_line      (slice_drain_line[7]),
-    .slice_data      (slice_drain_data[7]),
-    .slice_chunk_end (slice_drain_chunk_end[7]),
-    .slice_ready     (slice_drain_ready[7]),
+    .slice_valid     (station_valid[7]),
+    .slice_src       (station_src[7]),
+    .slice_line      (station_line[7]),
+    .slice_data      (station_data[7]),
+    .slice_chunk_end (station_chunk_end[7]),
+    .slice_ready     (station_ready[7]),
     .drain_valid     (drain7_valid),
     .drain_src       (drain7_src),
     .drain_line      (drain_line[7]),
@@ -702,8 +952,11 @@ module age_top
     .drain_ready     (drain7_ready),
     .chunk_valid     (chunk_valid[7]),
     .chunk_src       (chunk_src[7]),
-    .empty           (drain_empty[7])
+    .empty           (station_empty[7])
   );
+
+  // A load must wait for a line held in a relay as well.
+  assign drain_empty = station_empty & relay_empty;
 
   // the offset of a drain line carries its slice in bits [2:0]
   assign drain0_line = {drain_line[0], 3'd0};
