@@ -175,9 +175,10 @@ on modulo 8,192 in steps of 8.
 3.3 Latency
 -----------
 
-While the drain path is not stalled, a line is valid at drain port k 2
-edges after the edge at which slice k's SRAM samples its read, or 3 edges
-for drain ports 3 and 7, whose lines pass a relay halfway along their bus. The requirements bound no drain latency, so this figure is given
+While the drain path is not stalled, a line is valid at drain port k 3
+edges after the edge at which slice k issues its SRAM read, or 4 edges for
+drain ports 3 and 7, whose lines pass a relay halfway along their bus. The
+SRAM samples the read at the edge after the issuing edge. The requirements bound no drain latency, so this figure is given
 for integration only and is not a limit of the port.
 
 3.4 Chunks

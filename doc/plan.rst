@@ -263,11 +263,12 @@ Slice  Relay                   Place                        Drain hops
                                and 2, in drain 7's corridor
 ====== ======================= ============================ ============
 
-The drain latency is counted from the edge at which the SRAM samples a
-line's read. The macro's output is valid in the cycle after that edge, and
-the slice's drain output register takes it at the next edge. Without a
-stall, the line is valid at the drain pin 2 edges after the read from a
-slice without a relay, and 3 edges after it from slice 3 or 7. The requirements bound no drain latency. The write and
+The drain latency is counted from the edge that issues a line's read,
+which puts the read on the SRAM pins. The SRAM samples it at the next edge,
+its output is valid in the cycle after that, and the slice's drain output
+register takes it at the edge that ends that cycle. Without a stall, the
+line is valid at the drain pin 3 edges after the issuing edge from a slice
+without a relay, and 4 edges after it from slice 3 or 7. The requirements bound no drain latency. The write and
 credit bounds of section 2.1 do not involve the drain path and are
 unchanged.
 
