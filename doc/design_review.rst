@@ -299,3 +299,111 @@ input hold at rows 2 and 3 with a minimum of 0 ps, the bumps and the top's
 VSS drop on the narrower die (estimated at 1.9% against 2.0%), the pin and
 track counts of both outlines, the fill of the south band, and the slice's
 start utilization.
+
+6 Review of the drain path change
+=================================
+
+Every drain output was moved onto a register of the drain station, and the
+drain buses of slices 3 and 7 gained a relay halfway to the band. The change
+was written into the specification first and reviewed by one reviewer who
+had no part in it and had only the requirements and the specification. The
+reviewer worked the handshake cycle by cycle at full rate and with the port
+stalled for one and for three cycles, a core reset and a LOAD with lines in
+a relay, the chunk count bound, the channel's area at a relay and each hop's
+timing at SS with the row lag. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The slice issued a read "only when the skid buffer can take it". Read
+       as the buffer's own ready, a read issued in the cycle before the
+       buffer fills loses its line, because the macro's output is valid for
+       one cycle only. Read from registered state alone, the rule gives 3
+       lines in 4 cycles.
+     - medium
+     - The specification now gives the slice's rule as built: a registered
+       count of 4 free places, taken by a read issue and returned one edge
+       after a line leaves the drain port. It covers the four cycles from a
+       read to the return of its place, so the slice drains one line per
+       cycle and ``drain_ready`` does not reach the read issue.
+     - ``test=stall`` (one line per cycle over every backlog),
+       ``test=drain_backpressure``, ``test=workload``
+   * - D2
+     - A LOAD accepted while the chunk end of the last accepted line is
+       still on its way to the chunk tracker would clear the counts before
+       the report lands, and leave a count of 1 behind.
+     - medium
+     - No change to the design. The specification now gives the edges: a
+       line accepted at edge E is counted by the tracker at E + 3, and a
+       LOAD's clear reaches the tracker at E + 4 at the earliest.
+     - ``test=chunk``, ``test=load``
+   * - D3
+     - The skid register's rule let it take the same line as the output
+       register, which would deliver that line twice.
+     - low
+     - The specification now says that the skid register holds a line only
+       when a line is accepted while the output register's line does not
+       leave. The relay's assertions check that the skid is empty while
+       ready is high and that no line enters a full relay.
+     - ``test=drain_backpressure``, relay assertions in every bench run
+   * - D4
+     - The relays' clock was not defined, and the hold of the relay's ready
+       into slice 3 depends on it.
+     - low
+     - The relays are sinks of the top's own tree, balanced with the band
+       registers. Their arrival is given in the integration notes.
+     - top sign-off hold at FF, flat timing
+   * - D5
+     - The one-hop slack of drain 3 worked out at about 158 ps from the
+       specification's figures, so the reason for the relays rested on no
+       measured figure.
+     - low
+     - The measured figures are now cited: on the layout of release 1.0
+       drain 3's outputs missed by 70.8 ps, and with its wires held in their
+       corridors its valid reached the station 34 to 91 ps late, because
+       the wire across three row channels took 357 ps. The placed slack of
+       drains 2 and 6 decides their relays.
+     - top runs on the drain path change
+   * - D6
+     - The chunk bound still named "about 5" lines ahead of the pin next to
+       the new figure of 8.
+     - low
+     - The old figure was removed.
+     - none (text)
+   * - D7
+     - The slice's share on its drain outputs was given as 287 ps, where
+       943 − 630 − 28 gives 285 ps.
+     - low
+     - Corrected to 285 ps.
+     - ``make port-budgets``
+   * - D8
+     - The drain latency held only while the drain path is not stalled,
+       which the interface specification did not say.
+     - low
+     - The condition was added.
+     - ``make latency``
+   * - D9
+     - The top's planned flip-flops and cells predated the relays, which
+       add about 570 flip-flops.
+     - low
+     - The sizes table gives the synthesis with the relays: 23,313 cells
+       and 9,409 flip-flops.
+     - top synthesis
+
+The reviewer also worked these cases and found no fault: the relay and
+station at full rate from the first cycles after reset and with the port
+stalled for one and for three cycles (no loss, no repeat, order kept), a
+line between two registered empty flags at a LOAD, a core reset with lines
+in a relay, the chunk count bound of 267 lines (34 chunk ends, counts of 6
+bits), the drain latency, the channel's area at a relay (about 150 um² over
+about 30 um of the 8.64 um channel) and the timing of both hops. The
+reviewer noted as unstated the input delay of ``drain<k>_ready``, now given
+in the interface specification, and the reset value of each ready register,
+now given in the specification.

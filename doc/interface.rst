@@ -159,7 +159,9 @@ A line is transferred in a cycle in which both ``drain<k>_valid`` and
 high and ``drain<k>_ready`` is low, ``drain<k>_valid``, ``drain<k>_src``,
 ``drain<k>_line`` and ``drain<k>_data`` hold their values. The port can
 transfer one line per cycle. ``drain<k>_ready`` may be driven low for any
-number of cycles and may depend on nothing else.
+number of cycles and may depend on nothing else. The drain outputs are timed
+with 470 ps of output delay and ``drain<k>_ready`` with 470 ps of input
+delay, both from the mean clock arrival at the drain stations' registers.
 
 3.2 Order
 ---------

@@ -826,9 +826,9 @@ The table below lists the budgets that the design is held to.
 ================================ ========================= =========================
 Item                             Slice                     Top
 ================================ ========================= =========================
-Cells, planned (ceiling)         24,000 (48,000)           21,656 own (32,000)
+Cells, planned (ceiling)         24,000 (48,000)           23,313 own (32,000)
 SRAM macros                      4                         32 in the slices
-Flip-flops, planned              about 4,800               8,641
+Flip-flops, planned              about 4,800               9,409
 Static IR drop                   1.0%                      2.0%
 Signal layers                    M1 to M5                  M1 to M7
 SLVT share                       at most 25% of cells      at most 25% of cells
@@ -840,3 +840,8 @@ Throughput                                                 at least 6.65 flits p
 accepted from 1 to 3. The first synthesis gave 17,959 slice cells at 2 and
 21,612 at 3, so it was set to 3, the value nearest 24,000 cells. The workload
 run still reaches 7.0 flits per cycle.
+
+The top's figures are those of its synthesis with the registered drain
+stations and the relays of slices 3 and 7. The first synthesis gave 21,656
+cells and 8,641 flip-flops. Registered drain outputs added about 1,300
+cells, and each relay about 730 cells and 288 flip-flops.
