@@ -187,6 +187,7 @@ package age_ref_pkg;
     bit [127:0] held          [longint];
     int         chunk_drained [longint];
     int         outstanding;
+    int         slice_held    [SLICES];
     real        last_activity;
     age_transfer open_transfers[$];
 
@@ -240,6 +241,8 @@ package age_ref_pkg;
         low_mark[s]    = 0;
         presented[s]   = 0;
       end
+      for (int k = 0; k < SLICES; k++)
+        slice_held[k] = 0;
       // An empty engine counts as settled at once.
       outstanding   = 0;
       last_activity = -1.0e9;
@@ -351,6 +354,7 @@ package age_ref_pkg;
       end
       held[key(source, offset)] = data;
       outstanding++;
+      slice_held[slice]++;
       return 0;
     endfunction
 
@@ -398,6 +402,7 @@ package age_ref_pkg;
       held.delete(key(source, offset));
       drain_next[slice][source]++;
       outstanding--;
+      slice_held[slice]--;
       foreach (open_transfers[i])
         if (outstanding < open_transfers[i].window_min)
           open_transfers[i].window_min = outstanding;

@@ -198,6 +198,7 @@ module age_tb;
   logic [2:0]  hold_src      [SLICES];
   logic [12:0] hold_line     [SLICES];
   logic [127:0] hold_data    [SLICES];
+  int           rate_owed    [SLICES];
 
   // AHB master
   age_transfer ahb_queue[$];
@@ -302,6 +303,17 @@ module age_tb;
             drained_lines[k]++;
             if (drain_budget[k] > 0)
               drain_budget[k]--;
+          end
+        end
+
+        // one line per cycle while a backlog is owed
+        if (rate_owed[k] > 0 && drain_ready[k]) begin
+          if (drain_valid[k]) begin
+            rate_owed[k]--;
+          end else begin
+            fail($sformatf("drain %0d gave no line with ready high and %0d lines of its backlog held",
+                           k, rate_owed[k]));
+            rate_owed[k] = 0;
           end
         end
         drain_hold[k] = drain_valid[k] && !drain_ready[k];
@@ -890,6 +902,30 @@ module age_tb;
     end
   endfunction
 
+  // Ready rises on every port and stays high. Each port must then pass
+  // the lines that it owes on consecutive cycles.
+  task automatic expect_full_rate(int owed [SLICES]);
+    int    limit;
+    int    left;
+    string counts;
+    counts = "";
+    for (int k = 0; k < SLICES; k++) begin
+      rate_owed[k] = owed[k];
+      counts = {counts, $sformatf(" %0d", owed[k])};
+    end
+    set_ready(100);
+    limit = cycle + 4000;
+    do begin
+      @(posedge clk);
+      left = 0;
+      for (int k = 0; k < SLICES; k++)
+        left += rate_owed[k];
+    end while (left > 0 && cycle < limit);
+    if (left > 0)
+      fail($sformatf("drains still owed %0d lines of their backlog", left));
+    $display("drains 0 to 7 passed%s lines on consecutive cycles", counts);
+  endtask
+
   function automatic void stall_all(bit stall);
     for (int k = 0; k < SLICES; k++)
       drain_stall[k] = stall;
@@ -1158,7 +1194,50 @@ module age_tb;
     set_ready(100);
     wait_drained();
     expect_counters();
+    backlog_rate();
     end_run();
+  endtask
+
+  // Full rings of 16 lines per source and slice drain at one line per
+  // cycle on every port, first with nothing behind them, then with flits
+  // waiting at the queue heads for the slots that the drain frees. The
+  // rings alone are owed at full rate, since the waiting flits have not
+  // landed when ready rises.
+  task automatic backlog_rate();
+    int owed [SLICES];
+    int first_count;
+    int snapshot_cycle;
+    set_uniform(2, 6);
+    load(EXPECT_OKAY);
+    for (int pass = 0; pass < 2; pass++) begin
+      stall_all(1'b1);
+      for (int s = 0; s < SOURCES; s++)
+        send_run(s, pass == 0 ? 128 : 160);
+      wait_link_quiet(60);
+      for (int k = 0; k < SLICES; k++)
+        owed[k] = SOURCES * 16;
+      expect_full_rate(owed);
+      wait_drained();
+    end
+
+    // Backlog under sustained traffic on regions of 1,024 lines. A line
+    // presented by the snapshot has landed 20 cycles later.
+    set_uniform(5, 8);
+    load(EXPECT_OKAY);
+    stall_all(1'b1);
+    first_count = presented_total;
+    for (int s = 0; s < SOURCES; s++)
+      send_run(s, 1200);
+    while (presented_total < first_count + SOURCES * 150)
+      @(posedge clk);
+    for (int k = 0; k < SLICES; k++)
+      owed[k] = model.slice_held[k];
+    snapshot_cycle = cycle;
+    while (cycle < snapshot_cycle + 20)
+      @(posedge clk);
+    expect_full_rate(owed);
+    wait_drained();
+    expect_counters();
   endtask
 
   // Regions of 1,024 lines at bases aligned alike put line n of source s
@@ -2101,6 +2180,7 @@ module age_tb;
       drain_budget[k]  = -1;
       drained_lines[k] = 0;
       drain_hold[k]    = 1'b0;
+      rate_owed[k]     = 0;
     end
     reset_fall_time     = 0.0;
     reset_rise_time     = 0.0;
