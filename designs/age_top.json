@@ -49,8 +49,7 @@
       "+test=fabric_reset +seed=19",
       "+test=handshake_reset +seed=23",
       "+test=ahb_errors +seed=29",
-      "+test=chunk +seed=31",
-      "+test=idle_gap +seed=37"
+      "+test=chunk +seed=31"
     ]
   },
   "spec": "doc/plan.rst",

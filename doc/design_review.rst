@@ -162,7 +162,7 @@ Pyroxenite-AGE interface specification.
        input register, queues, scoreboard, read pipeline and drain output
        are empty. The top accepts a LOAD only with ``idle`` high from all
        eight slices.
-     - ``test=idle_gap``
+     - ``test=load``
    * - R13
      - The last line of a chunk leaves its slice and waits in a stalled
        drain station. The slice's chunk-done pulse makes CHUNK_COUNT count

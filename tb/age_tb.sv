@@ -1476,7 +1476,7 @@ module age_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Run load: transfers without LOAD, refused and clamped LOADs
+  // Run load: transfers without LOAD, refused and clamped LOADs, gaps
   // ------------------------------------------------------------------
   task automatic test_load();
     cycle_limit = 60000;
@@ -1595,7 +1595,57 @@ module age_tb;
     expect_counters();
     if (model.chunks_total(0) != 1100 / 64)
       fail($sformatf("bench counted %0d chunks of source 0", model.chunks_total(0)));
+    gap_refusal();
     end_run();
+  endtask
+
+  // LOAD refused while a line waits behind a gap
+  task automatic gap_refusal();
+    bit [31:0] data;
+    set_uniform(1, 6);
+    load(EXPECT_OKAY);
+    set_ready(100);
+
+    // line 1 of slice 0 lands without line 0
+    send_flit(2, 8, rng.line());
+    wait_link_quiet(40);
+    reg_read(ADDR_STATUS, data);
+    load(EXPECT_ERROR);
+    send_flit(2, 0, rng.line());
+    wait_drained();
+    expect_value(ADDR_STATUS, 32'h3);
+
+    // gap filled in two steps
+    send_flit(5, 21, rng.line());
+    wait_link_quiet(40);
+    load(EXPECT_ERROR);
+    send_flit(5, 5, rng.line());
+    wait_link_quiet(40);
+    load(EXPECT_ERROR);
+    send_flit(5, 13, rng.line());
+    wait_drained();
+    load(EXPECT_OKAY);
+
+    // a full ring of slice 3 but for its first line
+    for (int o = 11; o < 64; o += 8)
+      send_flit(4, o, rng.line());
+    wait_link_quiet(40);
+    load(EXPECT_ERROR);
+    reg_read(ADDR_STATUS, data);
+    for (int o = 0; o < 64; o++)
+      if (o % 8 != 3 || o == 3)
+        send_flit(4, o, rng.line());
+    next_offset[4] = 64;
+    wait_drained();
+    load(EXPECT_OKAY);
+
+    for (int s = 0; s < SOURCES; s++)
+      send_run(s, 64);
+    wait_drained();
+    expect_counters();
+    for (int s = 0; s < SOURCES; s++)
+      if (model.chunks_total(s) != 1)
+        fail($sformatf("bench counted %0d chunks of source %0d", model.chunks_total(s), s));
   endtask
 
   // ------------------------------------------------------------------
@@ -2086,58 +2136,6 @@ module age_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Run idle_gap: LOAD refused while a line waits behind a gap
-  // ------------------------------------------------------------------
-  task automatic test_idle_gap();
-    bit [31:0] data;
-    cycle_limit = 20000;
-    start_engine(1, 6);
-    set_ready(100);
-
-    // line 1 of slice 0 lands without line 0
-    send_flit(2, 8, rng.line());
-    wait_link_quiet(40);
-    reg_read(ADDR_STATUS, data);
-    load(EXPECT_ERROR);
-    send_flit(2, 0, rng.line());
-    wait_drained();
-    expect_value(ADDR_STATUS, 32'h3);
-
-    // gap filled in two steps
-    send_flit(5, 21, rng.line());
-    wait_link_quiet(40);
-    load(EXPECT_ERROR);
-    send_flit(5, 5, rng.line());
-    wait_link_quiet(40);
-    load(EXPECT_ERROR);
-    send_flit(5, 13, rng.line());
-    wait_drained();
-    load(EXPECT_OKAY);
-
-    // a full ring of slice 3 but for its first line
-    for (int o = 11; o < 64; o += 8)
-      send_flit(4, o, rng.line());
-    wait_link_quiet(40);
-    load(EXPECT_ERROR);
-    reg_read(ADDR_STATUS, data);
-    for (int o = 0; o < 64; o++)
-      if (o % 8 != 3 || o == 3)
-        send_flit(4, o, rng.line());
-    next_offset[4] = 64;
-    wait_drained();
-    load(EXPECT_OKAY);
-
-    for (int s = 0; s < SOURCES; s++)
-      send_run(s, 64);
-    wait_drained();
-    expect_counters();
-    for (int s = 0; s < SOURCES; s++)
-      if (model.chunks_total(s) != 1)
-        fail($sformatf("bench counted %0d chunks of source %0d", model.chunks_total(s), s));
-    end_run();
-  endtask
-
-  // ------------------------------------------------------------------
   // Start
   // ------------------------------------------------------------------
   initial begin : main
@@ -2220,7 +2218,6 @@ module age_tb;
       "handshake_reset": test_handshake_reset();
       "ahb_errors":      test_ahb_errors();
       "chunk":           test_chunk();
-      "idle_gap":        test_idle_gap();
       default:           fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
