@@ -49,7 +49,8 @@
       "+test=fabric_reset +seed=19",
       "+test=handshake_reset +seed=23",
       "+test=ahb_errors +seed=29",
-      "+test=chunk +seed=31"
+      "+test=chunk +seed=31",
+      "+test=drain_backpressure +seed=41"
     ]
   },
   "spec": "doc/plan.rst",

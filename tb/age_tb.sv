@@ -15,6 +15,7 @@ module age_tb;
   localparam int  AHB_HANG_EDGES         = 200;
   localparam int  MAX_FAILURES           = 8;
   localparam int  CONFLICT_CREDIT_CYCLES = 32;
+  localparam int  LONG_WAIT_CYCLES       = 32;
 
   real   clk_ns;
   string test_name;
@@ -161,6 +162,18 @@ module age_tb;
     bit [127:0] data;
   } flit_t;
 
+  // Shaped ready alternates high and low runs of random length, and a
+  // share of the low runs is drawn from the long range instead.
+  typedef struct {
+    int high_min;
+    int high_max;
+    int low_min;
+    int low_max;
+    int long_percent;
+    int long_min;
+    int long_max;
+  } ready_shape_t;
+
   age_ref_model model;
   age_random    rng;
 
@@ -198,7 +211,14 @@ module age_tb;
   logic [2:0]  hold_src      [SLICES];
   logic [12:0] hold_line     [SLICES];
   logic [127:0] hold_data    [SLICES];
+  bit           shaped       [SLICES];
+  ready_shape_t shape        [SLICES];
+  bit           shape_high   [SLICES];
+  int           shape_left   [SLICES];
   int           rate_owed    [SLICES];
+  int           wait_run     [SLICES];
+  int           short_waits  [SLICES];
+  int           long_waits   [SLICES];
 
   // AHB master
   age_transfer ahb_queue[$];
@@ -283,6 +303,7 @@ module age_tb;
     for (int k = 0; k < SLICES; k++) begin
       if (cycle <= grace_until) begin
         drain_hold[k] = 1'b0;
+        wait_run[k]   = 0;
       end else if ($isunknown(drain_valid[k])) begin
         fail($sformatf("drain%0d_valid is unknown", k));
       end else begin
@@ -315,6 +336,17 @@ module age_tb;
                            k, rate_owed[k]));
             rate_owed[k] = 0;
           end
+        end
+
+        // stalls that held a line
+        if (drain_valid[k] && !drain_ready[k]) begin
+          wait_run[k]++;
+        end else begin
+          if (wait_run[k] == 1)
+            short_waits[k]++;
+          if (wait_run[k] >= LONG_WAIT_CYCLES)
+            long_waits[k]++;
+          wait_run[k] = 0;
         end
         drain_hold[k] = drain_valid[k] && !drain_ready[k];
         hold_src[k]   = drain_src[k];
@@ -386,11 +418,31 @@ module age_tb;
     for (int k = 0; k < SLICES; k++) begin
       bit ready;
       ready = 1'b0;
-      if (!drain_stall[k] && drain_budget[k] != 0)
+      if (shaped[k])
+        ready = shaped_ready(k);
+      else if (!drain_stall[k] && drain_budget[k] != 0)
         ready = ready_percent[k] >= 100 || rng.chance(ready_percent[k]);
       drain_ready[k] <= ready;
     end
   end
+
+  function automatic int between(int low, int high);
+    return low + rng.below(high - low + 1);
+  endfunction
+
+  function automatic bit shaped_ready(int k);
+    if (shape_left[k] == 0) begin
+      shape_high[k] = !shape_high[k];
+      if (shape_high[k])
+        shape_left[k] = between(shape[k].high_min, shape[k].high_max);
+      else if (rng.chance(shape[k].long_percent))
+        shape_left[k] = between(shape[k].long_min, shape[k].long_max);
+      else
+        shape_left[k] = between(shape[k].low_min, shape[k].low_max);
+    end
+    shape_left[k]--;
+    return shape_high[k];
+  endfunction
 
   // ------------------------------------------------------------------
   // Fabric clock: AHB-Lite master and response checks
@@ -899,7 +951,15 @@ module age_tb;
       ready_percent[k] = percent;
       drain_stall[k]   = 1'b0;
       drain_budget[k]  = -1;
+      shaped[k]        = 1'b0;
     end
+  endfunction
+
+  function automatic void set_shape(int k, ready_shape_t value);
+    shape[k]      = value;
+    shape_high[k] = 1'b1;
+    shape_left[k] = 0;
+    shaped[k]     = 1'b1;
   endfunction
 
   // Ready rises on every port and stays high. Each port must then pass
@@ -998,6 +1058,55 @@ module age_tb;
     if (model.chunks_total(0) != flits / 256)
       fail($sformatf("bench counted %0d chunks of source 0", model.chunks_total(0)));
     $display("FIGURE cycles %0d", cycle);
+    end_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run drain_backpressure: each drain port stalled in its own pattern
+  // ------------------------------------------------------------------
+  task automatic test_drain_backpressure();
+    int           codes  [SOURCES];
+    int           bases  [SOURCES];
+    ready_shape_t shapes [SLICES];
+    cycle_limit = 20000;
+    codes = '{0, 0, 1, 2, 3, 5, 5};
+    bases = '{0, 32, 64, 128, 256, 1024, 2048};
+    power_up();
+    for (int s = 0; s < SOURCES; s++)
+      set_region(s, bases[s], codes[s]);
+    reg_write(ADDR_CHUNK, 32'd6);
+    load(EXPECT_OKAY);
+    wait_burst();
+
+    // high run, low run, share and range of long low runs
+    shapes[0] = '{1,  3,  1, 1,  3, 32,  60};
+    shapes[1] = '{1,  1,  1, 1,  2, 40,  80};
+    shapes[2] = '{20, 60, 1, 2, 40, 60, 150};
+    shapes[3] = '{1,  4,  1, 1,  4, 40, 120};
+    shapes[4] = '{1,  2,  1, 2,  2, 32,  48};
+    shapes[5] = '{1,  8,  2, 6,  5, 32,  64};
+    shapes[6] = '{30, 90, 1, 1, 15, 60, 200};
+    shapes[7] = '{1,  3,  1, 2,  4, 32, 100};
+
+    // two passes, the patterns moved by three ports for the second
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < SLICES; k++)
+        set_shape(k, shapes[(k + 3 * pass) % SLICES]);
+      for (int s = 0; s < SOURCES; s++)
+        send_run(s, 400);
+      wait_drained();
+      expect_counters();
+    end
+    set_ready(100);
+
+    // every port held lines through short and long stalls
+    for (int k = 0; k < SLICES; k++) begin
+      $display("drain %0d: %0d lines, %0d single-cycle and %0d long stalls with a line held",
+               k, drained_lines[k], short_waits[k], long_waits[k]);
+      if (short_waits[k] == 0 || long_waits[k] == 0)
+        fail($sformatf("drain %0d held a line through %0d single-cycle and %0d long stalls",
+                       k, short_waits[k], long_waits[k]));
+    end
     end_run();
   endtask
 
@@ -2178,7 +2287,13 @@ module age_tb;
       drain_budget[k]  = -1;
       drained_lines[k] = 0;
       drain_hold[k]    = 1'b0;
+      shaped[k]        = 1'b0;
+      shape_high[k]    = 1'b0;
+      shape_left[k]    = 0;
       rate_owed[k]     = 0;
+      wait_run[k]      = 0;
+      short_waits[k]   = 0;
+      long_waits[k]    = 0;
     end
     reset_fall_time     = 0.0;
     reset_rise_time     = 0.0;
@@ -2207,18 +2322,19 @@ module age_tb;
 
     $display("age_tb test=%s seed=%0d clk %0.3f ns hclk %0.3f ns", test_name, seed, clk_ns, HCLK_NS);
     case (test_name)
-      "workload":        test_workload();
-      "replay":          test_replay();
-      "stall":           test_stall();
-      "full_ring":       test_full_ring();
-      "duplicate":       test_duplicate();
-      "load":            test_load();
-      "core_reset":      test_core_reset();
-      "fabric_reset":    test_fabric_reset();
-      "handshake_reset": test_handshake_reset();
-      "ahb_errors":      test_ahb_errors();
-      "chunk":           test_chunk();
-      default:           fail($sformatf("no test named %s", test_name));
+      "workload":           test_workload();
+      "replay":             test_replay();
+      "stall":              test_stall();
+      "full_ring":          test_full_ring();
+      "duplicate":          test_duplicate();
+      "load":               test_load();
+      "core_reset":         test_core_reset();
+      "fabric_reset":       test_fabric_reset();
+      "handshake_reset":    test_handshake_reset();
+      "ahb_errors":         test_ahb_errors();
+      "chunk":              test_chunk();
+      "drain_backpressure": test_drain_backpressure();
+      default:              fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
   end
