@@ -1817,6 +1817,8 @@ module age_tb;
     wait_drained();
     expect_counters();
 
+    drain_path_reset();
+
     // status reads from the first cycle after the reset
     core_reset_pulse(5);
     taken = 1'b0;
@@ -1832,6 +1834,80 @@ module age_tb;
     for (int s = 0; s < SOURCES; s++)
       send_run(s, 100);
     end_run();
+  endtask
+
+  // Four lines of a source in each slice fill the drain station and the
+  // relay of drains 3 and 7 while those are stalled, and the other
+  // drains empty. A LOAD is refused with lines only in the drain path,
+  // and also after two lines have left each port, and is taken once the
+  // lines are gone.
+  task automatic drain_path_reset();
+    age_transfer attempt;
+    bit          taken;
+    int          limit;
+    set_ready(100);
+    drain_stall[3] = 1'b1;
+    drain_stall[7] = 1'b1;
+    send_run(2, 32);
+    wait_link_quiet(40);
+    load(EXPECT_ERROR);
+    drain_budget[3] = 2;
+    drain_budget[7] = 2;
+    drain_stall[3]  = 1'b0;
+    drain_stall[7]  = 1'b0;
+    wait_cycles(40);
+    if (drain_budget[3] != 0 || drain_budget[7] != 0)
+      fail("drains 3 and 7 did not pass two lines each");
+    load(EXPECT_ERROR);
+    set_ready(100);
+    wait_drained();
+    load(EXPECT_OKAY);
+
+    // Core resets with the stalled drain paths of the slices holding 1
+    // to 8 lines, then with every path full. A LOAD from the first cycle
+    // after the reset must be taken with the drains still stalled, no
+    // drain may present a line, and every line that leaves later must
+    // have been sent after the reset.
+    for (int round = 0; round < 3; round++) begin
+      stall_all(1'b1);
+      for (int k = 0; k < SLICES; k++) begin
+        int lines;
+        lines = round == 0 ? k + 1 : round == 1 ? SLICES - k : 0;
+        for (int i = 0; i < lines; i++)
+          send_flit(0, SLICES * i + k, rng.line());
+      end
+      if (round == 2)
+        for (int s = 0; s < SOURCES; s++)
+          send_run(s, 48);
+      wait_link_quiet(40);
+      core_reset_assert();
+      wait_cycles(8);
+      core_reset_release();
+      taken = 1'b0;
+      for (int i = 0; i < 8 && !taken; i++) begin
+        attempt = new(1'b1, ADDR_CTRL, 32'h1);
+        ahb_run(attempt);
+        taken = !attempt.error;
+      end
+      if (!taken)
+        fail($sformatf("no LOAD taken after a core reset that met stalled drain paths in round %0d", round));
+      wait_burst();
+      limit = cycle + 60;
+      while (cycle < limit) begin
+        @(posedge clk);
+        if (drain_valid != '0) begin
+          fail($sformatf("drain_valid 0b%08b after a core reset with no flit sent", drain_valid));
+          break;
+        end
+      end
+      set_ready(100);
+      wait_cycles(40);
+      for (int s = 0; s < SOURCES; s++)
+        send_run(s, 64);
+      wait_drained();
+      expect_counters();
+      load(EXPECT_OKAY);
+    end
   endtask
 
   // ------------------------------------------------------------------
