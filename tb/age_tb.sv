@@ -986,6 +986,21 @@ module age_tb;
     $display("drains 0 to 7 passed%s lines on consecutive cycles", counts);
   endtask
 
+  // Lets a number of lines leave one drain port, then reads the chunk
+  // count of source 2 against the reference.
+  task automatic release_lines(int slice, int count);
+    int limit;
+    drain_budget[slice] = count;
+    drain_stall[slice]  = 1'b0;
+    limit = cycle + 500;
+    while (drain_budget[slice] != 0 && cycle < limit)
+      @(posedge clk);
+    if (drain_budget[slice] != 0)
+      fail($sformatf("drain %0d gave %0d of %0d lines", slice, count - drain_budget[slice], count));
+    wait_cycles(8);
+    expect_value(ADDR_CHUNK_COUNT + 12'h8, 32'(model.chunks_total(2)));
+  endtask
+
   function automatic void stall_all(bit stall);
     for (int k = 0; k < SLICES; k++)
       drain_stall[k] = stall;
@@ -2303,6 +2318,36 @@ module age_tb;
       drain_stall[port] = 1'b0;
       read_counters();
     end
+    wait_drained();
+    expect_counters();
+
+    // Chunk ends through drains 3 and 7, one line at a time. Each
+    // chunk has 8 lines in every slice, and the count must move only
+    // when the last of them leaves the slower port.
+    set_ready(100);
+    drain_stall[3] = 1'b1;
+    drain_stall[7] = 1'b1;
+    send_run(2, 128);
+    wait_link_quiet(40);
+    expect_value(ADDR_CHUNK_COUNT + 12'h8, 32'(model.chunks_total(2)));
+    release_lines(3, 8);
+    release_lines(7, 7);
+    release_lines(7, 1);
+    release_lines(7, 8);
+    release_lines(3, 7);
+    release_lines(3, 1);
+    set_ready(100);
+    wait_drained();
+    expect_counters();
+
+    // every source, drains 3 and 7 back-pressured
+    set_shape(3, '{1, 4, 1, 3, 5, 32, 120});
+    set_shape(7, '{1, 2, 1, 1, 10, 40, 160});
+    for (int s = 0; s < SOURCES; s++)
+      send_run(s, 256);
+    while (queued_flits() != 0)
+      read_counters();
+    set_ready(100);
     wait_drained();
     expect_counters();
 
