@@ -56,12 +56,14 @@ fi
 expect_failure slvt "FAIL slvt" \
   python3 scripts/check_slvt.py --level case tests/cases/slvt_over_limit.v
 
-# ---- latency bounds ----------------------------------------------------------
+# ---- latency bounds and drain latency ----------------------------------------
 
 expect_failure latency_over_bound "over the bound" \
   tclsh tb/check_latency.tcl tests/cases/latency_over_bound.log
 expect_failure latency_missing_figure "missing" \
   tclsh tb/check_latency.tcl tests/cases/latency_missing_figure.log
+expect_failure latency_drain_mismatch "drain_latency_slice7 .* differs from the specification" \
+  tclsh tb/check_latency.tcl tests/cases/latency_drain_mismatch.log
 
 # ---- floorplan targets -------------------------------------------------------
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// age_latency_tb.sv  Write and credit latency of age_top
+// age_latency_tb.sv  Write, credit and drain latency of age_top
 // ----------------------------------------------------------------------
 `timescale 1ns/1ps
 
@@ -182,6 +182,41 @@ module age_latency_tb;
   assign bank_write[7][2] = dut.u_slice_7.u_bank_2.u_ram.ce_in & dut.u_slice_7.u_bank_2.u_ram.we_in;
   assign bank_write[7][3] = dut.u_slice_7.u_bank_3.u_ram.ce_in & dut.u_slice_7.u_bank_3.u_ram.we_in;
 
+  // SRAM reads, by slice and bank
+  wire [BANKS-1:0] bank_read [SLICES];
+  assign bank_read[0][0] = dut.u_slice_0.u_bank_0.u_ram.ce_in & ~dut.u_slice_0.u_bank_0.u_ram.we_in;
+  assign bank_read[0][1] = dut.u_slice_0.u_bank_1.u_ram.ce_in & ~dut.u_slice_0.u_bank_1.u_ram.we_in;
+  assign bank_read[0][2] = dut.u_slice_0.u_bank_2.u_ram.ce_in & ~dut.u_slice_0.u_bank_2.u_ram.we_in;
+  assign bank_read[0][3] = dut.u_slice_0.u_bank_3.u_ram.ce_in & ~dut.u_slice_0.u_bank_3.u_ram.we_in;
+  assign bank_read[1][0] = dut.u_slice_1.u_bank_0.u_ram.ce_in & ~dut.u_slice_1.u_bank_0.u_ram.we_in;
+  assign bank_read[1][1] = dut.u_slice_1.u_bank_1.u_ram.ce_in & ~dut.u_slice_1.u_bank_1.u_ram.we_in;
+  assign bank_read[1][2] = dut.u_slice_1.u_bank_2.u_ram.ce_in & ~dut.u_slice_1.u_bank_2.u_ram.we_in;
+  assign bank_read[1][3] = dut.u_slice_1.u_bank_3.u_ram.ce_in & ~dut.u_slice_1.u_bank_3.u_ram.we_in;
+  assign bank_read[2][0] = dut.u_slice_2.u_bank_0.u_ram.ce_in & ~dut.u_slice_2.u_bank_0.u_ram.we_in;
+  assign bank_read[2][1] = dut.u_slice_2.u_bank_1.u_ram.ce_in & ~dut.u_slice_2.u_bank_1.u_ram.we_in;
+  assign bank_read[2][2] = dut.u_slice_2.u_bank_2.u_ram.ce_in & ~dut.u_slice_2.u_bank_2.u_ram.we_in;
+  assign bank_read[2][3] = dut.u_slice_2.u_bank_3.u_ram.ce_in & ~dut.u_slice_2.u_bank_3.u_ram.we_in;
+  assign bank_read[3][0] = dut.u_slice_3.u_bank_0.u_ram.ce_in & ~dut.u_slice_3.u_bank_0.u_ram.we_in;
+  assign bank_read[3][1] = dut.u_slice_3.u_bank_1.u_ram.ce_in & ~dut.u_slice_3.u_bank_1.u_ram.we_in;
+  assign bank_read[3][2] = dut.u_slice_3.u_bank_2.u_ram.ce_in & ~dut.u_slice_3.u_bank_2.u_ram.we_in;
+  assign bank_read[3][3] = dut.u_slice_3.u_bank_3.u_ram.ce_in & ~dut.u_slice_3.u_bank_3.u_ram.we_in;
+  assign bank_read[4][0] = dut.u_slice_4.u_bank_0.u_ram.ce_in & ~dut.u_slice_4.u_bank_0.u_ram.we_in;
+  assign bank_read[4][1] = dut.u_slice_4.u_bank_1.u_ram.ce_in & ~dut.u_slice_4.u_bank_1.u_ram.we_in;
+  assign bank_read[4][2] = dut.u_slice_4.u_bank_2.u_ram.ce_in & ~dut.u_slice_4.u_bank_2.u_ram.we_in;
+  assign bank_read[4][3] = dut.u_slice_4.u_bank_3.u_ram.ce_in & ~dut.u_slice_4.u_bank_3.u_ram.we_in;
+  assign bank_read[5][0] = dut.u_slice_5.u_bank_0.u_ram.ce_in & ~dut.u_slice_5.u_bank_0.u_ram.we_in;
+  assign bank_read[5][1] = dut.u_slice_5.u_bank_1.u_ram.ce_in & ~dut.u_slice_5.u_bank_1.u_ram.we_in;
+  assign bank_read[5][2] = dut.u_slice_5.u_bank_2.u_ram.ce_in & ~dut.u_slice_5.u_bank_2.u_ram.we_in;
+  assign bank_read[5][3] = dut.u_slice_5.u_bank_3.u_ram.ce_in & ~dut.u_slice_5.u_bank_3.u_ram.we_in;
+  assign bank_read[6][0] = dut.u_slice_6.u_bank_0.u_ram.ce_in & ~dut.u_slice_6.u_bank_0.u_ram.we_in;
+  assign bank_read[6][1] = dut.u_slice_6.u_bank_1.u_ram.ce_in & ~dut.u_slice_6.u_bank_1.u_ram.we_in;
+  assign bank_read[6][2] = dut.u_slice_6.u_bank_2.u_ram.ce_in & ~dut.u_slice_6.u_bank_2.u_ram.we_in;
+  assign bank_read[6][3] = dut.u_slice_6.u_bank_3.u_ram.ce_in & ~dut.u_slice_6.u_bank_3.u_ram.we_in;
+  assign bank_read[7][0] = dut.u_slice_7.u_bank_0.u_ram.ce_in & ~dut.u_slice_7.u_bank_0.u_ram.we_in;
+  assign bank_read[7][1] = dut.u_slice_7.u_bank_1.u_ram.ce_in & ~dut.u_slice_7.u_bank_1.u_ram.we_in;
+  assign bank_read[7][2] = dut.u_slice_7.u_bank_2.u_ram.ce_in & ~dut.u_slice_7.u_bank_2.u_ram.we_in;
+  assign bank_read[7][3] = dut.u_slice_7.u_bank_3.u_ram.ce_in & ~dut.u_slice_7.u_bank_3.u_ram.we_in;
+
   // per-slice credit counters of each ingress unit
   wire [63:0] credit_state [SOURCES];
   assign credit_state[0] = 64'(dut.u_ingress_0.credit_count_q);
@@ -200,6 +235,8 @@ module age_latency_tb;
   int        edge_count;
   bit [63:0] credit_seen [SOURCES];
   int        credit_edge [SOURCES];
+  int        read_edge   [SLICES];
+  int        valid_edge  [SLICES];
 
   always @(posedge clk)
     edge_count++;
@@ -209,6 +246,19 @@ module age_latency_tb;
       if (credit_state[s] !== credit_seen[s])
         credit_edge[s] = edge_count;
       credit_seen[s] = credit_state[s];
+    end
+  end
+
+  // First SRAM read and first drain valid of each slice since cleared.
+  // A read is issued at the edge that drives its enables onto the SRAM
+  // pins, one edge before the macro samples them, which is where the
+  // specification counts the drain latency from.
+  always @(negedge clk) begin
+    for (int k = 0; k < SLICES; k++) begin
+      if (read_edge[k] < 0 && bank_read[k] != '0)
+        read_edge[k] = edge_count;
+      if (valid_edge[k] < 0 && drain_valid[k] === 1'b1)
+        valid_edge[k] = edge_count;
     end
   end
 
@@ -244,13 +294,16 @@ module age_latency_tb;
   // ------------------------------------------------------------------
   // One flit, alone in the engine
   // ------------------------------------------------------------------
-  task automatic measure(int source, int offset, output int write_edges, output int credit_edges);
+  task automatic measure(int source, int offset, output int write_edges, output int credit_edges,
+                         output int drain_edges, output int pin_edges);
     int slice;
     int start;
     int written;
     slice        = offset % SLICES;
     write_edges  = -1;
     credit_edges = -1;
+    drain_edges  = -1;
+    pin_edges    = -1;
 
     // flit at the pin from this falling edge, taken at edge 1
     @(negedge clk);
@@ -268,12 +321,23 @@ module age_latency_tb;
       return;
     written     = edge_count + 1;
     write_edges = written - start;
+    read_edge[slice]  = -1;
+    valid_edge[slice] = -1;
 
     // first counter change after the write
     while (credit_edge[source] <= written && edge_count - written < TIMEOUT)
       @(posedge clk);
     if (credit_edge[source] > written)
       credit_edges = credit_edge[source] - written;
+
+    // The line is alone and the drain ready, so the first read after the
+    // write is its own and it is valid at the port for one cycle.
+    while (valid_edge[slice] < 0 && edge_count - written < TIMEOUT)
+      @(posedge clk);
+    if (read_edge[slice] >= 0 && valid_edge[slice] > read_edge[slice]) begin
+      drain_edges = valid_edge[slice] - read_edge[slice];
+      pin_edges   = valid_edge[slice] - start;
+    end
     repeat (12) @(posedge clk);
   endtask
 
@@ -284,6 +348,10 @@ module age_latency_tb;
     int write_worst;
     int credit_worst;
     int slice_worst [SLICES];
+    int drain_low   [SLICES];
+    int drain_high  [SLICES];
+    int pin_low     [SLICES];
+    int pin_high    [SLICES];
     if (!$value$plusargs("period_ns=%f", clk_ns))
       clk_ns = 0.943;
     rx_valid    = '0;
@@ -299,6 +367,10 @@ module age_latency_tb;
       rx_data[s]     = '0;
       credit_seen[s] = '0;
       credit_edge[s] = -1;
+    end
+    for (int k = 0; k < SLICES; k++) begin
+      read_edge[k]  = -1;
+      valid_edge[k] = -1;
     end
 
     fork
@@ -334,17 +406,30 @@ module age_latency_tb;
     // every source into every slice
     write_worst  = 0;
     credit_worst = 0;
-    for (int k = 0; k < SLICES; k++)
+    for (int k = 0; k < SLICES; k++) begin
       slice_worst[k] = 0;
+      drain_low[k]   = TIMEOUT;
+      drain_high[k]  = 0;
+      pin_low[k]     = TIMEOUT;
+      pin_high[k]    = 0;
+    end
     for (int s = 0; s < SOURCES; s++) begin
       for (int o = 0; o < SLICES; o++) begin
         int write_edges;
         int credit_edges;
-        measure(s, o, write_edges, credit_edges);
-        if (write_edges < 0 || credit_edges < 0) begin
+        int drain_edges;
+        int pin_edges;
+        measure(s, o, write_edges, credit_edges, drain_edges, pin_edges);
+        if (write_edges < 0 || credit_edges < 0 || drain_edges < 0) begin
           failures++;
-          $display("BENCH FAIL source %0d offset %0d: write after %0d edges, credit after %0d",
-                   s, o, write_edges, credit_edges);
+          $display("BENCH FAIL source %0d offset %0d: write after %0d edges, credit after %0d, drain after %0d",
+                   s, o, write_edges, credit_edges, drain_edges);
+        end
+        if (drain_edges >= 0) begin
+          drain_low[o]  = drain_edges < drain_low[o] ? drain_edges : drain_low[o];
+          drain_high[o] = drain_edges > drain_high[o] ? drain_edges : drain_high[o];
+          pin_low[o]    = pin_edges < pin_low[o] ? pin_edges : pin_low[o];
+          pin_high[o]   = pin_edges > pin_high[o] ? pin_edges : pin_high[o];
         end
         if (write_edges > slice_worst[o])
           slice_worst[o] = write_edges;
@@ -356,11 +441,18 @@ module age_latency_tb;
     end
 
     // report
-    for (int k = 0; k < SLICES; k++)
-      $display("slice %0d (row %0d): write %0d edges after the pin", k, k % 4, slice_worst[k]);
+    for (int k = 0; k < SLICES; k++) begin
+      $display("slice %0d (row %0d): write %0d edges after the pin, drain valid %0d to %0d edges after the read issue and %0d to %0d after the pin",
+               k, k % 4, slice_worst[k], drain_low[k], drain_high[k], pin_low[k], pin_high[k]);
+    end
     if (failures == 0) begin
       $display("FIGURE write_latency_cycles %0d", write_worst);
       $display("FIGURE credit_latency_cycles %0d", credit_worst);
+
+      // a drain figure only where every source gave the same
+      for (int k = 0; k < SLICES; k++)
+        if (drain_low[k] == drain_high[k])
+          $display("FIGURE drain_latency_slice%0d %0d", k, drain_high[k]);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d measurements missing", failures);
