@@ -51,7 +51,7 @@
       "+test=handshake_reset +seed=23",
       "+test=ahb_errors +seed=29",
       "+test=chunk +seed=31",
-      "+test=idle_gap +seed=37"
+      "+test=drain_backpressure +seed=41"
     ]
   },
   "spec": "doc/plan.rst",

@@ -15,6 +15,7 @@ module age_tb;
   localparam int  AHB_HANG_EDGES         = 200;
   localparam int  MAX_FAILURES           = 8;
   localparam int  CONFLICT_CREDIT_CYCLES = 32;
+  localparam int  LONG_WAIT_CYCLES       = 32;
 
   real   clk_ns;
   string test_name;
@@ -161,6 +162,18 @@ module age_tb;
     bit [127:0] data;
   } flit_t;
 
+  // Shaped ready alternates high and low runs of random length, and a
+  // share of the low runs is drawn from the long range instead.
+  typedef struct {
+    int high_min;
+    int high_max;
+    int low_min;
+    int low_max;
+    int long_percent;
+    int long_min;
+    int long_max;
+  } ready_shape_t;
+
   age_ref_model model;
   age_random    rng;
 
@@ -198,6 +211,14 @@ module age_tb;
   logic [2:0]  hold_src      [SLICES];
   logic [12:0] hold_line     [SLICES];
   logic [127:0] hold_data    [SLICES];
+  bit           shaped       [SLICES];
+  ready_shape_t shape        [SLICES];
+  bit           shape_high   [SLICES];
+  int           shape_left   [SLICES];
+  int           rate_owed    [SLICES];
+  int           wait_run     [SLICES];
+  int           short_waits  [SLICES];
+  int           long_waits   [SLICES];
 
   // AHB master
   age_transfer ahb_queue[$];
@@ -282,6 +303,7 @@ module age_tb;
     for (int k = 0; k < SLICES; k++) begin
       if (cycle <= grace_until) begin
         drain_hold[k] = 1'b0;
+        wait_run[k]   = 0;
       end else if ($isunknown(drain_valid[k])) begin
         fail($sformatf("drain%0d_valid is unknown", k));
       end else begin
@@ -303,6 +325,28 @@ module age_tb;
             if (drain_budget[k] > 0)
               drain_budget[k]--;
           end
+        end
+
+        // one line per cycle while a backlog is owed
+        if (rate_owed[k] > 0 && drain_ready[k]) begin
+          if (drain_valid[k]) begin
+            rate_owed[k]--;
+          end else begin
+            fail($sformatf("drain %0d gave no line with ready high and %0d lines of its backlog held",
+                           k, rate_owed[k]));
+            rate_owed[k] = 0;
+          end
+        end
+
+        // stalls that held a line
+        if (drain_valid[k] && !drain_ready[k]) begin
+          wait_run[k]++;
+        end else begin
+          if (wait_run[k] == 1)
+            short_waits[k]++;
+          if (wait_run[k] >= LONG_WAIT_CYCLES)
+            long_waits[k]++;
+          wait_run[k] = 0;
         end
         drain_hold[k] = drain_valid[k] && !drain_ready[k];
         hold_src[k]   = drain_src[k];
@@ -374,11 +418,31 @@ module age_tb;
     for (int k = 0; k < SLICES; k++) begin
       bit ready;
       ready = 1'b0;
-      if (!drain_stall[k] && drain_budget[k] != 0)
+      if (shaped[k])
+        ready = shaped_ready(k);
+      else if (!drain_stall[k] && drain_budget[k] != 0)
         ready = ready_percent[k] >= 100 || rng.chance(ready_percent[k]);
       drain_ready[k] <= ready;
     end
   end
+
+  function automatic int between(int low, int high);
+    return low + rng.below(high - low + 1);
+  endfunction
+
+  function automatic bit shaped_ready(int k);
+    if (shape_left[k] == 0) begin
+      shape_high[k] = !shape_high[k];
+      if (shape_high[k])
+        shape_left[k] = between(shape[k].high_min, shape[k].high_max);
+      else if (rng.chance(shape[k].long_percent))
+        shape_left[k] = between(shape[k].long_min, shape[k].long_max);
+      else
+        shape_left[k] = between(shape[k].low_min, shape[k].low_max);
+    end
+    shape_left[k]--;
+    return shape_high[k];
+  endfunction
 
   // ------------------------------------------------------------------
   // Fabric clock: AHB-Lite master and response checks
@@ -887,8 +951,55 @@ module age_tb;
       ready_percent[k] = percent;
       drain_stall[k]   = 1'b0;
       drain_budget[k]  = -1;
+      shaped[k]        = 1'b0;
     end
   endfunction
+
+  function automatic void set_shape(int k, ready_shape_t value);
+    shape[k]      = value;
+    shape_high[k] = 1'b1;
+    shape_left[k] = 0;
+    shaped[k]     = 1'b1;
+  endfunction
+
+  // Ready rises on every port and stays high. Each port must then pass
+  // the lines that it owes on consecutive cycles.
+  task automatic expect_full_rate(int owed [SLICES]);
+    int    limit;
+    int    left;
+    string counts;
+    counts = "";
+    for (int k = 0; k < SLICES; k++) begin
+      rate_owed[k] = owed[k];
+      counts = {counts, $sformatf(" %0d", owed[k])};
+    end
+    set_ready(100);
+    limit = cycle + 4000;
+    do begin
+      @(posedge clk);
+      left = 0;
+      for (int k = 0; k < SLICES; k++)
+        left += rate_owed[k];
+    end while (left > 0 && cycle < limit);
+    if (left > 0)
+      fail($sformatf("drains still owed %0d lines of their backlog", left));
+    $display("drains 0 to 7 passed%s lines on consecutive cycles", counts);
+  endtask
+
+  // Lets a number of lines leave one drain port, then reads the chunk
+  // count of source 2 against the reference.
+  task automatic release_lines(int slice, int count);
+    int limit;
+    drain_budget[slice] = count;
+    drain_stall[slice]  = 1'b0;
+    limit = cycle + 500;
+    while (drain_budget[slice] != 0 && cycle < limit)
+      @(posedge clk);
+    if (drain_budget[slice] != 0)
+      fail($sformatf("drain %0d gave %0d of %0d lines", slice, count - drain_budget[slice], count));
+    wait_cycles(8);
+    expect_value(ADDR_CHUNK_COUNT + 12'h8, 32'(model.chunks_total(2)));
+  endtask
 
   function automatic void stall_all(bit stall);
     for (int k = 0; k < SLICES; k++)
@@ -962,6 +1073,55 @@ module age_tb;
     if (model.chunks_total(0) != flits / 256)
       fail($sformatf("bench counted %0d chunks of source 0", model.chunks_total(0)));
     $display("FIGURE cycles %0d", cycle);
+    end_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run drain_backpressure: each drain port stalled in its own pattern
+  // ------------------------------------------------------------------
+  task automatic test_drain_backpressure();
+    int           codes  [SOURCES];
+    int           bases  [SOURCES];
+    ready_shape_t shapes [SLICES];
+    cycle_limit = 20000;
+    codes = '{0, 0, 1, 2, 3, 5, 5};
+    bases = '{0, 32, 64, 128, 256, 1024, 2048};
+    power_up();
+    for (int s = 0; s < SOURCES; s++)
+      set_region(s, bases[s], codes[s]);
+    reg_write(ADDR_CHUNK, 32'd6);
+    load(EXPECT_OKAY);
+    wait_burst();
+
+    // high run, low run, share and range of long low runs
+    shapes[0] = '{1,  3,  1, 1,  3, 32,  60};
+    shapes[1] = '{1,  1,  1, 1,  2, 40,  80};
+    shapes[2] = '{20, 60, 1, 2, 40, 60, 150};
+    shapes[3] = '{1,  4,  1, 1,  4, 40, 120};
+    shapes[4] = '{1,  2,  1, 2,  2, 32,  48};
+    shapes[5] = '{1,  8,  2, 6,  5, 32,  64};
+    shapes[6] = '{30, 90, 1, 1, 15, 60, 200};
+    shapes[7] = '{1,  3,  1, 2,  4, 32, 100};
+
+    // two passes, the patterns moved by three ports for the second
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < SLICES; k++)
+        set_shape(k, shapes[(k + 3 * pass) % SLICES]);
+      for (int s = 0; s < SOURCES; s++)
+        send_run(s, 400);
+      wait_drained();
+      expect_counters();
+    end
+    set_ready(100);
+
+    // every port held lines through short and long stalls
+    for (int k = 0; k < SLICES; k++) begin
+      $display("drain %0d: %0d lines, %0d single-cycle and %0d long stalls with a line held",
+               k, drained_lines[k], short_waits[k], long_waits[k]);
+      if (short_waits[k] == 0 || long_waits[k] == 0)
+        fail($sformatf("drain %0d held a line through %0d single-cycle and %0d long stalls",
+                       k, short_waits[k], long_waits[k]));
+    end
     end_run();
   endtask
 
@@ -1158,7 +1318,50 @@ module age_tb;
     set_ready(100);
     wait_drained();
     expect_counters();
+    backlog_rate();
     end_run();
+  endtask
+
+  // Full rings of 16 lines per source and slice drain at one line per
+  // cycle on every port, first with nothing behind them, then with flits
+  // waiting at the queue heads for the slots that the drain frees. The
+  // rings alone are owed at full rate, since the waiting flits have not
+  // landed when ready rises.
+  task automatic backlog_rate();
+    int owed [SLICES];
+    int first_count;
+    int snapshot_cycle;
+    set_uniform(2, 6);
+    load(EXPECT_OKAY);
+    for (int pass = 0; pass < 2; pass++) begin
+      stall_all(1'b1);
+      for (int s = 0; s < SOURCES; s++)
+        send_run(s, pass == 0 ? 128 : 160);
+      wait_link_quiet(60);
+      for (int k = 0; k < SLICES; k++)
+        owed[k] = SOURCES * 16;
+      expect_full_rate(owed);
+      wait_drained();
+    end
+
+    // Backlog under sustained traffic on regions of 1,024 lines. A line
+    // presented by the snapshot has landed 20 cycles later.
+    set_uniform(5, 8);
+    load(EXPECT_OKAY);
+    stall_all(1'b1);
+    first_count = presented_total;
+    for (int s = 0; s < SOURCES; s++)
+      send_run(s, 1200);
+    while (presented_total < first_count + SOURCES * 150)
+      @(posedge clk);
+    for (int k = 0; k < SLICES; k++)
+      owed[k] = model.slice_held[k];
+    snapshot_cycle = cycle;
+    while (cycle < snapshot_cycle + 20)
+      @(posedge clk);
+    expect_full_rate(owed);
+    wait_drained();
+    expect_counters();
   endtask
 
   // Regions of 1,024 lines at bases aligned alike put line n of source s
@@ -1397,7 +1600,7 @@ module age_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Run load: transfers without LOAD, refused and clamped LOADs
+  // Run load: transfers without LOAD, refused and clamped LOADs, gaps
   // ------------------------------------------------------------------
   task automatic test_load();
     cycle_limit = 60000;
@@ -1516,7 +1719,57 @@ module age_tb;
     expect_counters();
     if (model.chunks_total(0) != 1100 / 64)
       fail($sformatf("bench counted %0d chunks of source 0", model.chunks_total(0)));
+    gap_refusal();
     end_run();
+  endtask
+
+  // LOAD refused while a line waits behind a gap
+  task automatic gap_refusal();
+    bit [31:0] data;
+    set_uniform(1, 6);
+    load(EXPECT_OKAY);
+    set_ready(100);
+
+    // line 1 of slice 0 lands without line 0
+    send_flit(2, 8, rng.line());
+    wait_link_quiet(40);
+    reg_read(ADDR_STATUS, data);
+    load(EXPECT_ERROR);
+    send_flit(2, 0, rng.line());
+    wait_drained();
+    expect_value(ADDR_STATUS, 32'h3);
+
+    // gap filled in two steps
+    send_flit(5, 21, rng.line());
+    wait_link_quiet(40);
+    load(EXPECT_ERROR);
+    send_flit(5, 5, rng.line());
+    wait_link_quiet(40);
+    load(EXPECT_ERROR);
+    send_flit(5, 13, rng.line());
+    wait_drained();
+    load(EXPECT_OKAY);
+
+    // a full ring of slice 3 but for its first line
+    for (int o = 11; o < 64; o += 8)
+      send_flit(4, o, rng.line());
+    wait_link_quiet(40);
+    load(EXPECT_ERROR);
+    reg_read(ADDR_STATUS, data);
+    for (int o = 0; o < 64; o++)
+      if (o % 8 != 3 || o == 3)
+        send_flit(4, o, rng.line());
+    next_offset[4] = 64;
+    wait_drained();
+    load(EXPECT_OKAY);
+
+    for (int s = 0; s < SOURCES; s++)
+      send_run(s, 64);
+    wait_drained();
+    expect_counters();
+    for (int s = 0; s < SOURCES; s++)
+      if (model.chunks_total(s) != 1)
+        fail($sformatf("bench counted %0d chunks of source %0d", model.chunks_total(s), s));
   endtask
 
   // ------------------------------------------------------------------
@@ -1579,6 +1832,8 @@ module age_tb;
     wait_drained();
     expect_counters();
 
+    drain_path_reset();
+
     // status reads from the first cycle after the reset
     core_reset_pulse(5);
     taken = 1'b0;
@@ -1594,6 +1849,80 @@ module age_tb;
     for (int s = 0; s < SOURCES; s++)
       send_run(s, 100);
     end_run();
+  endtask
+
+  // Four lines of a source in each slice fill the drain station and the
+  // relay of drains 3 and 7 while those are stalled, and the other
+  // drains empty. A LOAD is refused with lines only in the drain path,
+  // and also after two lines have left each port, and is taken once the
+  // lines are gone.
+  task automatic drain_path_reset();
+    age_transfer attempt;
+    bit          taken;
+    int          limit;
+    set_ready(100);
+    drain_stall[3] = 1'b1;
+    drain_stall[7] = 1'b1;
+    send_run(2, 32);
+    wait_link_quiet(40);
+    load(EXPECT_ERROR);
+    drain_budget[3] = 2;
+    drain_budget[7] = 2;
+    drain_stall[3]  = 1'b0;
+    drain_stall[7]  = 1'b0;
+    wait_cycles(40);
+    if (drain_budget[3] != 0 || drain_budget[7] != 0)
+      fail("drains 3 and 7 did not pass two lines each");
+    load(EXPECT_ERROR);
+    set_ready(100);
+    wait_drained();
+    load(EXPECT_OKAY);
+
+    // Core resets with the stalled drain paths of the slices holding 1
+    // to 8 lines, then with every path full. A LOAD from the first cycle
+    // after the reset must be taken with the drains still stalled, no
+    // drain may present a line, and every line that leaves later must
+    // have been sent after the reset.
+    for (int round = 0; round < 3; round++) begin
+      stall_all(1'b1);
+      for (int k = 0; k < SLICES; k++) begin
+        int lines;
+        lines = round == 0 ? k + 1 : round == 1 ? SLICES - k : 0;
+        for (int i = 0; i < lines; i++)
+          send_flit(0, SLICES * i + k, rng.line());
+      end
+      if (round == 2)
+        for (int s = 0; s < SOURCES; s++)
+          send_run(s, 48);
+      wait_link_quiet(40);
+      core_reset_assert();
+      wait_cycles(8);
+      core_reset_release();
+      taken = 1'b0;
+      for (int i = 0; i < 8 && !taken; i++) begin
+        attempt = new(1'b1, ADDR_CTRL, 32'h1);
+        ahb_run(attempt);
+        taken = !attempt.error;
+      end
+      if (!taken)
+        fail($sformatf("no LOAD taken after a core reset that met stalled drain paths in round %0d", round));
+      wait_burst();
+      limit = cycle + 60;
+      while (cycle < limit) begin
+        @(posedge clk);
+        if (drain_valid != '0) begin
+          fail($sformatf("drain_valid 0b%08b after a core reset with no flit sent", drain_valid));
+          break;
+        end
+      end
+      set_ready(100);
+      wait_cycles(40);
+      for (int s = 0; s < SOURCES; s++)
+        send_run(s, 64);
+      wait_drained();
+      expect_counters();
+      load(EXPECT_OKAY);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1992,64 +2321,42 @@ module age_tb;
     wait_drained();
     expect_counters();
 
+    // Chunk ends through drains 3 and 7, one line at a time. Each
+    // chunk has 8 lines in every slice, and the count must move only
+    // when the last of them leaves the slower port.
+    set_ready(100);
+    drain_stall[3] = 1'b1;
+    drain_stall[7] = 1'b1;
+    send_run(2, 128);
+    wait_link_quiet(40);
+    expect_value(ADDR_CHUNK_COUNT + 12'h8, 32'(model.chunks_total(2)));
+    release_lines(3, 8);
+    release_lines(7, 7);
+    release_lines(7, 1);
+    release_lines(7, 8);
+    release_lines(3, 7);
+    release_lines(3, 1);
+    set_ready(100);
+    wait_drained();
+    expect_counters();
+
+    // every source, drains 3 and 7 back-pressured
+    set_shape(3, '{1, 4, 1, 3, 5, 32, 120});
+    set_shape(7, '{1, 2, 1, 1, 10, 40, 160});
+    for (int s = 0; s < SOURCES; s++)
+      send_run(s, 256);
+    while (queued_flits() != 0)
+      read_counters();
+    set_ready(100);
+    wait_drained();
+    expect_counters();
+
     // CHUNK_LOG2 above 10 acts as 10
     reg_write(ADDR_CHUNK, 32'd12);
     load(EXPECT_OKAY);
     set_ready(100);
     for (int s = 0; s < SOURCES; s++)
       send_run(s, 1088);
-    wait_drained();
-    expect_counters();
-    for (int s = 0; s < SOURCES; s++)
-      if (model.chunks_total(s) != 1)
-        fail($sformatf("bench counted %0d chunks of source %0d", model.chunks_total(s), s));
-    end_run();
-  endtask
-
-  // ------------------------------------------------------------------
-  // Run idle_gap: LOAD refused while a line waits behind a gap
-  // ------------------------------------------------------------------
-  task automatic test_idle_gap();
-    bit [31:0] data;
-    cycle_limit = 20000;
-    start_engine(1, 6);
-    set_ready(100);
-
-    // line 1 of slice 0 lands without line 0
-    send_flit(2, 8, rng.line());
-    wait_link_quiet(40);
-    reg_read(ADDR_STATUS, data);
-    load(EXPECT_ERROR);
-    send_flit(2, 0, rng.line());
-    wait_drained();
-    expect_value(ADDR_STATUS, 32'h3);
-
-    // gap filled in two steps
-    send_flit(5, 21, rng.line());
-    wait_link_quiet(40);
-    load(EXPECT_ERROR);
-    send_flit(5, 5, rng.line());
-    wait_link_quiet(40);
-    load(EXPECT_ERROR);
-    send_flit(5, 13, rng.line());
-    wait_drained();
-    load(EXPECT_OKAY);
-
-    // a full ring of slice 3 but for its first line
-    for (int o = 11; o < 64; o += 8)
-      send_flit(4, o, rng.line());
-    wait_link_quiet(40);
-    load(EXPECT_ERROR);
-    reg_read(ADDR_STATUS, data);
-    for (int o = 0; o < 64; o++)
-      if (o % 8 != 3 || o == 3)
-        send_flit(4, o, rng.line());
-    next_offset[4] = 64;
-    wait_drained();
-    load(EXPECT_OKAY);
-
-    for (int s = 0; s < SOURCES; s++)
-      send_run(s, 64);
     wait_drained();
     expect_counters();
     for (int s = 0; s < SOURCES; s++)
@@ -2101,6 +2408,13 @@ module age_tb;
       drain_budget[k]  = -1;
       drained_lines[k] = 0;
       drain_hold[k]    = 1'b0;
+      shaped[k]        = 1'b0;
+      shape_high[k]    = 1'b0;
+      shape_left[k]    = 0;
+      rate_owed[k]     = 0;
+      wait_run[k]      = 0;
+      short_waits[k]   = 0;
+      long_waits[k]    = 0;
     end
     reset_fall_time     = 0.0;
     reset_rise_time     = 0.0;
@@ -2129,19 +2443,19 @@ module age_tb;
 
     $display("age_tb test=%s seed=%0d clk %0.3f ns hclk %0.3f ns", test_name, seed, clk_ns, HCLK_NS);
     case (test_name)
-      "workload":        test_workload();
-      "replay":          test_replay();
-      "stall":           test_stall();
-      "full_ring":       test_full_ring();
-      "duplicate":       test_duplicate();
-      "load":            test_load();
-      "core_reset":      test_core_reset();
-      "fabric_reset":    test_fabric_reset();
-      "handshake_reset": test_handshake_reset();
-      "ahb_errors":      test_ahb_errors();
-      "chunk":           test_chunk();
-      "idle_gap":        test_idle_gap();
-      default:           fail($sformatf("no test named %s", test_name));
+      "workload":           test_workload();
+      "replay":             test_replay();
+      "stall":              test_stall();
+      "full_ring":          test_full_ring();
+      "duplicate":          test_duplicate();
+      "load":               test_load();
+      "core_reset":         test_core_reset();
+      "fabric_reset":       test_fabric_reset();
+      "handshake_reset":    test_handshake_reset();
+      "ahb_errors":         test_ahb_errors();
+      "chunk":              test_chunk();
+      "drain_backpressure": test_drain_backpressure();
+      default:              fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
   end
