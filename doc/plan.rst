@@ -251,17 +251,19 @@ about 150 and 290 um. Drains 2 and 6 get a relay too if the placed slack of
 their one hop is below 5% of the period (47 ps). The table below gives the
 relays as built.
 
-====== ======================= ============================ ============
-Slice  Relay                   Place                        Drain hops
-====== ======================= ============================ ============
-0, 4   none                    none                         1
-1, 5   none                    none                         1
-2, 6   none                    none                         1
-3      ``u_drain_relay_3``     row channel between rows 1   2
-                               and 2, in drain 3's corridor
-7      ``u_drain_relay_7``     row channel between rows 1   2
-                               and 2, in drain 7's corridor
-====== ======================= ============================ ============
+====== ================================ ============================ ============
+Slice  Relay                            Place                        Drain hops
+====== ================================ ============================ ============
+0, 4   none                             none                         1
+1, 5   none                             none                         1
+2, 6   none                             none                         1
+3      ``g_relay_3.u_drain_relay_3``    row channel between rows 1   2
+                                        and 2, in drain 3's corridor
+7      ``g_relay_7.u_drain_relay_7``    row channel between rows 1   2
+                                        and 2, in drain 7's corridor
+====== ================================ ============================ ============
+
+The relays stand where bit k of ``DRAIN_RELAYS`` in ``age_top`` is set.
 
 The drain latency is counted from the edge that issues a line's read,
 which puts the read on the SRAM pins. The SRAM samples it at the next edge,
