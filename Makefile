@@ -562,6 +562,17 @@ SLICE_HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(SLICE_HANDOFF)/age_slic
 TOP_HANDOFF_LIBS   := $(foreach corner,$(VIEW_CORNERS),$(TOP_HANDOFF)/age_top_$(corner).lib)
 
 # The folder is written afresh, so that the manifest lists nothing stale.
+# The kit has one set of extraction rules, so sign-off's three corners
+# extract the same parasitics. A level then hands over one SPEF for every
+# corner, and three only if they differ.
+hand_off_spef = if cmp -s $(1)/SS.spef $(1)/TT.spef && cmp -s $(1)/SS.spef $(1)/FF.spef; then \
+                  cp $(1)/SS.spef $(2)/$(3).spef; \
+                else \
+                  cp $(1)/SS.spef $(2)/$(3)_slow.spef; \
+                  cp $(1)/TT.spef $(2)/$(3)_typical.spef; \
+                  cp $(1)/FF.spef $(2)/$(3)_fast.spef; \
+                fi
+
 handoff: THREADS = $(TOP_THREADS)
 handoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_TYPICAL) $(SLICE_LIB_FAST) $(SLICE_NETLIST) \
          $(foreach tag,SS TT FF,$(SIGNOFF_SLICE)/parasitics/$(tag).spef $(SIGNOFF_TOP)/parasitics/$(tag).spef) \
@@ -577,9 +588,7 @@ handoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_TYPICAL) $(SLICE_LIB
 	cp $(SLICE_LIB_TYPICAL)                     $(SLICE_HANDOFF)/age_slice_typical.lib
 	cp $(SLICE_LIB_FAST)                        $(SLICE_HANDOFF)/age_slice_fast.lib
 	cp $(SLICE_NETLIST)                         $(SLICE_HANDOFF)/age_slice.v
-	cp $(SIGNOFF_SLICE)/parasitics/SS.spef      $(SLICE_HANDOFF)/age_slice_slow.spef
-	cp $(SIGNOFF_SLICE)/parasitics/TT.spef      $(SLICE_HANDOFF)/age_slice_typical.spef
-	cp $(SIGNOFF_SLICE)/parasitics/FF.spef      $(SLICE_HANDOFF)/age_slice_fast.spef
+	$(call hand_off_spef,$(SIGNOFF_SLICE)/parasitics,$(SLICE_HANDOFF),age_slice)
 	cp constraints/age_slice_func.sdc constraints/age_slice_shift.sdc $(SLICE_HANDOFF)/
 
 	cp $(TOP_GDS)                               $(TOP_HANDOFF)/age_top.gds
@@ -588,9 +597,7 @@ handoff: $(SLICE_GDS) $(SLICE_LEF) $(SLICE_LIB) $(SLICE_LIB_TYPICAL) $(SLICE_LIB
 	cp $(TOP)/age_top_typical.lib               $(TOP_HANDOFF)/age_top_typical.lib
 	cp $(TOP)/age_top_fast.lib                  $(TOP_HANDOFF)/age_top_fast.lib
 	cp $(TOP_NETLIST)                           $(TOP_HANDOFF)/age_top.v
-	cp $(SIGNOFF_TOP)/parasitics/SS.spef        $(TOP_HANDOFF)/age_top_slow.spef
-	cp $(SIGNOFF_TOP)/parasitics/TT.spef        $(TOP_HANDOFF)/age_top_typical.spef
-	cp $(SIGNOFF_TOP)/parasitics/FF.spef        $(TOP_HANDOFF)/age_top_fast.spef
+	$(call hand_off_spef,$(SIGNOFF_TOP)/parasitics,$(TOP_HANDOFF),age_top)
 	cp constraints/age_top_func.sdc constraints/age_top_shift.sdc $(TOP_HANDOFF)/
 
 	cp -r $(PORT_BUDGETS) $(HANDOFF)/budgets

@@ -65,6 +65,18 @@ rate of 6.65 flits per cycle holds only while all eight drain ports are
 ready. Lines of one source and slice arrive in offset order. The order
 between sources and between slices is free.
 
+Bits 2 to 0 of ``drain<k>_line`` always equal k, because slice k holds
+only the offsets whose low three bits are k. These 24 outputs are tied to
+constants inside the block, so the timing views give them no timing arc and
+they need no timing at the bridge.
+
+While a drain port is not stalled, a line is valid at the port 3 edges
+after its slice issues the line's SRAM read, or 4 edges for drain ports 3
+and 7, whose lines pass a relay halfway along their bus. Without
+contention, a flit presented at a receive pin reaches its drain port 9
+edges later, or 10 edges for slices 3 and 7, as the latency bench
+measures it.
+
 4 Reset sequencing
 ==================
 
@@ -203,15 +215,19 @@ LEF abstract                    ``<level>.lef``                  layout tool on 
 Liberty, per corner             ``<level>_<corner>.lib``         layout tool, each corner read alone, without
                                                                  the input driving cell
 netlist                         ``<level>.v``                    sign-off's export of the routed level
-SPEF, per corner                ``<level>_<corner>.spef``        sign-off's extraction
+SPEF, every corner              ``<level>.spef``                 sign-off's extraction, one file for all
+                                                                 three corners
 SDC, per mode                   ``<level>_func.sdc``,            the constraints of each mode
                                 ``<level>_shift.sdc``
 =============================== ================================ ================================================
 
 The slice's timing views are written from the flow's own extraction of the
 slice, and the top's from sign-off's parasitics of the same corner, with the
-slices' views at that corner. The three SPEF files of a level hold the same
-parasitics, because the kit has one set of extraction rules. The top's views
+slices' views at that corner. The kit has one set of extraction rules, so
+sign-off's extractions at SS, TT and FF are byte for byte the same file,
+and each level hands over that one SPEF for every corner. ``make handoff``
+compares the three and would hand over one file a corner if they
+differed. The top's views
 leave out exceptions given with ``-to``, which are the bounds of the
 crossings between ``clk`` and ``hclk``. The supply pins of the top's abstract
 are the M9 stubs at its north and south edges. The bumps of section 7 land on
