@@ -199,11 +199,14 @@ class Design:
 
     def matches(self, end, token):
         """A far end against one station token: a name pattern, port:NAME,
-        band (placed in the south band), foot (the band below the spine) or
-        logic (a cell that holds no state, anywhere)."""
+        relay:PATTERN (a relay station's cells), band (placed in the south
+        band), foot (the band below the spine) or logic (a cell that holds
+        no state, anywhere)."""
         inst, pin = end
         if inst == "PIN":
             return fnmatch.fnmatchcase("port:" + pin, token)
+        if token.startswith("relay:"):
+            return fnmatch.fnmatchcase(inst, token[len("relay:"):])
         if token == "logic":
             return not REGISTER.match(self.masters.get(inst, ""))
         if token in ("band", "foot"):
@@ -308,6 +311,32 @@ def check_bus(design, bus, tolerance, owned):
                 signals.add((inst, pin))
             else:
                 signals |= far
+    # A relay station passes the bus on. Every net between its cells and the
+    # rest of the top, its clock, reset and scan included, belongs to the
+    # bus, and each line it drives on ends at the bus's other stations.
+    onward = [token for token in bus["stations"] if not token.startswith("relay:")]
+    for token in bus["stations"]:
+        if not token.startswith("relay:"):
+            continue
+        pattern = token[len("relay:"):]
+        cells = {inst for inst in design.masters if fnmatch.fnmatchcase(inst, pattern)}
+        if not cells:
+            faults.append(f"no cell matches {token}")
+            continue
+        relay_strays = set()
+        for inst in sorted(cells):
+            for pin in design.pins_of[inst]:
+                visited, far = design.trace(inst, pin)
+                outside = {end for end in far if end[0] not in cells}
+                if not outside:
+                    continue
+                nets |= visited
+                if design.is_output(inst, pin):
+                    relay_strays |= {end[0] if end[0] != "PIN" else end[1] for end in outside
+                                     if not any(design.matches(end, other) for other in onward)}
+        if relay_strays:
+            faults.append(f"{len(relay_strays)} ends of {token} at no station of {' '.join(onward)}, "
+                          f"such as {sorted(relay_strays)[0]}")
     for name in nets:
         owned[name] = bus["bus"]
 

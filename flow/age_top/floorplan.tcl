@@ -158,17 +158,36 @@ create_blockage -soft -region [list $spine_x0 $band $spine_x1 $slices_top]
 # their corridors. Elsewhere it is closed, because a spine bus repeater
 # there climbs back to the spine through the corridor of the row above.
 # The closed parts lose their taps, since no cell may stand there.
+#
+# A drain relay stands in the channel two rows below its slice, which
+# halves its bus, centred on its bus's corridor. That corridor is the
+# outermost, so the open stretch there widens outward by half the relay's
+# extension.
+set relay_channels {}
+foreach inst [$block getInsts] {
+  if {[regexp $relay_pattern [$inst getName] -> relay_slice]} {
+    lappend relay_channels [expr {$relay_slice % $column_rows - 2}]
+  }
+}
+set relay_channels [lsort -unique -integer $relay_channels]
+puts "channels with drain relays: $relay_channels"
+
 set closed {}
 set open_stretches {}
 for {set row 0} {$row < $column_rows - 1} {incr row} {
   set y0 [expr {$band + $row * $row_pitch + $slice_height}]
   set y1 [expr {$y0 + $channel}]
-  set west_x0 [expr {$spine_x0 - $corridor_gap - ($column_rows - 1) * $corridor_width}]
+  set widen [expr {$row in $relay_channels ? $relay_extension / 2 : 0.0}]
+  set west_x0 [expr {$spine_x0 - $corridor_gap - ($column_rows - 1) * $corridor_width - $widen}]
   set west_x1 [expr {$spine_x0 - $corridor_gap - $row * $corridor_width}]
   set east_x0 [expr {$spine_x1 + $corridor_gap + $row * $corridor_width}]
-  set east_x1 [expr {$spine_x1 + $corridor_gap + ($column_rows - 1) * $corridor_width}]
-  create_blockage -soft -region [list $west_x0 $y0 $west_x1 $y1]
-  create_blockage -soft -region [list $east_x0 $y0 $east_x1 $y1]
+  set east_x1 [expr {$spine_x1 + $corridor_gap + ($column_rows - 1) * $corridor_width + $widen}]
+  # The placer finds no room for a relay's region under a soft blockage,
+  # so a channel with relays is left open in its stretches.
+  if {$row ni $relay_channels} {
+    create_blockage -soft -region [list $west_x0 $y0 $west_x1 $y1]
+    create_blockage -soft -region [list $east_x0 $y0 $east_x1 $y1]
+  }
   lappend open_stretches [list $west_x0 $y0 $west_x1 $y1] [list $east_x0 $y0 $east_x1 $y1]
   lappend closed [list $core_x0 $y0 $west_x0 $y1] [list $west_x1 $y0 $spine_x0 $y1] \
     [list $spine_x1 $y0 $east_x0 $y1] [list $east_x1 $y0 $core_x1 $y1]

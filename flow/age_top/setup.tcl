@@ -78,6 +78,8 @@ set slice_m8_sets       40
 set place_density       0.55
 set station_cells       u_spine_s0.*
 set station_height      19.0
+set relay_pattern       {(?:^|\.)u_drain_relay_(\d+)\.}
+set relay_extension     24.0
 set setup_margin        0
 
 # ---- scan ---------------------------------------------------------------------------
