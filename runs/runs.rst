@@ -40,6 +40,7 @@ top_outline (s8)         b6855b7 top   sign-off slack       -16.6    -63      -0
 top_outline (s12)        bafd2cd top   sign-off slack       -34.3    -86      +4.7      none                         0   -
 release (slice)          71a72fc slice SIGNOFF PASS         +11.7    0        +10.0     none                         0   4,654 um2, 54.0%
 release (top)            71a72fc top   SIGNOFF OPEN         -70.8    -269     +7.6      none                         0   6,976 um2, 73.8%
+drain_relays (1)         ee2f36c top   ECO, failed at 3rd   -65.0    -177     +7.5      congested at the relay       13  7,663 um2, 74.1%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked
@@ -47,3 +48,7 @@ for two later changes (commits a1f22ac and 21041f8, listed in the README),
 and the runs from slice_signoff (5) on use the RTL of commit 21041f8. The
 release uses that of commit 26394eb, which adds two assertions.
 Coverage of both levels runs in CI from commit cd635ba.
+
+The row drain_relays (1) gives the flow's own timing after its routed ECO
+(no sign-off run was made on that layout) and the 13 shorts that the
+third sign-off ECO round left; its record gives each stage.

@@ -86,19 +86,38 @@ recorded in [the run table](runs/runs.rst).
   document lists.
 - All power and IR figures count the SRAMs at their estimated 3 mW.
 
+- Release 1.1 is not reached. The RTL has registered drain ports and
+  relays on drains 3 and 7 (specification, drain path), and its benches,
+  mutants, coverage and latency checks pass; the first top layout with the
+  relays in the channel between rows 1 and 2 misses setup at the relay
+  hops (-65.0 ps after the routed ECO, -152.8 ps after the second sign-off
+  ECO round) and the third round leaves 13 shorts in the relay region, so
+  `make top` stops before GDS ([run record](runs/top_drain_relays.rst)).
+  The sign-off figures above and in `signoff/pending` are still those of
+  release 1.0's layout. The bus plan with relays as stations, the top's
+  repair against the slice budgets and the release run are not done.
+- No bench run removes the relays from the idle test and fails: the
+  slice's registered idle covers the same cycles.
+- No run times a LOAD against the last chunk end (design review, drain
+  path change).
+- The bench's stall backlog figure moved from 84.4 to 86.2 with the drain
+  path change, 2.1% against the record's tolerance of 2%; the run record
+  of sign-off is not yet refreshed.
+
 The sign-off misses stand in `signoff/pending` with their figures.
 
 ## RTL freeze
 
 The RTL was frozen at commit d8e8fe4. A later RTL change needs a reason
 from a report, a review finding or a failing test, and is recorded in
-[the run table](runs/runs.rst) with that reason. Three have been made since:
+[the run table](runs/runs.rst) with that reason. Four have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
 | a1f22ac | each drain station entry is a register of its own | sign-off's RTL check could not map the two-entry array written on two gated clocks (`$mem_v2`) |
 | 21041f8 | the RTL assertions arm after eight edges in reset | gate simulation of the top's synthesized netlist fired the slice's LOAD assertion from a random start, before the real reset arrived |
 | 26394eb | assertions that a broadcast valid clears the slice's idle at the next edge and that an edge in reset empties the drain read pipeline | two mutants of the top survive that the ports cannot show, so the invariants that they break are stated and checked in every bench run |
+| f1c45c1 | drain station drives every drain port from a register (two-entry skid buffer), and relays (two-entry skid buffers with a registered ready) stand on drains 3 and 7 | release 1.0's top sign-off: -70.8 ps at SS on drain 3's outputs through the station's output select, and drain 3's one-cycle hop from slice 3 to the band 34 to 91 ps short |
 
 The last two add no logic, and the release uses the RTL of commit
 26394eb. The sign-off command's mutant check
