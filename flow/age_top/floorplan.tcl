@@ -159,14 +159,14 @@ create_blockage -soft -region [list $spine_x0 $band $spine_x1 $slices_top]
 # there climbs back to the spine through the corridor of the row above.
 # The closed parts lose their taps, since no cell may stand there.
 #
-# A drain relay stands in the channel two rows below its slice, which
-# halves its bus, centred on its bus's corridor. That corridor is the
-# outermost, so the open stretch there widens outward by half the relay's
-# extension.
+# A drain relay stands in a channel below its slice, over its bus's
+# corridor and the relay's extension outward of it. That corridor is the
+# outermost, so the open stretch there widens outward by the extension,
+# and the relay stays out of the corridors of the rows below.
 set relay_channels {}
 foreach inst [$block getInsts] {
   if {[regexp $relay_pattern [$inst getName] -> relay_slice]} {
-    lappend relay_channels [expr {$relay_slice % $column_rows - 2}]
+    lappend relay_channels [expr {$relay_slice % $column_rows - $relay_rows_below}]
   }
 }
 set relay_channels [lsort -unique -integer $relay_channels]
@@ -177,7 +177,7 @@ set open_stretches {}
 for {set row 0} {$row < $column_rows - 1} {incr row} {
   set y0 [expr {$band + $row * $row_pitch + $slice_height}]
   set y1 [expr {$y0 + $channel}]
-  set widen [expr {$row in $relay_channels ? $relay_extension / 2 : 0.0}]
+  set widen [expr {$row in $relay_channels ? $relay_extension : 0.0}]
   set west_x0 [expr {$spine_x0 - $corridor_gap - ($column_rows - 1) * $corridor_width - $widen}]
   set west_x1 [expr {$spine_x0 - $corridor_gap - $row * $corridor_width}]
   set east_x0 [expr {$spine_x1 + $corridor_gap + $row * $corridor_width}]

@@ -97,9 +97,9 @@ if {$round == 1} {
 
   # A drain line from row 3 crosses the whole column, and its capture in the
   # band pays the 5% derate on both clock branches, which share only the
-  # foot buffer. A station whose slice inputs still miss after the balance
-  # takes its clock one buffer later for each step that its own outputs can
-  # give up.
+  # foot buffer. A station whose inputs still miss after the balance takes
+  # its clock one buffer later for each step that its own outputs can give
+  # up.
   proc worst_setup {args} {
     set paths [find_timing_paths {*}$args -path_delay max -scene slow]
     if {![llength $paths]} {
@@ -134,7 +134,21 @@ if {$round == 1} {
     set from_slice  [expr {[worst_setup -from $slice_outputs -to $data_pins] + $shift}]
     set to_slice    [expr {[worst_setup -from $clock_pins -to $slice_inputs] - $shift}]
     set to_ports    [worst_setup -from $clock_pins -to [all_outputs]]
-    set room        [expr {min($to_slice, $to_ports)}]
+
+    # The ready input reaches the station's clock gates, whose clock runs
+    # ahead of the registers behind them, and a relayed station takes its
+    # lines from its relay and returns ready to it. These paths gain or lose
+    # the station's skew as well, but not the band's shift.
+    set from_ready  [worst_setup -from [get_ports drain${k}_ready] -to [get_pins -quiet "u_drain_$k.*u_icg/ENA"]]
+    set from_relay  1e9
+    set to_relay    1e9
+    set relay_cells [get_cells -quiet "g_relay_$k.u_drain_relay_$k.*"]
+    if {[llength $relay_cells]} {
+      set from_relay [worst_setup -from [get_pins -of_objects $relay_cells -filter "name == CLK"] -to $data_pins]
+      set to_relay   [worst_setup -from $clock_pins -to [get_pins -of_objects $relay_cells -filter "direction == input"]]
+    }
+    set inputs      [expr {min($from_slice, $from_ready, $from_relay)}]
+    set room        [expr {min($to_slice, $to_ports, $to_relay)}]
 
     # The station's registers are port registers as well, so its clock may
     # move only while the latest of them stays inside the port skew window
@@ -148,12 +162,12 @@ if {$round == 1} {
     set window [expr {$port_skew_room - ($latest - $top_mean)}]
 
     set buffers 0
-    while {$from_slice + $buffers * $step < $eco_setup_margin &&
+    while {$inputs + $buffers * $step < $eco_setup_margin &&
            $room - ($buffers + 1) * $step >= $eco_setup_margin &&
            ($buffers + 1) * $step <= $window} {
       incr buffers
     }
-    dict set skews $k [list $buffers $from_slice $room]
+    dict set skews $k [list $buffers $inputs $room]
   }
 
   set balance_report [open $report_dir/${tag}_balance.txt w]
@@ -167,10 +181,10 @@ if {$round == 1} {
     puts $line
     puts $balance_report $line
   }
-  puts $balance_report [format "\n%-8s %14s %14s %8s" station "slice in (ps)" "outputs (ps)" buffers]
+  puts $balance_report [format "\n%-8s %14s %14s %8s" station "inputs (ps)" "outputs (ps)" buffers]
   dict for {k entry} $skews {
-    lassign $entry buffers from_slice room
-    set line [format "%-8s %14.1f %14.1f %8d" drain$k $from_slice $room $buffers]
+    lassign $entry buffers inputs room
+    set line [format "%-8s %14.1f %14.1f %8d" drain$k $inputs $room $buffers]
     puts $line
     puts $balance_report $line
   }
@@ -281,6 +295,19 @@ set channel [open $report_dir/${tag}_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 puts "router markers left: $markers"
+
+# A round whose route leaves markers is dropped, and its input stands as
+# this round's result. That input wrote the final views, so they are kept
+# as they are.
+if {$markers > 0} {
+  set kept [lindex $stages [expr {$round - 1}]]
+  file copy -force $build_dir/$kept.odb $build_dir/[lindex $stages $round].odb
+  set note [open $report_dir/${tag}_dropped.txt w]
+  puts $note "round $round dropped: $markers router markers left, the layout of $kept stands"
+  close $note
+  puts "round $round dropped: $markers router markers left, the layout of $kept stands"
+  exit 0
+}
 
 # ======================================================================
 # Results
