@@ -405,7 +405,11 @@ stalled for one and for three cycles (no loss, no repeat, order kept), a
 line between two registered empty flags at a LOAD, a core reset with lines
 in a relay, the chunk count bound of 267 lines (34 chunk ends, counts of 6
 bits), the drain latency, the channel's area at a relay (about 150 um² over
-about 30 um of the 8.64 um channel) and the timing of both hops. The
+about 30 um of the 8.64 um channel) and the timing of both hops. The relays
+were reviewed in the channel between rows 1 and 2. Layout runs later moved
+them to the channel between rows 2 and 3, whose area is the same and
+which no other drain bus crosses, and the hop timing there is taken from
+the layout runs. The
 reviewer noted as unstated the input delay of ``drain<k>_ready``, now given
 in the interface specification, and the reset value of each ready register,
 now given in the specification.

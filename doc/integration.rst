@@ -72,7 +72,7 @@ they need no timing at the bridge.
 
 While a drain port is not stalled, a line is valid at the port 3 edges
 after its slice issues the line's SRAM read, or 4 edges for drain ports 3
-and 7, whose lines pass a relay halfway along their bus. Without
+and 7, whose lines pass a relay in the row channel below their slice. Without
 contention, a flit presented at a receive pin reaches its drain port 9
 edges later, or 10 edges for slices 3 and 7, as the latency bench
 measures it.

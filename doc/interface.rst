@@ -179,7 +179,8 @@ on modulo 8,192 in steps of 8.
 
 While the drain path is not stalled, a line is valid at drain port k 3
 edges after the edge at which slice k issues its SRAM read, or 4 edges for
-drain ports 3 and 7, whose lines pass a relay halfway along their bus. The
+drain ports 3 and 7, whose lines pass a relay in the row channel below
+their slice. The
 SRAM samples the read at the edge after the issuing edge. The requirements bound no drain latency, so this figure is given
 for integration only and is not a limit of the port.
 

@@ -59,9 +59,8 @@ Spine station S0          one register stage for all seven lanes, at the foot of
                           the spine
 Drain stations (8)        two-entry skid buffers beside the drain pins, every
                           drain output driven from a register
-Drain relays (2)          two-entry skid buffers halfway along the drain buses
-                          of slices 3 and 7, in the row channel between rows
-                          1 and 2
+Drain relays (2)          two-entry skid buffers on the drain buses of slices 3
+                          and 7, in the row channel between rows 2 and 3
 Chunk tracker             per source and slice counts of reported chunk ends
 AHB-Lite slave            staging registers, LOAD and status handshakes
 Reset and crossings       core reset synchronizer, fabric reset qualifier,
@@ -246,8 +245,14 @@ A drain bus gets a relay when its one hop from the slice to the band does
 not close with margin at SS. Each row takes its clock about 60 ps after the
 one below it, so the outputs of row 3 leave about 180 ps later, measured
 against the band registers, than those of row 0, and the wire to the band
-is about 440 um. A relay is placed where it splits that wire in two hops of
-about 150 and 290 um. Drains 2 and 6 get a relay too if the placed slack of
+is about 440 um. A relay is a sink of the top's own clock tree, balanced with
+the band registers, so a line leaves it without the row's clock lag and
+without the slice's output delay. It stands in the row channel just below
+its slice. The first hop there is short, and the second, of about 410 um
+to the band, starts on the band's clock. A relay halfway, in the channel
+between rows 1 and 2, shares that channel with the drain bus of row 2, and
+on both layouts tried there global routing could not hold the relay's
+wires (drain relay run record, runs 1 and 2). Drains 2 and 6 get a relay too if the placed slack of
 their one hop is below 5% of the period (47 ps). The table below gives the
 relays as built.
 
@@ -257,10 +262,10 @@ Slice  Relay                            Place                        Drain hops
 0, 4   none                             none                         1
 1, 5   none                             none                         1
 2, 6   none                             none                         1
-3      ``g_relay_3.u_drain_relay_3``    row channel between rows 1   2
-                                        and 2, in drain 3's corridor
-7      ``g_relay_7.u_drain_relay_7``    row channel between rows 1   2
-                                        and 2, in drain 7's corridor
+3      ``g_relay_3.u_drain_relay_3``    row channel between rows 2   2
+                                        and 3, in drain 3's corridor
+7      ``g_relay_7.u_drain_relay_7``    row channel between rows 2   2
+                                        and 3, in drain 7's corridor
 ====== ================================ ============================ ============
 
 The relays stand where bit k of ``DRAIN_RELAYS`` in ``age_top`` is set.
@@ -576,12 +581,13 @@ checks this share, and a wider spine widens the die by the same amount.
 The row channels are 10 um wide, which is the requirement's limit. The
 channel above row 0 carries the repeaters for the drain buses of rows 1 to 3,
 432 wires per column, and holds them at a few percent of its area. The
-channel between rows 1 and 2 holds the drain relays of slices 3 and 7, each
-in the stretch of the channel under its own bus's corridor and beside it.
-A relay has about 290 scan flip-flops and 150 other cells, about 150 um² at
-the size of their scan twins. The channel is 8.64 um high, so a relay takes
-about 30 um of its length at 60% of the rows, and the row pieces that it
-takes get a tap at both ends. The outer
+channel between rows 2 and 3 holds the drain relays of slices 3 and 7, each
+in the stretch of the channel under its own bus's corridor and the 24 um
+outward of it, away from the spine. No other drain bus crosses that
+channel. A relay has about 290 scan flip-flops and 150 other cells, about
+150 um² at the size of their scan twins. The channel is 8.64 um high, so a
+relay's stretch of 44 um holds it at about 55% of the rows, and the row
+pieces that it takes get a tap at both ends. The outer
 edges hold no standard-cell rows, because the top's flow drops every piece
 of row narrower than 14 um beside a slice, which would otherwise hold cells
 5 um from the die edge.
