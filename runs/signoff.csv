@@ -1,8 +1,8 @@
 name,figure,value
 age_slice,bench_conflict_credit_wait,10
-age_slice,bench_cycles,9121
-age_slice,bench_stall_backlog_after,84.7
-age_slice,bench_stall_backlog_before,84.4
+age_slice,bench_cycles,9123
+age_slice,bench_stall_backlog_after,86.4
+age_slice,bench_stall_backlog_before,86.2
 age_slice,bench_sustained_flits_per_cycle,7
 age_slice,cell_area_um2,4653.69
 age_slice,core_area_um2,17544.5
@@ -17,9 +17,9 @@ age_slice,synth_cells,22207
 age_slice,timed_endpoints,25654
 age_slice,wire_length_um,327164
 age_top,bench_conflict_credit_wait,10
-age_top,bench_cycles,9121
-age_top,bench_stall_backlog_after,84.7
-age_top,bench_stall_backlog_before,84.4
+age_top,bench_cycles,9123
+age_top,bench_stall_backlog_after,86.4
+age_top,bench_stall_backlog_before,86.2
 age_top,bench_sustained_flits_per_cycle,7
 age_top,cell_area_um2,6976.28
 age_top,core_area_um2,203911
