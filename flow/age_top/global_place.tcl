@@ -195,66 +195,6 @@ dict for {relay_slice box} $relay_boxes {
     [llength $bits] $columns $per_column $placed]
 }
 
-# ---- drain stations held in the band -----------------------------------------
-
-# Drain 3's pins lie under the foot of the spine, and the placer pulled its
-# station up the spine toward its relay. That spread the station's gated
-# clock trees, put its clock gates far ahead of its registers and left the
-# ready input short at the gates. The bits of such a station are set in
-# columns in the band over its own drain pins, below the spine station,
-# with its clock gates among them, and detailed placement legalizes them.
-# Station 7 stays in the band without this, and columns there lengthened
-# its relay hop.
-foreach station $held_stations {
-  set prefix "u_drain_$station.u_entries."
-  set pins_x {}
-  foreach bterm [$block getBTerms] {
-    if {![string match "drain${station}_*" [$bterm getName]]} continue
-    foreach bpin [$bterm getBPins] {
-      set box [$bpin getBBox]
-      lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    }
-  }
-  set center [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
-  set x0 [expr {$center - round($station_width * $dbu / 2)}]
-  set y0 [expr {[[$block getCoreArea] yMin] + $row_step}]
-  set y1 [expr {$station_y0 - $row_step}]
-  set per_column [expr {($y1 - $y0) / $row_step / 3}]
-  set bits {}
-  for {set bit 0} {[$block findInst "${prefix}head_q\[$bit\]\$_DFF_P_"] ne "NULL"} {incr bit} {
-    lappend bits $bit
-  }
-  set columns [expr {int(ceil(double([llength $bits]) / $per_column))}]
-  set pitch   [expr {round($station_width * $dbu) / $columns}]
-  set moved 0
-  foreach bit $bits {
-    set x [expr {$x0 + ($bit / $per_column) * $pitch}]
-    set slot [expr {$bit % $per_column}]
-    set head [$block findInst "${prefix}head_q\[$bit\]\$_DFF_P_"]
-    set skid [$block findInst "${prefix}skid_q\[$bit\]\$_DFF_P_"]
-    set select [[[[$head findITerm D] getNet] getFirstOutput] getInst]
-    set stack [list $skid $select $head]
-    for {set level 0} {$level < 3} {incr level} {
-      set inst [lindex $stack $level]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-      $inst setLocation $x [expr {$y0 + (3 * $slot + $level) * $row_step}]
-      incr moved
-    }
-  }
-  set gate_y [expr {$y0 + ($per_column * 3 / 2) * $row_step}]
-  foreach gate {u_skid_gate u_head_gate} {
-    set inst [$block findInst "${prefix}$gate.u_icg"]
-    if {$inst eq "NULL"} {
-      error "no clock gate ${prefix}$gate.u_icg"
-    }
-    $inst setLocation [expr {$center + round(0.5 * $dbu)}] $gate_y
-    set gate_y [expr {$gate_y + 2 * $row_step}]
-    incr moved
-  }
-  puts [format "drain station %d: %d bits in %d columns from x %.3f, %d cells placed" \
-    $station [llength $bits] $columns [expr {double($x0) / $dbu}] $moved]
-}
-
 estimate_parasitics -placement
 report_worst_slack -max > $report_dir/global_place_slack.txt
 report_tns            >> $report_dir/global_place_slack.txt

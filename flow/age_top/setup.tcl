@@ -30,7 +30,7 @@ set corridor_gap        4.0
 set route_adjustment    0.25
 set route_setup_margin  5
 set route_hold_margin   0
-set route_hold_buffer_percent 8
+set route_hold_buffer_percent 5
 set mesh_layer_rc       {M8 8.4e-3 M9 8.9e-3}
 set mesh_capacitance    1.47e-01
 set route_iterations    64
@@ -81,8 +81,6 @@ set station_height      19.0
 set relay_pattern       {(?:^|\.)u_drain_relay_(\d+)\.}
 set relay_extension     24.0
 set relay_rows_below    1
-set station_width       28.0
-set held_stations       {3}
 set setup_margin        0
 
 # ---- scan ---------------------------------------------------------------------------
