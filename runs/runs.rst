@@ -41,6 +41,11 @@ top_outline (s12)        bafd2cd top   sign-off slack       -34.3    -86      +4
 release (slice)          71a72fc slice SIGNOFF PASS         +11.7    0        +10.0     none                         0   4,654 um2, 54.0%
 release (top)            71a72fc top   SIGNOFF OPEN         -70.8    -269     +7.6      none                         0   6,976 um2, 73.8%
 drain_relays (1)         ee2f36c top   ECO, failed at 3rd   -65.0    -177     +7.5      congested at the relay       13  7,663 um2, 74.1%
+drain_relays (2)         -       top   global route, failed -        -        -         5,467 tracks, GRT-0116       -   -
+drain_relays (3)         a663046 top   GDS, sign-off slack  -81.9    -105     +3.6      none beyond adjustment       0   7,860 um2, 74.3%
+drain_relays (4)         -       top   clock tree, stopped  -492.8   -        -         -                            -   -
+drain_relays (5)         -       top   global route, failed -448.8   -        -         -                            -   -
+drain_relays (6)         -       top   detailed route, stop -34.5    -78      +1.2      none beyond adjustment       8   7,653 um2, 74.0%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked
@@ -51,4 +56,9 @@ Coverage of both levels runs in CI from commit cd635ba.
 
 The row drain_relays (1) gives the flow's own timing after its routed ECO
 (no sign-off run was made on that layout) and the 13 shorts that the
-third sign-off ECO round left; its record gives each stage.
+third sign-off ECO round left; its record gives each stage. Rows
+drain_relays (2) to (6) were made from uncommitted variants of the flow,
+which their record describes, and only (3) was committed. Row (3) gives
+sign-off's slack check on that layout, (4) and (5) the flow's worst setup
+after the clock tree, and (6) the flow's figures at global route with the
+markers left when the detailed route was stopped.
