@@ -499,12 +499,17 @@ OWN_CHECKS = floorplan-check-slice slvt-check scan-shift-slice scan-shift-top xc
              checks-fail-once checks-fail-once-signoff
 
 .PHONY: signoff
+# A level whose sign-off fails does not stop the run, so that one run gives
+# every verdict and the hand-off views. The target fails at the end.
 signoff:
 	$(MAKE) views picture
-	signoff run signoff/age_slice.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) top-gds top-route-picture power-sources-check
-	signoff run signoff/age_top.toml -j $(SIGNOFF_JOBS)
-	scripts/run_checks.sh $(OWN_CHECKS); status=$$?; $(MAKE) handoff && exit $$status
+	status=0; \
+	signoff run signoff/age_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) top-gds top-route-picture power-sources-check || exit 1; \
+	signoff run signoff/age_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	scripts/run_checks.sh $(OWN_CHECKS) || status=1; \
+	$(MAKE) handoff || exit 1; \
+	exit $$status
 
 # ==== hand-off =====================================================================
 
