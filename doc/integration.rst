@@ -159,12 +159,12 @@ group's mean, in percent of the period.
 ==================== ======== ============== ============== ==========
 Port registers       Clock    SS (ps)        FF (ps)        Spread
 ==================== ======== ============== ============== ==========
-receive capture      ``clk``  526.0          313.3          0.54%
-link credit          ``clk``  527.6          314.4          0.53%
-drain data           ``clk``  530.4          315.4          2.34%
-drain ready          ``clk``  528.7          314.3          0.46%
-AHB-Lite inputs      ``hclk`` 114.7          68.6           0.13%
-AHB-Lite outputs     ``hclk`` 116.3          69.5           0.11%
+receive capture      ``clk``  554.2          336.7          0.97%
+link credit          ``clk``  552.2          335.8          1.15%
+drain data           ``clk``  558.5          340.5          3.16%
+drain ready          ``clk``  558.8          340.8          2.86%
+AHB-Lite inputs      ``hclk`` 130.4          80.2           0.06%
+AHB-Lite outputs     ``hclk`` 130.5          80.0           0.05%
 ==================== ======== ============== ============== ==========
 
 7 Power
@@ -451,12 +451,16 @@ top puts on the slice outputs against the budgeted 10 fF.
 11 Port budgets in the eight placements
 =======================================
 
-``make port-budgets`` ran on the routed top of release 1.0 (commit
-71a72fc), with the netlists and parasitics of both levels' sign-off runs of
-that release. It finds one miss in 288 groups and placements, by 0.9 ps,
+``make port-budgets`` ran on the routed top of release 1.1 (commit
+a663046), with the netlists and parasitics of both levels' sign-off runs of
+that release. It finds one miss in 288 groups and placements, by 16.2 ps,
 and fails::
 
-  MISS func setup u_slice_7 error_idle output: u_slice_7/err_duplicate[5] at 334.1 ps from the reference, limit >= 335.0 ps, margin -0.9 ps
+  MISS func setup u_slice_3 scan_out output: u_slice_3/scan_out[5] at 298.8 ps from the reference, limit >= 315.0 ps, margin -16.2 ps
+
+On release 1.0 (commit 71a72fc) it found one miss of 0.9 ps at
+u_slice_7/err_duplicate[5]. The margins tabulated below are those of
+release 1.0's run.
 
 The miss stands in the pending list. The top's repair times each slice by
 its Liberty view and not by its budgets, so the margins below move by tens
@@ -615,3 +619,41 @@ figure.
   with no violation beyond the rules that stock blocks break. Between 420
   and 1,260 windows were run, since the draws may repeat windows.
 * The protocol models pass only at reduced sizes.
+
+13 Release 1.1
+==============
+
+Release 1.1 is commit a663046. One run of ``make signoff`` from a clean
+clone of it, with an empty build folder, built both levels and ran the
+sign-off command's whole run on each in 137 minutes. The top's run failed,
+which stopped the target, and the project's own checks and the hand-off
+were then run on the same build with the commands of the target's recipe,
+in 7 minutes. The results are listed below (release 1.1 record).
+
+=============================== ============================================
+Item                            Result
+=============================== ============================================
+slice sign-off                  SIGNOFF PASS, 29 checks
+top sign-off                    SIGNOFF FAIL, 26 checks pass, slack (-82.5
+                                ps at drain 3's ready input), IR drop,
+                                clock slew and record fail
+project's own checks            10 pass, flat timing, port budgets, the bus
+                                plan and the IR drop at the top's cells fail
+hand-off                        28 files, 440.7 MB, every view checked
+=============================== ============================================
+
+The drops of the release 1.1 run are given below at TT, with every SRAM at
+its estimated 3 mW.
+
+=============================== =========== =========== ===========
+Place                           VDD         VSS         Limit
+=============================== =========== =========== ===========
+slice, its own run              0.21%       0.21%       1.0%
+top, own cells                  13.04%      2.46%       2.0%
+top, at the stacks (worst)      1.20%       1.39%       2.0%
+stacks and slice together       1.42%       1.60%       3.0%
+=============================== =========== =========== ===========
+
+The top draws 322.2 mW at TT, 261.9 mW of it in the eight slices. The items
+that stay open stand in the pending list with their figures.
+

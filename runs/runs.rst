@@ -46,6 +46,8 @@ drain_relays (3)         a663046 top   GDS, sign-off slack  -81.9    -105     +3
 drain_relays (4)         -       top   clock tree, stopped  -492.8   -        -         -                            -   -
 drain_relays (5)         -       top   global route, failed -448.8   -        -         -                            -   -
 drain_relays (6)         -       top   detailed route, stop -34.5    -78      +1.2      none beyond adjustment       8   7,653 um2, 74.0%
+release_1_1 (slice)      a663046 slice SIGNOFF PASS         +11.7    0        +10.0     none                         0   4,654 um2, 54.0%
+release_1_1 (top)        a663046 top   SIGNOFF FAIL         -82.5    -103     +3.6      none                         0   7,874 um2, 74.3%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked

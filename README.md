@@ -12,20 +12,22 @@ region configuration and reads status.
 
 ![Routed top, slices in the two outer columns, spine in the middle](doc/images/age_top_route.png)
 
-Release 1.0 is commit 71a72fc, built and judged by one `make signoff` from
-a clean clone ([release record](runs/release.rst)). Later commits bring the
-documents and the pending list to that run's figures and change nothing
-that the build reads. **The design is not signed off.** The
-slice passes its whole sign-off (SIGNOFF PASS). The top's whole sign-off
-ends SIGNOFF OPEN: 29 checks pass, and one setup miss at the outputs of
-drain station 3 stays open in the pending list. Of the project's own
-checks, flat timing (the same paths), the bus plan and one slice port
-budget miss. The picture shows the routed top of the release.
+Release 1.1 is commit a663046, built and judged by one `make signoff` from
+a clean clone ([release record](runs/release_1_1.rst)). Later commits bring
+the documents, the run records and the pending list to that run's figures
+and change nothing that the build reads. **The design is not signed off.**
+The slice passes its whole sign-off (SIGNOFF PASS). The top's whole
+sign-off ends SIGNOFF FAIL: drain 3's ready input misses setup at its
+station's clock gate, the relays' channel misses the IR drop limit, and
+the relays' gated clocks miss the slew limit, as the open items below
+give. The picture shows the routed top of release 1.1. Release 1.0 is
+commit 71a72fc ([release record](runs/release.rst)) and stays buildable
+as it is.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the release run on commit 71a72fc, unless another run is named. Timing
+of the release 1.1 run on commit a663046, unless another run is named. Timing
 figures are the sign-off command's, on extracted parasitics. The runs are
 recorded in [the run table](runs/runs.rst).
 
@@ -37,72 +39,70 @@ recorded in [the run table](runs/runs.rst).
 | Slice setup at SS, 943 ps, both modes | slack at least 0 | +11.7 ps | slice sign-off |
 | Slice hold at SS, TT and FF, both modes | slack at least 0 | +10.0 ps | slice sign-off |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice sign-off |
-| Top setup at SS, 943 ps, both modes | slack at least 0 | -70.8 ps on drain 3's outputs (open) | top sign-off |
-| Top hold at SS, TT and FF, both modes | slack at least 0 | +7.6 ps | top sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, slack open | top sign-off |
-| Flat timing across both levels | slack at least 0 | setup -97.5 ps at SS (open), hold +7.6 ps at FF, shift met | `make flat-timing` |
+| Top setup at SS, 943 ps, both modes | slack at least 0 | -82.5 ps at drain 3's ready input (open); drain outputs +105.6 ps on the same layout (drain relay run record, run 3) | top sign-off |
+| Top hold at SS, TT and FF, both modes | slack at least 0 | +3.6 ps | top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, IR drop, clock slew, record | top sign-off |
+| Flat timing across both levels | slack at least 0 | setup -80.5 ps at SS (open), hold +3.5 ps at FF, shift met | `make flat-timing` |
 | Slice cells | estimate 24,000, ceiling 48,000 | 22,207 synthesized | slice sign-off |
-| Top own cells | planned 21,656 (first synthesis), ceiling 32,000 | 20,722 synthesized | top sign-off |
+| Top own cells | planned 21,656 (first synthesis), ceiling 32,000 | 23,251 synthesized | top sign-off |
 | Slice utilization | 54% at the start | 53.98% | `make floorplan-check-slice` |
 | Slice outline | at most 19,500 um2 | 138.24 x 129.6 um, 17,916 um2 | slice sign-off goals |
 | Top outline | at most 221,500 um2 | 347.328 x 596.160 um, 207,063 um2 | top sign-off goals |
 | Plain channels | at most 10 um | 8.64 um | top floorplan |
 | SLVT share | at most 25% per level | 0% in both levels | `make slvt-check` |
 | Static IR drop, slice | at most 1.0% | 0.21% | slice sign-off |
-| Static IR drop, top | at most 2.0% | 1.65% VDD, 1.73% VSS | top sign-off; `make ir-cells`, `make ir-levels` |
+| Static IR drop, top | at most 2.0% | 13.04% VDD, 2.46% VSS at the top's own cells (open); 1.20% VDD, 1.39% VSS at the slices' stacks | top sign-off; `make ir-cells`, `make ir-levels` |
 | Static IR drop, both levels | at most 3% | 1.42% VDD, 1.60% VSS at the stacks | `make ir-levels` |
-| Power | none | 318.6 mW at TT (each slice 32.7 mW) | top sign-off |
+| Power | none | 322.2 mW at TT (each slice 32.7 mW) | top sign-off |
 | Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | top sign-off |
 | Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs |
 | Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top` |
-| Slice port budgets in all eight placements | no miss | 1 of 288 misses by 0.9 ps (open) | `make port-budgets` |
-| Bus plan | routed top matches it | 3 of 15 buses (open) | `make bus-plan-check` |
+| Slice port budgets in all eight placements | no miss | 1 of 288 misses by 16.2 ps (open) | `make port-budgets` |
+| Bus plan | routed top matches it | 8 of 15 buses (open) | `make bus-plan-check` |
 
 ## Open items
 
-- Setup of drain 3's outputs at the top: 70.8 ps short at SS on 7 output
-  endpoints of drain station 3, and 97.5 ps in flat timing. The placer puts
-  105 of the station's registers above the south band, toward slice 3.
-  Band regions for the drain stations, three sign-off ECO rounds and a
-  clock skew of the station bounded by the port skew window were tried.
-- The bus plan check passes 3 of 15 buses. A stage that routed the drain
-  buses of rows 1 to 3 ahead of the other nets passed 14 of 15 on one
-  layout of this outline. It was taken out of the flow because its band
-  regions took the ECO's hold buffers against the placement rule, its held
-  repeater chains left drain 3 up to 91 ps short, and its trace mistook
-  the polarity of one bit ([run record](runs/top_bus_plan.rst)).
-- One slice port budget misses by 0.9 ps. The top's repair times the
-  slices by their Liberty views, not by their budgets, so the margins move
-  from layout to layout.
+- Drain 3's ready input misses setup by 82.5 ps at SS at its station's
+  skid clock gate, and flat timing reads 80.5 ps on the same path. The
+  placer pulls station 3 up the spine toward its relay, so its gated clock
+  tree spans the spine and the gate takes its clock 237 ps ahead of the
+  port registers. Three ways of holding the station in the band each broke
+  another part of the layout ([run record](runs/top_drain_relays.rst),
+  runs 4 to 6).
+- The relays' channel between rows 2 and 3 has no M8 strap of VDD over its
+  rows, so relay 7's cells see a VDD drop of 13.04%, and the drain repeaters
+  in the channel between rows 0 and 1 see 2.46% on VSS. Both exceed the
+  top's 2.0% share. Release 1.0 had no cells in the relays' channel.
+- The clock pins of both relays' registers see a slew of 117.5 ps at TT
+  against 60 ps, because the leaf buffers of the relays' gated clocks stand
+  in the spine, 50 to 90 um away; the relays' regions are closed to cells
+  outside their groups.
+- The top's record check fails on three figures moved by the drain path
+  change (cell area 7,874 um2, 23,251 synthesized cells, 57,936 timed
+  endpoints).
+- The bus plan check passes 8 of 15 buses. The drain route stage that
+  passed 14 of 15 on an earlier flow is not restored, and the relays'
+  nets are not traced through to the band.
+- One slice port budget misses by 16.2 ps (u_slice_3/scan_out[5]). The
+  top's repair times the slices by their Liberty views, not by their
+  budgets, and the budget views are not written.
 - DRC ran on sampled windows only: 420 of the top's 2,100 windows of 10 um
-  in the release run and 420 in each of two more draws with other seeds,
-  all with no violation beyond the rules that stock blocks break. The union
-  of the draws was not worked out, so between 420 and 1,260 windows were
-  run ([release record](runs/release.rst)).
+  in the release 1.1 run, with no violation beyond the rules that stock
+  blocks break.
+- `make signoff` on commit a663046 stopped after the top's failing
+  sign-off, and the project's own checks and the hand-off were run by hand
+  on the same build with the commands of its recipe. Later commits let the
+  target go on past a failing level.
 - Two of the top's mutants survive, because the ports cannot show them.
-  The slice now asserts the invariants that they break (see the RTL freeze
+  The slice asserts the invariants that they break (see the RTL freeze
   below).
 - The protocol models pass only at reduced sizes, which the protocol model
   document lists.
 - All power and IR figures count the SRAMs at their estimated 3 mW.
-
-- Release 1.1 is not reached. The RTL has registered drain ports and
-  relays on drains 3 and 7 (specification, drain path), and its benches,
-  mutants, coverage and latency checks pass; the first top layout with the
-  relays in the channel between rows 1 and 2 misses setup at the relay
-  hops (-65.0 ps after the routed ECO, -152.8 ps after the second sign-off
-  ECO round) and the third round leaves 13 shorts in the relay region, so
-  `make top` stops before GDS ([run record](runs/top_drain_relays.rst)).
-  The sign-off figures above and in `signoff/pending` are still those of
-  release 1.0's layout. The bus plan with relays as stations, the top's
-  repair against the slice budgets and the release run are not done.
 - No bench run removes the relays from the idle test and fails: the
   slice's registered idle covers the same cycles.
 - No run times a LOAD against the last chunk end (design review, drain
   path change).
-- The bench's stall backlog figure moved from 84.4 to 86.2 with the drain
-  path change, 2.1% against the record's tolerance of 2%; the run record
-  of sign-off is not yet refreshed.
 
 The sign-off misses stand in `signoff/pending` with their figures.
 
@@ -119,8 +119,8 @@ from a report, a review finding or a failing test, and is recorded in
 | 26394eb | assertions that a broadcast valid clears the slice's idle at the next edge and that an edge in reset empties the drain read pipeline | two mutants of the top survive that the ports cannot show, so the invariants that they break are stated and checked in every bench run |
 | f1c45c1 | drain station drives every drain port from a register (two-entry skid buffer), and relays (two-entry skid buffers with a registered ready) stand on drains 3 and 7 | release 1.0's top sign-off: -70.8 ps at SS on drain 3's outputs through the station's output select, and drain 3's one-cycle hop from slice 3 to the band 34 to 91 ps short |
 
-The last two add no logic, and the release uses the RTL of commit
-26394eb. The sign-off command's mutant check
+Commits 21041f8 and 26394eb add no logic. Release 1.0 uses the RTL of
+commit 26394eb and release 1.1 that of commit f1c45c1. The sign-off command's mutant check
 simulates a netlist without the assertions, so its counts are unchanged.
 Each assertion was seen to fire on its mutant, applied by hand to a scratch
 copy of the RTL, in the simulator.
@@ -168,9 +168,9 @@ Debian for the protocol models.
 |---|---|
 | [Specification](doc/plan.rst) | the design, with floorplan, clocking and derivations |
 | [Interface specification](doc/interface.rst) | ports, registers and the rules at them |
-| [Integration notes](doc/integration.rst) | link-layer rules, reset sequencing, insertion delays, supply and IR drop, hand-off views, pin order, slice port budgets, release 1.0 |
+| [Integration notes](doc/integration.rst) | link-layer rules, reset sequencing, insertion delays, supply and IR drop, hand-off views, pin order, slice port budgets, release 1.0 and 1.1 |
 | [Bus plan](doc/bus_plan.rst) | spine and drain buses with widths, stations, layers and slices crossed |
 | [Design review](doc/design_review.rst) | review findings and the runs that cover them |
 | [Protocol models](doc/protocol_model.rst) | the protocol models, their sizes and what they found |
-| [Runs](runs/runs.rst) | the table of runs and a record of each run that decided something, release 1.0 among them |
+| [Runs](runs/runs.rst) | the table of runs and a record of each run that decided something, releases 1.0 and 1.1 among them |
 | [Tool layer](tools/README.rst) | tool versions and the tool of each step |
