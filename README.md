@@ -14,8 +14,9 @@ region configuration and reads status.
 
 Release 1.1 is commit a663046, built and judged by one `make signoff` from
 a clean clone ([release record](runs/release_1_1.rst)). Later commits bring
-the documents, the run records and the pending list to that run's figures
-and change nothing that the build reads. **The design is not signed off.**
+the documents, the run records and the pending list to that run's figures,
+and let `make signoff` go on past a failing level; they change nothing else
+that the build reads. **The design is not signed off.**
 The slice passes its whole sign-off (SIGNOFF PASS). The top's whole
 sign-off ends SIGNOFF FAIL: drain 3's ready input misses setup at its
 station's clock gate, the relays' channel misses the IR drop limit, and
