@@ -3,6 +3,12 @@
 // ----------------------------------------------------------------------
 module age_drain_relay
   import age_pkg::*;
+#(
+  // 1 where out_ready comes from a port: the head register is then held
+  // by a select on the free clock instead of a clock gate, so that the
+  // port's ready reaches only register data inputs.
+  parameter bit READY_FROM_PORT = 1'b0
+)
 (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -85,9 +91,10 @@ module age_drain_relay
   assign in_entry = {in_chunk_end, in_src, in_line, in_data};
 
   // While ready_q is high the skid is empty, so it takes the input in
-  // every cycle that the head is held, valid or not. in_valid then
-  // reaches no clock gate enable.
-  assign skid_load = ready_q & ~head_free;
+  // every cycle, valid or not; skid_valid_q says whether it holds a line.
+  // Only the registered ready_q reaches its clock gate enable, and neither
+  // in_valid nor out_ready does.
+  assign skid_load = ready_q;
 
   age_clock_gate u_skid_gate (
     .clk         (clk),
@@ -100,15 +107,23 @@ module age_drain_relay
     skid_q <= in_entry;
   end
 
-  age_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_free),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  if (READY_FROM_PORT) begin : g_head_held
+    always_ff @(posedge clk) begin
+      if (head_free) begin
+        head_q <= skid_valid_q ? skid_q : in_entry;
+      end
+    end
+  end else begin : g_head_gated
+    age_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_free),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
 
-  always_ff @(posedge head_clk) begin
-    head_q <= skid_valid_q ? skid_q : in_entry;
+    always_ff @(posedge head_clk) begin
+      head_q <= skid_valid_q ? skid_q : in_entry;
+    end
   end
 
   assign out_valid = head_valid_q;

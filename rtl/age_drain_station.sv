@@ -37,9 +37,11 @@ module age_drain_station
   logic drain_chunk_end;
 
   // Every drain output comes straight from the relay's head register.
-  // drain_ready reaches only the enables of its two clock gates and the
-  // chunk report.
-  age_drain_relay u_entries (
+  // drain_ready reaches the head register's hold select, the handshake
+  // registers and the chunk report, and no clock gate enable.
+  age_drain_relay #(
+    .READY_FROM_PORT (1'b1)
+  ) u_entries (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
