@@ -241,12 +241,13 @@ $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_3_detail_place.odb
 
 $(TOP)/4_1_clock_tree.odb: $(call routed_inputs,$(TOP)/3_3_detail_place.odb $(TOP_SDC) \
                              flow/age_top/clock_tree.tcl flow/age_top/checks.tcl \
-                             flow/lib/checks.tcl flow/lib/reports.tcl)
+                             flow/age_top/relay_groups.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
 	$(call top_stage,clock_tree,4_1_clock_tree)
 
 $(TOP)/5_1_global_route.odb: $(call routed_inputs,$(TOP)/4_1_clock_tree.odb $(TOP_SDC) \
                                flow/age_top/global_route.tcl flow/age_top/bus_keepouts.tcl \
-                               flow/age_top/checks.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+                               flow/age_top/relay_groups.tcl flow/age_top/checks.tcl \
+                               flow/lib/checks.tcl flow/lib/reports.tcl)
 	$(call top_stage,global_route,5_1_global_route)
 
 $(TOP)/5_2_detail_route.odb: $(call routed_inputs,$(TOP)/5_1_global_route.odb flow/age_top/detail_route.tcl)
@@ -262,7 +263,7 @@ $(TOP)/6_1_fill.odb $(TOP)/6_route.spef: \
 # The ECO runs on every build, with nothing to mend or not.
 $(TOP)/7_1_eco.odb: \
     $(call routed_inputs,$(TOP)/6_1_fill.odb $(TOP)/6_route.spef $(TOP_SDC) flow/age_top/eco.tcl \
-      flow/age_top/bus_keepouts.tcl flow/age_top/checks.tcl flow/lib/scan.tcl)
+      flow/age_top/bus_keepouts.tcl flow/age_top/relay_groups.tcl flow/age_top/checks.tcl flow/lib/scan.tcl)
 	$(call top_stage,eco,7_1_eco)
 
 # Sign-off extracts each ECO's layout, which that ECO wrote as the final
@@ -277,7 +278,8 @@ $(TOP)/signoff_eco$(1)/parasitics/SS.spef: $(TOP)/$(2).odb
 	test -s $$@
 
 $(TOP)/$(3).odb: $(call routed_inputs,$(TOP)/$(2).odb $(TOP_SDC) flow/age_top/signoff_eco.tcl \
-                   flow/age_top/bus_keepouts.tcl flow/age_top/checks.tcl flow/lib/eco.tcl) \
+                   flow/age_top/bus_keepouts.tcl flow/age_top/relay_groups.tcl flow/age_top/checks.tcl \
+                   flow/lib/eco.tcl) \
                  $(TOP)/signoff_eco$(1)/parasitics/SS.spef
 	$$(call top_stage,signoff_eco,$(3),ECO_ROUND=$(1) SIGNOFF_SPEF=$(TOP)/signoff_eco$(1)/parasitics/SS.spef)
 endef

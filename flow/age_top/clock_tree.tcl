@@ -8,6 +8,7 @@ source flow/lib/reports.tcl
 source flow/age_top/checks.tcl
 source flow/age_top/setup.tcl
 source flow/age_top/corners.tcl
+source flow/age_top/relay_groups.tcl
 
 open_top_stage 3_3_detail_place $timing_corners
 read_constraints
@@ -58,6 +59,7 @@ clock_tree_synthesis \
   -max_skew                     $clock_max_skew \
   -sink_clustering_size         $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_span
+join_relay_groups
 
 # ======================================================================
 # Spine trunk
@@ -224,6 +226,7 @@ repair_timing -setup -setup_margin $clock_setup_margin
 # budget has no minimum delay and the 5% derate acts on the whole tree
 # behind the mean arrival.
 repair_hold $hold_margin $hold_buffer_percent
+join_relay_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose

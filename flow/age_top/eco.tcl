@@ -9,6 +9,7 @@ source flow/lib/scan.tcl
 source flow/age_top/checks.tcl
 source flow/age_top/setup.tcl
 source flow/age_top/corners.tcl
+source flow/age_top/relay_groups.tcl
 
 open_top_stage 6_1_fill $timing_corners
 set ::clock_tree_built 1
@@ -69,6 +70,7 @@ puts "port buffers added: $port_buffers"
 repair_design
 repair_timing -setup -setup_margin 0
 repair_hold 0 $route_hold_buffer_percent
+join_relay_groups
 detailed_placement
 filler_placement [concat $decap_cells $fill_cells]
 global_connect

@@ -8,6 +8,7 @@ source flow/lib/reports.tcl
 source flow/age_top/checks.tcl
 source flow/age_top/setup.tcl
 source flow/age_top/corners.tcl
+source flow/age_top/relay_groups.tcl
 
 open_top_stage 4_1_clock_tree $timing_corners
 set ::clock_tree_built 1
@@ -47,6 +48,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 # On the routes hold is mended without margin and with few cells, because
 # every cell added now crowds the south band.
 repair_hold $route_hold_margin $route_hold_buffer_percent
+join_relay_groups
 detailed_placement
 
 # Decap cells take the empty rows ahead of detailed routing, so that the

@@ -9,6 +9,7 @@ source flow/lib/eco.tcl
 source flow/age_top/checks.tcl
 source flow/age_top/setup.tcl
 source flow/age_top/corners.tcl
+source flow/age_top/relay_groups.tcl
 
 # The first round balances the band clock and skews late drain stations,
 # the later ones repair what still misses on the parasitics of the last.
@@ -275,6 +276,7 @@ if {$round == 1} {
 # A hold buffer that lands on a long wire can break the slew limit.
 repair_design
 global_connect
+join_relay_groups
 detailed_placement
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
