@@ -25,44 +25,220 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # between the M8 straps, because no via stack from M5 to M8 is made where
 # an M8 strap covers or nearly touches an M6 strap: with M6 on its own
 # pitch the band's VDD got no stack to M8 at all and dropped by half.
-define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $cell_strap_width \
-  -pitch $cell_strap_pitch -offset $cell_strap_offset
-add_pdn_stripe -grid core -layer M6 -width $cross_strap_width \
-  -pitch $cross_strap_pitch -offset $cross_strap_offset \
-  -spacing [expr {$cross_strap_pitch / 2 - $cross_strap_width}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width \
-  -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $m9_width \
-  -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
+proc define_grids {channel_straps} {
+  global rail_width cell_strap_width cell_strap_pitch cell_strap_offset
+  global cross_strap_width cross_strap_pitch cross_strap_offset
+  global m8_width m8_pitch m8_offset m9_width m9_pitch m9_offset
+  global slice_m8_width slice_m8_pitch slice_m8_offset slice_m8_sets slice_master
+  define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+  add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+  add_pdn_stripe -grid core -layer M5 -width $cell_strap_width \
+    -pitch $cell_strap_pitch -offset $cell_strap_offset
+  add_pdn_stripe -grid core -layer M6 -width $cross_strap_width \
+    -pitch $cross_strap_pitch -offset $cross_strap_offset \
+    -spacing [expr {$cross_strap_pitch / 2 - $cross_strap_width}]
+  add_pdn_stripe -grid core -layer M8 -width $m8_width \
+    -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
+  foreach {net offset width} $channel_straps {
+    add_pdn_stripe -grid core -layer M8 -width $width -nets $net \
+      -pitch $m8_pitch -offset $offset -number_of_straps 1 -extend_to_boundary
+  }
+  add_pdn_stripe -grid core -layer M9 -width $m9_width \
+    -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 
-# The generated via arrays above M5 break the kit's V6 and V8 spacing, so
-# those connections get an explicit cut pitch. A stack from M5 to M8 keeps
-# to seven rows of cuts, since its M6 pad may be at most 0.64 um tall and
-# its V6 and V7 arrays must match for M7 to enclose the end cuts.
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+  # The generated via arrays above M5 break the kit's V6 and V8 spacing, so
+  # those connections get an explicit cut pitch. A stack from M5 to M8 keeps
+  # to seven rows of cuts, since its M6 pad may be at most 0.64 um tall and
+  # its V6 and V7 arrays must match for M7 to enclose the end cuts.
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# ---- slices -------------------------------------------------------------------
+  # ---- slices -------------------------------------------------------------------
 
-# Each slice's M5 supply pins reach the M8 mesh through via stacks. The
-# slice grid lays M8 straps of its own over the slices, so that every
-# 0.12 um slice strap meets a stack of its rail every 3.2 um instead of
-# every 12.5 um. They are 0.96 um wide, because M8 wires of 1 um or more
-# need 1 um of space at this length. The grid has no halo, since a halo
-# also cuts the core's M8 straps in the row channels.
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo 0
-add_pdn_stripe -grid slices -layer M8 -width $slice_m8_width -pitch $slice_m8_pitch \
-  -offset $slice_m8_offset -number_of_straps $slice_m8_sets
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
-add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
+  # Each slice's M5 supply pins reach the M8 mesh through via stacks. The
+  # slice grid lays M8 straps of its own over the slices, so that every
+  # 0.12 um slice strap meets a stack of its rail every 3.2 um instead of
+  # every 12.5 um. They are 0.96 um wide, because M8 wires of 1 um or more
+  # need 1 um of space at this length. The grid has no halo, since a halo
+  # also cuts the core's M8 straps in the row channels.
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo 0
+  add_pdn_stripe -grid slices -layer M8 -width $slice_m8_width -pitch $slice_m8_pitch \
+    -offset $slice_m8_offset -number_of_straps $slice_m8_sets
+  add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
+  add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
+}
 
+define_grids {}
 pdngen
+
+# ---- row channels -------------------------------------------------------------
+
+# A row channel between two slices is 6.5 um high, so the core's M8
+# pattern of one rail every 6.25 um puts at most one rail's strap over it,
+# and the other rail reaches the channel's cells only along M6 and the
+# rails from the spine. With drain relays and repeaters there, that rail
+# dropped 13% (VDD, channel between rows 2 and 3) and 2.5% (VSS, channel
+# between rows 0 and 1). Each channel that lacks a full M8 strap of a rail
+# gets one of its own, 0.96 um wide or as wide as fits, at least 1 um from every other M8
+# strap and 0.4 um from every M6 strap (pdngen makes no via stack from M5
+# to M8 where an M8 strap covers an M6 strap), where the channel's M5
+# straps of that rail meet it with via stacks; the lowest such place is
+# taken (pdngen left out a VDD strap set higher in the channel between
+# rows 2 and 3, between the M6 strap and the M8 VSS strap, without a
+# message). The grid is then built again with those straps.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die_x1 [[$block getDieArea] xMax]
+
+proc grid_shapes {layer min_length} {
+  set shapes {}
+  foreach name {VDD VSS} {
+    foreach swire [[$::block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+        if {[$box xMax] - [$box xMin] < $min_length * $::dbu} continue
+        lappend shapes [list $name [expr {double([$box yMin]) / $::dbu}] [expr {double([$box yMax]) / $::dbu}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set m8_shapes [grid_shapes M8 5.0]
+set m6_shapes [grid_shapes M6 50.0]
+set channels {}
+foreach lower [$block getInsts] {
+  if {[[$lower getMaster] getName] ne $slice_master} continue
+  set below [$lower getBBox]
+  set next ""
+  foreach upper [$block getInsts] {
+    if {[[$upper getMaster] getName] ne $slice_master} continue
+    set above [$upper getBBox]
+    if {[$above xMin] != [$below xMin] || [$above yMin] <= [$below yMax]} continue
+    if {$next eq "" || [$above yMin] < $next} {
+      set next [$above yMin]
+    }
+  }
+  if {$next eq ""} continue
+  lappend channels [list [expr {double([$below yMax]) / $dbu + $macro_halo}] \
+    [expr {double($next) / $dbu - $macro_halo}]]
+}
+set channels [lsort -unique -real -index 0 $channels]
+
+# The offsets of the core grid's straps count from the lowest core VDD
+# strap, which runs from edge to edge.
+set reference ""
+foreach shape [grid_shapes M8 [expr {0.9 * $die_x1 / $dbu}]] {
+  lassign $shape name y0 y1
+  if {$name eq "VDD" && ($reference eq "" || $y0 - $m8_offset < $reference)} {
+    set reference [expr {$y0 - $m8_offset}]
+  }
+}
+# The channel's M5 straps end 0.27 um inside it, and a strap that
+# overlaps them by 0.5 um or more gets their via stacks.
+set strap_inset 0.27
+# widest first; below 0.96 um the strap only joins the stacks to M9
+set channel_strap_widths {0.96 0.8 0.64 0.48}
+set channel_straps {}
+set placed {}
+foreach channel $channels {
+  lassign $channel c0 c1
+  foreach net {VDD VSS} {
+    set covered 0
+    foreach shape $m8_shapes {
+      lassign $shape name y0 y1
+      set overlap [expr {min($y1, $c1 - $strap_inset) - max($y0, $c0 + $strap_inset)}]
+      if {$name eq $net && $overlap >= 0.5} {
+        set covered 1
+      }
+    }
+    if {$covered} continue
+    set best ""
+    foreach width $channel_strap_widths {
+      for {set y [expr {$c0 + 0.3}]} {$y + $width <= $c1 - 0.3 + 1e-6} {set y [expr {$y + 0.01}]} {
+        set top [expr {$y + $width}]
+        set gap 1e9
+        foreach shape $m8_shapes {
+          lassign $shape name y0 y1
+          set gap [expr {min($gap, max($y0 - $top, $y - $y1))}]
+        }
+        set m6_gap 1e9
+        foreach shape $m6_shapes {
+          lassign $shape name y0 y1
+          set m6_gap [expr {min($m6_gap, max($y0 - $top, $y - $y1))}]
+        }
+        if {$gap >= 1.0 && $m6_gap >= 0.4 && $best eq ""} {
+          set best $y
+        }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} {
+      error "channel [format %.3f-%.3f $c0 $c1]: no place for an M8 strap of $net"
+    }
+    set best [expr {round($best * 1000.0) / 1000.0}]
+    # pdngen centres a strap on the place where a strap of the pattern's
+    # width would stand, so a narrower one moves up by half the difference.
+    lappend channel_straps $net [expr {$best - $reference - ($m8_width - $width) / 2.0}] $width
+    lappend placed [list $net $best]
+    lappend m8_shapes [list $net $best [expr {$best + $width}]]
+    puts [format "channel %.3f-%.3f: M8 strap of %s at %.3f-%.3f um" $c0 $c1 $net $best \
+      [expr {$best + $width}]]
+  }
+}
+
+# pdngen may set a single strap off its offset, so each strap's place is
+# read back and its offset corrected, for at most three builds.
+proc rebuild_grid {channel_straps} {
+  pdngen -ripup
+  pdngen -reset
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_grids $channel_straps
+  pdngen
+}
+
+if {[llength $channel_straps]} {
+  set settled 0
+  for {set build 1} {$build <= 3 && !$settled} {incr build} {
+    rebuild_grid $channel_straps
+    set shapes [grid_shapes M8 5.0]
+    set settled 1
+    set corrected {}
+    foreach entry $placed {net offset width} $channel_straps {
+      set y [lindex $entry 1]
+      set actual ""
+      foreach shape $shapes {
+        lassign $shape name y0 y1
+        if {$name eq $net && abs(($y1 - $y0) - $width) < 0.003 && abs($y0 - $y) < 2.0 &&
+            ($actual eq "" || abs($y0 - $y) < abs($actual - $y))} {
+          set actual $y0
+        }
+      }
+      if {$actual eq ""} {
+        foreach shape $shapes {
+          if {abs([lindex $shape 1] - $y) < 4.0} {
+            puts "M8 near $y: $shape"
+          }
+        }
+        error "the M8 strap of $net near $y um is missing from the grid"
+      }
+      set error_um [expr {$actual - $y}]
+      if {abs($error_um) > 0.003} {
+        puts [format "build %d: M8 strap of %s at %.3f um, wanted %.3f um" $build $net $actual $y]
+        set settled 0
+      }
+      lappend corrected $net [expr {$offset - $error_um}] $width
+    }
+    set channel_straps $corrected
+  }
+  if {!$settled} {
+    error "the channels' M8 straps did not settle at their places in three builds"
+  }
+}
 
 check_supplies {VDD VSS}
 save_stage 2_2_power_grid
