@@ -232,7 +232,7 @@ $(TOP)/3_2_scan_chains.odb: $(call top_inputs,$(TOP)/3_1_global_place.odb \
 
 $(TOP)/3_3_detail_place.odb: $(call top_inputs,$(TOP)/3_2_scan_chains.odb $(TOP_SDC) \
                                flow/age_top/detail_place.tcl flow/age_top/checks.tcl \
-                               flow/lib/checks.tcl flow/lib/reports.tcl)
+                               flow/age_top/relay_groups.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
 	$(call top_stage,detail_place,3_3_detail_place)
 
 $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_3_detail_place.odb

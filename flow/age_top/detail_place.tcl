@@ -7,6 +7,7 @@ source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/age_top/checks.tcl
 source flow/age_top/setup.tcl
+source flow/age_top/relay_groups.tcl
 
 open_stage 3_2_scan_chains
 read_constraints
@@ -19,6 +20,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+join_relay_groups
 
 # ---- legal placement ----------------------------------------------------
 
@@ -29,6 +31,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+join_relay_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose

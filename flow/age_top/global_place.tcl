@@ -143,6 +143,47 @@ dict for {relay_slice members} $relay_groups {
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 
+# ---- relayed drain stations ---------------------------------------------------
+
+# A station behind a relay has registers at both ends of the long hop
+# from the relay, so the placer drew up to a third of its cells up the
+# spine toward the relay, and drain_ready then missed at them by up to
+# 530 ps. Such a station is held to a box in the band above its own pins,
+# below the spine station.
+dict for {relay_slice members} $relay_groups {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_drain_$relay_slice.*" [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  set members [relay_logic $members]
+  set pin_x0 [[$block getDieArea] xMax]
+  set pin_x1 0
+  foreach term [$block getBTerms] {
+    if {![string match "drain${relay_slice}_*" [$term getName]]} continue
+    set box [$term getBBox]
+    set pin_x0 [expr {min($pin_x0, [$box xMin])}]
+    set pin_x1 [expr {max($pin_x1, [$box xMax])}]
+  }
+  set half [expr {round($drain_station_width * $dbu / 2)}]
+  set centre [expr {($pin_x0 + $pin_x1) / 2}]
+  set x0 [expr {$centre - $half}]
+  set x1 [expr {$centre + $half}]
+  set y0 [[$block getCoreArea] yMin]
+  set y1 [expr {$y0 + round($drain_station_height * $dbu)}]
+  set region [odb::dbRegion_create $block drain_station_$relay_slice]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region drain_station_$relay_slice]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "drain station %d: %d cells in %.3f %.3f %.3f %.3f" $relay_slice [llength $members] \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
 # ---- placement ------------------------------------------------------------
 
 # The placer's route estimate sees the drain corridors. It leaves the

@@ -1,58 +1,114 @@
 # ----------------------------------------------------------------------
-# relay_groups.tcl   Cells added after placement that serve a relay alone
+# relay_groups.tcl   Buffers added after placement that serve one relay
 # ----------------------------------------------------------------------
 
-# A drain relay's region is closed to cells outside its group, so a clock
-# or repair buffer that the tree builder or repair adds for the relay
-# alone is legalized outside the region, in the spine, 50 to 100 um from
-# the registers that it drives. Every cell outside a group whose loads all
-# belong to one relay group joins that group, until none is left, so that
-# detailed placement keeps it beside its loads.
-proc join_relay_groups {} {
-  set block [ord::get_db_block]
-  set groups {}
-  foreach group [$block getGroups] {
-    if {[string match drain_relay_* [$group getName]]} {
-      lappend groups $group
-    }
+# The regions of the drain relays and of the stations behind them are
+# closed to cells outside their groups, so a buffer that the tree builder
+# or repair adds inside one is legalized outside the region, in the spine
+# or in another row, and its wires run there and back. Two kinds join the
+# group before each legalization: clock buffers whose loads all belong to
+# the group, and chains of buffers and inverters that start and end at the
+# group's own cells. Chains between a relay and its slice or station stay
+# out, so that their long wires keep their repeaters.
+proc relay_group_of {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [string match drain_* [$group getName]]} {
+    return $group
   }
-  if {![llength $groups]} {
+  return ""
+}
+
+proc repeater {inst} {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
     return 0
   }
+  regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc join_relay_groups {} {
+  set block [ord::get_db_block]
   set joined 0
+
+  # clock buffers, from the leaves up
   set changed 1
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-      if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+      if {![repeater $inst]} continue
+      set net [output_net $inst]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
       set owner ""
-      set loads 0
-      set enclosed 1
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-          if {![$load isInputSignal]} continue
-          set group [[$load getInst] getGroup]
-          if {$group eq "NULL" || ![string match drain_relay_* [$group getName]] ||
-              ($owner ne "" && [$group getName] ne [$owner getName])} {
-            set enclosed 0
-            break
-          }
-          set owner $group
-          incr loads
+      set inside 1
+      foreach load [net_loads $net] {
+        set group [relay_group_of $load]
+        if {$group eq "" || ($owner ne "" && $group ne $owner)} {
+          set inside 0
+          break
         }
-        if {[llength [$net getBTerms]]} {
-          set enclosed 0
-        }
-        if {!$enclosed} break
+        set owner $group
       }
-      if {$enclosed && $loads > 0} {
+      if {$inside && $owner ne ""} {
         $owner addInst $inst
         incr joined
         set changed 1
+      }
+    }
+  }
+
+  # data repeater chains inside a relay
+  foreach group [$block getGroups] {
+    if {![string match drain_* [$group getName]]} continue
+    foreach member [$group getInsts] {
+      set net [output_net $member]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set chain {}
+      set inside 1
+      set nets [list $net]
+      while {[llength $nets] && $inside} {
+        set nets [lassign $nets net]
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+          break
+        }
+        foreach load [net_loads $net] {
+          if {[relay_group_of $load] eq $group} continue
+          if {![repeater $load] || [llength $chain] > 64} {
+            set inside 0
+            break
+          }
+          if {$load ni $chain} {
+            lappend chain $load
+            set next [output_net $load]
+            if {$next ne "NULL"} {
+              lappend nets $next
+            }
+          }
+        }
+      }
+      if {$inside} {
+        foreach inst $chain {
+          $group addInst $inst
+          incr joined
+        }
       }
     }
   }
