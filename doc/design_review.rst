@@ -413,3 +413,66 @@ the layout runs. The
 reviewer noted as unstated the input delay of ``drain<k>_ready``, now given
 in the interface specification, and the reset value of each ready register,
 now given in the specification.
+
+7 Review of the drain ready change
+==================================
+
+Release 1.1's top sign-off missed setup at the clock gates of drain
+station 3, which took ``drain<k>_ready`` on their enables. The change takes
+the pin off every clock gate enable of the stations (specification, section
+2.6). It was written into the specification and the RTL first and then
+reviewed by one reviewer who had no part in it, with the requirements, the
+specification and the RTL. The reviewer worked each case cycle by cycle and
+ran a scratch simulation of a relay, a station and a stalling sink over
+about 11,700 lines with random stalls and resets, with no line lost,
+repeated or reordered. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The first version enabled every skid register by ``ready`` alone, so
+       at full rate the relays' skid registers clocked in every cycle
+       although their enable took no port and gained no timing.
+     - medium
+     - The relays keep their enable of ``ready`` and a held output
+       register. Only the stations, behind the pin, take ``ready`` and a
+       valid output register.
+     - top bench, sign-off power
+   * - R2
+     - The stations' skid registers clocked in every cycle while ``ready``
+       was high, also with an empty output register.
+     - low
+     - Enabled by ``ready`` and a valid output register, both registers.
+     - top bench
+   * - R3
+     - The specification's new rule said that no clock gate enable depends
+       on the sink's ready, which the relays' output registers break.
+     - low
+     - The rule now names the drain pin alone and states the relays' gate.
+     - none (text)
+   * - R4
+     - The rule's reason gave a run figure and said that the budget cannot
+       pay a gate's early clock, although drains 5 and 6 passed by 16 to
+       18 ps.
+     - low
+     - Reworded. The run figures stay in the run record.
+     - none (text)
+   * - R5
+     - ``drain<k>_ready`` now drives 142 hold selects and no figure of its
+       setup at SS or hold at FF was yet given.
+     - low
+     - Both are read from the top's sign-off run of the change.
+     - top sign-off slack
+
+The reviewer found no fault at full rate, with the sink stalled for one and
+for three cycles from an empty and from a just-filled skid register, with
+``ready`` falling in the cycle of an accept, with a reset in a stall with
+lines in both registers, with the unreset data registers after reset, or in
+scan shift, after which a reset restores the valid flags and ``ready``.

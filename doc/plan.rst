@@ -232,6 +232,14 @@ source and the relay, the station or the drain port as its sink.
   source in other cycles, but it then holds no line.
 * Valid, source, line, chunk end and data leave straight from the output
   register, with no logic between it and the sink.
+* No clock gate enable depends on the source's valid. In the drain
+  station, whose sink's ready is the ``drain<k>_ready`` pin, no clock gate
+  enable depends on that pin either. The station's skid register is
+  enabled by ``ready`` and a valid output register, and its output register
+  runs on the free clock and holds its line by a select. A clock gate takes
+  its clock about 200 to 240 ps ahead of the registers behind it, which
+  leaves the pin's budget no margin. A relay's output register keeps a
+  clock gate enabled by the station's registered ``ready``.
 
 With the sink's ready held high a buffer never holds more than one line, so
 it passes one line per cycle and keeps ``ready`` high. When the sink drops

@@ -90,11 +90,15 @@ module age_drain_relay
 
   assign in_entry = {in_chunk_end, in_src, in_line, in_data};
 
-  // While ready_q is high the skid is empty, so it takes the input in
-  // every cycle, valid or not; skid_valid_q says whether it holds a line.
-  // Only the registered ready_q reaches its clock gate enable, and neither
-  // in_valid nor out_ready does.
-  assign skid_load = ready_q;
+  // While ready_q is high the skid is empty, so it may take the input in
+  // every cycle that the head is held, valid or not, and in_valid reaches
+  // no clock gate enable. Behind a port, out_ready must not reach one
+  // either, so the skid then takes the input whenever the head holds a line.
+  if (READY_FROM_PORT) begin : g_skid_registered
+    assign skid_load = ready_q & head_valid_q;
+  end else begin : g_skid_free
+    assign skid_load = ready_q & ~head_free;
+  end
 
   age_clock_gate u_skid_gate (
     .clk         (clk),
