@@ -111,7 +111,7 @@ The sign-off misses stand in `signoff/pending` with their figures.
 
 The RTL was frozen at commit d8e8fe4. A later RTL change needs a reason
 from a report, a review finding or a failing test, and is recorded in
-[the run table](runs/runs.rst) with that reason. Four have been made since:
+[the run table](runs/runs.rst) with that reason. Five have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -119,6 +119,7 @@ from a report, a review finding or a failing test, and is recorded in
 | 21041f8 | the RTL assertions arm after eight edges in reset | gate simulation of the top's synthesized netlist fired the slice's LOAD assertion from a random start, before the real reset arrived |
 | 26394eb | assertions that a broadcast valid clears the slice's idle at the next edge and that an edge in reset empties the drain read pipeline | two mutants of the top survive that the ports cannot show, so the invariants that they break are stated and checked in every bench run |
 | f1c45c1 | drain station drives every drain port from a register (two-entry skid buffer), and relays (two-entry skid buffers with a registered ready) stand on drains 3 and 7 | release 1.0's top sign-off: -70.8 ps at SS on drain 3's outputs through the station's output select, and drain 3's one-cycle hop from slice 3 to the band 34 to 91 ps short |
+| b1db05c, ad70a72 | `drain<k>_ready` reaches no clock gate enable in the drain stations: the station's output register holds its line by a select on the free clock, and its skid register is enabled by its registered ready and a valid output register (the relays keep their gates) | release 1.1's top sign-off: -82.5 ps at SS from `drain3_ready` to the station's skid clock gate and -20.3 ps to its output clock gate, whose clocks run about 240 ps ahead of the port registers; design review, section 7 |
 
 Commits 21041f8 and 26394eb add no logic. Release 1.0 uses the RTL of
 commit 26394eb and release 1.1 that of commit f1c45c1. The sign-off command's mutant check
