@@ -8,14 +8,32 @@
 # or in another row, and its wires run there and back. Two kinds join the
 # group before each legalization: clock buffers whose loads all belong to
 # the group, and chains of buffers and inverters that start and end at the
-# group's own cells. Chains between a relay and its slice or station stay
-# out, so that their long wires keep their repeaters.
+# group's own cells. Either kind joins only from within 20 um of the
+# group's region: a chain that the placer spread along a long wire, or
+# that repair made between two cells of one group that stand apart, keeps
+# its repeaters along the wire. Chains between a relay and its slice or
+# station stay out for the same reason.
 proc relay_group_of {inst} {
   set group [$inst getGroup]
   if {$group ne "NULL" && [string match drain_* [$group getName]]} {
     return $group
   }
   return ""
+}
+
+proc near_region {inst group} {
+  set reach [expr {round(20.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach bound [[$group getRegion] getBoundaries] {
+    set dx [expr {max(0, max([$bound xMin] - $x, $x - [$bound xMax]))}]
+    set dy [expr {max(0, max([$bound yMin] - $y, $y - [$bound yMax]))}]
+    if {$dx <= $reach && $dy <= $reach} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc repeater {inst} {
@@ -66,7 +84,7 @@ proc join_relay_groups {} {
         }
         set owner $group
       }
-      if {$inside && $owner ne ""} {
+      if {$inside && $owner ne "" && [near_region $inst $owner]} {
         $owner addInst $inst
         incr joined
         set changed 1
@@ -102,6 +120,11 @@ proc join_relay_groups {} {
               lappend nets $next
             }
           }
+        }
+      }
+      foreach inst $chain {
+        if {![near_region $inst $group]} {
+          set inside 0
         }
       }
       if {$inside} {
