@@ -138,61 +138,80 @@ foreach shape [grid_shapes M8 [expr {0.9 * $die_x1 / $dbu}]] {
     set reference [expr {$y0 - $m8_offset}]
   }
 }
-# The channel's M5 straps end 0.27 um inside it, and a strap that
-# overlaps them by 0.5 um or more gets their via stacks.
+# A core strap serves a channel only where it lies wholly over the span of
+# the channel's M5 straps, which end 0.27 um inside the channel.
 set strap_inset 0.27
-# widest first; below 0.96 um the strap only joins the stacks to M9
 set channel_strap_widths {0.96 0.8 0.64 0.48}
-set channel_straps {}
-set placed {}
-foreach channel $channels {
-  lassign $channel c0 c1
-  foreach net {VDD VSS} {
-    set covered 0
-    foreach shape $m8_shapes {
-      lassign $shape name y0 y1
-      set overlap [expr {min($y1, $c1 - $strap_inset) - max($y0, $c0 + $strap_inset)}]
-      if {$name eq $net && $overlap >= 0.5} {
-        set covered 1
-      }
-    }
-    if {$covered} continue
-    set best ""
-    foreach width $channel_strap_widths {
-      for {set y [expr {$c0 + 0.3}]} {$y + $width <= $c1 - 0.3 + 1e-6} {set y [expr {$y + 0.01}]} {
-        set top [expr {$y + $width}]
-        set gap 1e9
-        foreach shape $m8_shapes {
-          lassign $shape name y0 y1
-          set gap [expr {min($gap, max($y0 - $top, $y - $y1))}]
-        }
-        set m6_gap 1e9
-        foreach shape $m6_shapes {
-          lassign $shape name y0 y1
-          set m6_gap [expr {min($m6_gap, max($y0 - $top, $y - $y1))}]
-        }
-        if {$gap >= 1.0 && $m6_gap >= 0.4 && $best eq ""} {
-          set best $y
+
+proc place_channel_straps {channels m8_shapes m6_shapes rejected} {
+  global strap_inset channel_strap_widths
+  set placed {}
+  foreach channel $channels {
+    lassign $channel c0 c1
+    foreach net {VDD VSS} {
+      set covered 0
+      foreach shape $m8_shapes {
+        lassign $shape name y0 y1
+        if {$name eq $net && $y0 >= $c0 + $strap_inset - 1e-3 && $y1 <= $c1 - $strap_inset + 1e-3} {
+          set covered 1
         }
       }
-      if {$best ne ""} break
+      if {$covered} continue
+      set best ""
+      foreach width $channel_strap_widths {
+        for {set y [expr {$c0 + 0.3}]} {$y + $width <= $c1 - 0.3 + 1e-6} {set y [expr {$y + 0.01}]} {
+          set top [expr {$y + $width}]
+          set gap 1e9
+          foreach shape $m8_shapes {
+            lassign $shape name y0 y1
+            set space [expr {max($y0 - $top, $y - $y1)}]
+            if {$name ne $net} {
+              set space [expr {$space - 0.5}]
+            }
+            set gap [expr {min($gap, $space)}]
+          }
+          set m6_gap 1e9
+          foreach shape $m6_shapes {
+            lassign $shape name y0 y1
+            set m6_gap [expr {min($m6_gap, max($y0 - $top, $y - $y1))}]
+          }
+          set refused 0
+          foreach entry $rejected {
+            lassign $entry name y_rejected
+            if {$name eq $net && abs($y - $y_rejected) < 0.5} {
+              set refused 1
+            }
+          }
+          if {$gap >= 1.0 && $m6_gap >= 0.4 && !$refused} {
+            set best $y
+            break
+          }
+        }
+        if {$best ne ""} break
+      }
+      if {$best eq ""} {
+        error "channel [format %.3f-%.3f $c0 $c1]: no place for an M8 strap of $net"
+      }
+      set best [expr {round($best * 1000.0) / 1000.0}]
+      lappend placed [list $net $best $width]
+      lappend m8_shapes [list $net $best [expr {$best + $width}]]
     }
-    if {$best eq ""} {
-      error "channel [format %.3f-%.3f $c0 $c1]: no place for an M8 strap of $net"
-    }
-    set best [expr {round($best * 1000.0) / 1000.0}]
-    # pdngen centres a strap on the place where a strap of the pattern's
-    # width would stand, so a narrower one moves up by half the difference.
-    lappend channel_straps $net [expr {$best - $reference - ($m8_width - $width) / 2.0}] $width
-    lappend placed [list $net $best]
-    lappend m8_shapes [list $net $best [expr {$best + $width}]]
-    puts [format "channel %.3f-%.3f: M8 strap of %s at %.3f-%.3f um" $c0 $c1 $net $best \
-      [expr {$best + $width}]]
   }
+  return $placed
 }
 
-# pdngen may set a single strap off its offset, so each strap's place is
-# read back and its offset corrected, for at most three builds.
+# pdngen centres a strap on the place where a strap of the pattern's
+# width would stand, so a narrower one moves up by half the difference.
+proc strap_offsets {placed reference} {
+  global m8_width
+  set offsets {}
+  foreach entry $placed {
+    lassign $entry net y width
+    lappend offsets $net [expr {$y - $reference - ($m8_width - $width) / 2.0}] $width
+  }
+  return $offsets
+}
+
 proc rebuild_grid {channel_straps} {
   pdngen -ripup
   pdngen -reset
@@ -201,13 +220,21 @@ proc rebuild_grid {channel_straps} {
   pdngen
 }
 
-if {[llength $channel_straps]} {
+# Each strap's place is read back after the build. pdngen may set a strap
+# off its offset, which is corrected, or leave it out without a message
+# (seen between an M6 strap and an M8 strap of the other rail), in which
+# case the next place in the channel is tried.
+set placed [place_channel_straps $channels $m8_shapes $m6_shapes {}]
+if {[llength $placed]} {
+  set rejected {}
+  set channel_straps [strap_offsets $placed $reference]
   set settled 0
-  for {set build 1} {$build <= 3 && !$settled} {incr build} {
+  for {set build 1} {$build <= 6 && !$settled} {incr build} {
     rebuild_grid $channel_straps
     set shapes [grid_shapes M8 5.0]
     set settled 1
     set corrected {}
+    set missing 0
     foreach entry $placed {net offset width} $channel_straps {
       set y [lindex $entry 1]
       set actual ""
@@ -219,24 +246,32 @@ if {[llength $channel_straps]} {
         }
       }
       if {$actual eq ""} {
-        foreach shape $shapes {
-          if {abs([lindex $shape 1] - $y) < 4.0} {
-            puts "M8 near $y: $shape"
-          }
-        }
-        error "the M8 strap of $net near $y um is missing from the grid"
+        puts [format "build %d: no M8 strap of %s at %.3f um" $build $net $y]
+        lappend rejected [list $net $y]
+        set missing 1
+        set settled 0
+        continue
       }
-      set error_um [expr {$actual - $y}]
-      if {abs($error_um) > 0.003} {
+      set shift [expr {$actual - $y}]
+      if {abs($shift) > 0.003} {
         puts [format "build %d: M8 strap of %s at %.3f um, wanted %.3f um" $build $net $actual $y]
         set settled 0
       }
-      lappend corrected $net [expr {$offset - $error_um}] $width
+      lappend corrected $net [expr {$offset - $shift}] $width
     }
-    set channel_straps $corrected
+    if {$missing} {
+      set placed [place_channel_straps $channels $m8_shapes $m6_shapes $rejected]
+      set channel_straps [strap_offsets $placed $reference]
+    } else {
+      set channel_straps $corrected
+    }
   }
   if {!$settled} {
-    error "the channels' M8 straps did not settle at their places in three builds"
+    error "the channels' M8 straps did not settle at their places in six builds"
+  }
+  foreach entry $placed {
+    lassign $entry net y width
+    puts [format "M8 strap of %s at %.3f-%.3f um" $net $y [expr {$y + $width}]]
   }
 }
 

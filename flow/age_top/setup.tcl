@@ -61,10 +61,10 @@ set cell_strap_pitch    4.320
 set cell_strap_offset   1.020
 set cross_strap_width   0.288
 set cross_strap_pitch   12.500
-set cross_strap_offset  6.125
+set cross_strap_offset  7.125
 set m8_width            1.600
 set m8_pitch            12.500
-set m8_offset           3.000
+set m8_offset           4.000
 set m9_width            2.000
 set m9_pitch            6.250
 set m9_offset           3.000
