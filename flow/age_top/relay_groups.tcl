@@ -8,11 +8,13 @@
 # or in another row, and its wires run there and back. Two kinds join the
 # group before each legalization: clock buffers whose loads all belong to
 # the group, and chains of buffers and inverters that start and end at the
-# group's own cells. Either kind joins only from within 20 um of the
-# group's region: a chain that the placer spread along a long wire, or
-# that repair made between two cells of one group that stand apart, keeps
-# its repeaters along the wire. Chains between a relay and its slice or
-# station stay out for the same reason.
+# group's own cells. The tree builder puts a relay's leaf buffers in the
+# spine, about 50 um from the region, so clock buffers join from any
+# distance. A chain joins only from within 20 um of the region: one that
+# the placer spread along a long wire, or that repair made between two
+# cells of one group that stand apart, keeps its repeaters along the wire.
+# Chains between a relay and its slice or station stay out for the same
+# reason.
 proc relay_group_of {inst} {
   set group [$inst getGroup]
   if {$group ne "NULL" && [string match drain_* [$group getName]]} {
@@ -84,7 +86,7 @@ proc join_relay_groups {} {
         }
         set owner $group
       }
-      if {$inside && $owner ne "" && [near_region $inst $owner]} {
+      if {$inside && $owner ne ""} {
         $owner addInst $inst
         incr joined
         set changed 1
