@@ -18,6 +18,7 @@ SLICE_JSON   := designs/age_slice.json
 SLICE_RTL    ?= $(call design_files,$(SLICE_JSON))
 SLICE_SDC    ?= constraints/age_slice.sdc
 SLICE_FUNC_SDC ?= constraints/age_slice_func.sdc
+SLICE_SHIFT_SDC ?= constraints/age_slice_shift.sdc
 SLICE_ENV     = DESIGN=age_slice BUILD_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS)
 
 # constraints take the port budget helper of the sign-off command
@@ -28,7 +29,7 @@ slice_inputs  = $(addprefix $(SLICE)/stamps/,$(addsuffix .sha,$(1) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_slice/setup.tcl))
 slice_stage   = mkdir -p $(SLICE)/logs && $(SLICE_ENV) $(3) $(LAYOUT) flow/age_slice/$(1).tcl 2>&1 | tee $(SLICE)/logs/$(2).log
 
-.PHONY: slice synth floorplan place cts route finish eco views equivalence picture slice-early ci-slice
+.PHONY: slice synth floorplan place cts route finish eco views budget-views equivalence picture slice-early ci-slice
 
 slice: views
 synth: $(SLICE)/1_synth.v
@@ -40,6 +41,7 @@ finish: $(SLICE)/6_1_fill.odb
 eco: $(SLICE)/final.def
 views: $(SLICE)/final.gds $(SLICE)/age_slice.lef \
        $(SLICE)/age_slice_slow.lib $(SLICE)/age_slice_typical.lib $(SLICE)/age_slice_fast.lib
+budget-views: $(SLICE)/age_slice_budget_slow.lib $(SLICE)/age_slice_budget_fast.lib
 
 # ---- synthesis ------------------------------------------------------------------
 
@@ -117,6 +119,13 @@ $(SLICE)/age_slice.lef: $(call slice_inputs,$(SLICE)/final.odb flow/age_slice/ab
 $(SLICE)/age_slice_%.lib: $(call slice_inputs,$(SLICE)/final.odb $(SLICE_SDC) flow/age_slice/timing_view.tcl)
 	mkdir -p $(SLICE)/logs
 	$(SLICE_ENV) CORNER=$* $(LAYOUT) flow/age_slice/timing_view.tcl 2>&1 | tee $(SLICE)/logs/timing_view_$*.log
+
+# The top's repair times the slices by views of their port budgets, each
+# written from the real view of its corner and both mode constraints.
+$(SLICE)/age_slice_budget_slow.lib $(SLICE)/age_slice_budget_fast.lib: $(SLICE)/age_slice_budget_%.lib: \
+    $(addprefix $(SLICE)/stamps/,$(addsuffix .sha,$(SLICE)/age_slice_%.lib \
+      $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) scripts/slice_budget_view.tcl))
+	tclsh scripts/slice_budget_view.tcl $(SLICE)/age_slice_$*.lib $@ $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC)
 
 # ---- equivalence and picture ------------------------------------------------------
 
