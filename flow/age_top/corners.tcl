@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 
 # The flow library reads one set of macro views for every corner. The
-# slices have one view a corner, so the top reads its own.
+# slices have one view a corner, so the top reads its own, and times them
+# by their budgets. The real view still gives the slice's insertion delay.
 proc open_top_stage {name corners} {
   define_corners {*}$corners
   foreach corner $corners {
@@ -11,11 +12,19 @@ proc open_top_stage {name corners} {
     if {$slice_lib eq "" || ![file exists $slice_lib]} {
       error "no $corner timing view of the slice"
     }
-    foreach lib [concat [set ::${corner}_lib_files] [list $slice_lib]] {
+    foreach lib [concat [set ::${corner}_lib_files] [list [slice_budget_view $corner]]] {
       read_liberty -corner $corner $lib
     }
   }
   read_db $::build_dir/$name.odb
+}
+
+proc slice_budget_view {corner} {
+  set view [dict get $::slice_budget_lib_files $corner]
+  if {$view eq "" || ![file exists $view]} {
+    error "no $corner budget view of the slice"
+  }
+  return $view
 }
 
 # Insertion delay of the slice at a corner, midway between the shortest

@@ -21,6 +21,13 @@ set slice_lib_files     [dict create \
   fast    [expr {[info exists ::env(SLICE_LIB_FAST)]    ? $::env(SLICE_LIB_FAST)    : ""}]]
 set timing_corners      {slow fast}
 
+# Repair times each slice crossing against the slice's port budgets, so
+# the stages from placement to the sign-off ECO read these views in the
+# place of the real ones. Each is written from the real view of its corner.
+set slice_budget_lib_files [dict create \
+  slow    [expr {[info exists ::env(SLICE_BUDGET_LIB)]      ? $::env(SLICE_BUDGET_LIB)      : ""}] \
+  fast    [expr {[info exists ::env(SLICE_BUDGET_LIB_FAST)] ? $::env(SLICE_BUDGET_LIB_FAST) : ""}]]
+
 # ---- routing layers --------------------------------------------------------
 
 set signal_layers       M2-M7
