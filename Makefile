@@ -437,11 +437,11 @@ CI_TOP       := build/ci-top
 # constraints can be judged before the slice is laid out.
 CI_CHECKS     = lock bench-top bench-slice coverage-top coverage-slice mutants-slice mutants-top \
                 ci-slice floorplan-check-slice slvt-check scan-shift-slice \
-                early-slice early-top xcheck latency checks-fail-once
+                early-slice early-top xcheck latency budget-view-check checks-fail-once
 
 .PHONY: ci test lock bench-top bench-slice coverage-top coverage-slice mutants-slice mutants-top \
         floorplan-check-slice \
-        slvt-check early-top latency checks-fail-once checks-fail-once-signoff
+        slvt-check early-top latency budget-view-check checks-fail-once checks-fail-once-signoff
 
 ci test:
 	scripts/run_checks.sh $(CI_CHECKS)
@@ -481,6 +481,17 @@ slvt-check: $(SLICE)/3_place.v
 	$(MAKE) $(CI_TOP)/1_synth.v TOP=$(CI_TOP) SLICE_LEF= SLICE_LIB=
 	python3 scripts/check_slvt.py --level age_slice $(SLICE)/3_place.v
 	python3 scripts/check_slvt.py --level age_top $(CI_TOP)/1_synth.v
+
+# The budget view of a small slice view, against arcs worked out by hand
+BUDGET_VIEW_SDC_FUNC ?= $(SLICE_FUNC_SDC)
+BUDGET_VIEW_WORK     ?= $(CHECKS)/budget_view
+
+budget-view-check:
+	mkdir -p $(BUDGET_VIEW_WORK)
+	tclsh scripts/slice_budget_view.tcl tests/cases/budget_view_slice.lib $(BUDGET_VIEW_WORK)/age_slice_budget_case.lib \
+	  $(BUDGET_VIEW_SDC_FUNC) $(SLICE_SHIFT_SDC)
+	tclsh scripts/check_budget_view.tcl tests/cases/budget_view_slice.lib $(BUDGET_VIEW_WORK)/age_slice_budget_case.lib \
+	  tests/cases/budget_view_expected.txt
 
 # Each check of the project's own must fail on a bad input. The checks
 # that read both levels' sign-off runs are shown to fail after those runs.

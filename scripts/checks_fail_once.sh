@@ -51,6 +51,14 @@ if [ "$stage" = signoff ]; then
   finish
 fi
 
+# ---- slice budget view -------------------------------------------------------
+
+# scan_out held to 500 ps in a copy of the functional budgets
+sed -e '/scan_outputs$/s/-max 600/-max 500/' constraints/age_slice_func.sdc > "$work/scan_out_tight.sdc"
+expect_failure budget_view "scan_out\[1\] latest cell_rise reads 623.81 ps" \
+  make --no-print-directory budget-view-check BUDGET_VIEW_SDC_FUNC="$work/scan_out_tight.sdc" \
+    BUDGET_VIEW_WORK="$work/budget_view"
+
 # ---- SLVT share ----------------------------------------------------------
 
 expect_failure slvt "FAIL slvt" \
