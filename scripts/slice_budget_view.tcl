@@ -220,7 +220,6 @@ proc table_values {lines} {
 # Templates and the clock tree paths of the clock pin
 set templates [dict create]
 set insertion [dict create]
-set template {}
 set stack {}
 for {set i 0} {$i < [llength $lines]} {incr i} {
   set line [lindex $lines $i]
@@ -307,16 +306,16 @@ proc budget_arcs {direction port} {
   list $first $second
 }
 
-proc table_line {indent numbers} {
+proc table_line {numbers} {
   set text [join [lmap number $numbers {format %.2f $number}] ,]
-  return "$indent values(\"$text\");"
+  return " values(\"$text\");"
 }
 
 proc constraint_group {type values} {
   set lines {}
   lappend lines "      timing() {" "        related_pin : \"[lindex $::clock_ports 0]\";" "        timing_type : $type;"
   foreach edge {rise fall} {
-    lappend lines "        ${edge}_constraint(budget_clock_edge) {" [table_line "" $values] "        }"
+    lappend lines "        ${edge}_constraint(budget_clock_edge) {" [table_line $values] "        }"
   }
   lappend lines "      }"
   return $lines
@@ -330,7 +329,7 @@ proc delay_group {values transitions early} {
     lappend lines "        sdf_cond : \"1'b1\";"
   }
   foreach edge {rise fall} {
-    lappend lines "        cell_$edge\(budget_clock_slew) {" [table_line "" $values] "        }"
+    lappend lines "        cell_$edge\(budget_clock_slew) {" [table_line $values] "        }"
     if {[dict exists $transitions $edge]} {
       lappend lines {*}[dict get $transitions $edge]
     }

@@ -8,10 +8,7 @@ source flow/lib/reports.tcl
 source flow/age_top/checks.tcl
 source flow/age_top/setup.tcl
 source flow/age_top/relay_groups.tcl
-source flow/age_top/corners.tcl
 
-# slices timed by their port budgets
-set macro_lib_files [list [slice_budget_view slow]]
 open_stage 3_2_scan_chains
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers

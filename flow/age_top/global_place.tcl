@@ -6,10 +6,7 @@ source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/age_top/checks.tcl
 source flow/age_top/setup.tcl
-source flow/age_top/corners.tcl
 
-# slices timed by their port budgets
-set macro_lib_files [list [slice_budget_view slow]]
 open_stage 2_3_scan_swap
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
