@@ -180,8 +180,8 @@ SLICE_LIB_TYPICAL ?= $(SLICE)/age_slice_typical.lib
 SLICE_LIB_FAST    ?= $(SLICE)/age_slice_fast.lib
 SLICE_GDS         ?= $(SLICE)/final.gds
 
-# The views of the slice's port budgets, which placement and every repair
-# of the top read.
+# The views of the slice's port budgets, which every repair of the top from
+# the clock tree on reads.
 SLICE_BUDGET_LIB      ?= $(SLICE)/age_slice_budget_slow.lib
 SLICE_BUDGET_LIB_FAST ?= $(SLICE)/age_slice_budget_fast.lib
 
@@ -193,8 +193,8 @@ TOP_ENV       = DESIGN=age_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) THREADS=$(TO
 # inputs of a top stage: its own files, by content, the flow library and the slice views
 top_inputs    = $(addprefix $(TOP)/stamps/,$(addsuffix .sha,$(1) $(SLICE_LEF) $(SLICE_LIB) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_top/setup.tcl))
-placed_inputs = $(call top_inputs,$(1) $(SLICE_BUDGET_LIB) flow/age_top/corners.tcl)
-routed_inputs = $(call placed_inputs,$(1) $(SLICE_LIB_FAST) $(SLICE_BUDGET_LIB_FAST) $(TOP_LAYOUT_SETTINGS))
+routed_inputs = $(call top_inputs,$(1) $(SLICE_LIB_FAST) $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_LIB_FAST) \
+                  flow/age_top/corners.tcl $(TOP_LAYOUT_SETTINGS))
 top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(3) $(LAYOUT) flow/age_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
 
 $(TOP)/%: THREADS = $(TOP_THREADS)
@@ -237,7 +237,7 @@ $(TOP)/2_3_scan_swap.odb: $(call top_inputs,$(TOP)/2_2_power_grid.odb \
 
 # ---- placement ------------------------------------------------------------------------
 
-$(TOP)/3_1_global_place.odb: $(call placed_inputs,$(TOP)/2_3_scan_swap.odb $(TOP_SDC) \
+$(TOP)/3_1_global_place.odb: $(call top_inputs,$(TOP)/2_3_scan_swap.odb $(TOP_SDC) \
                                flow/age_top/global_place.tcl flow/age_top/bus_keepouts.tcl \
                                flow/age_top/checks.tcl flow/lib/checks.tcl)
 	$(call top_stage,global_place,3_1_global_place)
@@ -246,7 +246,7 @@ $(TOP)/3_2_scan_chains.odb: $(call top_inputs,$(TOP)/3_1_global_place.odb \
                               flow/age_top/scan_chains.tcl flow/lib/scan.tcl)
 	$(call top_stage,scan_chains,3_2_scan_chains)
 
-$(TOP)/3_3_detail_place.odb: $(call placed_inputs,$(TOP)/3_2_scan_chains.odb $(TOP_SDC) \
+$(TOP)/3_3_detail_place.odb: $(call top_inputs,$(TOP)/3_2_scan_chains.odb $(TOP_SDC) \
                                flow/age_top/detail_place.tcl flow/age_top/checks.tcl \
                                flow/age_top/relay_groups.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
 	$(call top_stage,detail_place,3_3_detail_place)

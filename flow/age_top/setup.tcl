@@ -22,8 +22,10 @@ set slice_lib_files     [dict create \
 set timing_corners      {slow fast}
 
 # Repair times each slice crossing against the slice's port budgets, so
-# the stages from placement to the sign-off ECO read these views in the
-# place of the real ones. Each is written from the real view of its corner.
+# the stages from the clock tree to the last sign-off ECO read these views
+# in the place of the real ones. Placement keeps the real views: placed
+# against the budgets, the broadcast valid to row 3 came out 142 ps slower
+# and missed its budget after every repair.
 set slice_budget_lib_files [dict create \
   slow    [expr {[info exists ::env(SLICE_BUDGET_LIB)]      ? $::env(SLICE_BUDGET_LIB)      : ""}] \
   fast    [expr {[info exists ::env(SLICE_BUDGET_LIB_FAST)] ? $::env(SLICE_BUDGET_LIB_FAST) : ""}]]
