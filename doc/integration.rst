@@ -448,6 +448,66 @@ not checked, and neither is the boundary's electrical side, which is the
 slew that the top's drivers give the slice inputs and the load that the
 top puts on the slice outputs against the budgeted 10 fF.
 
+10.4 Budget views
+-----------------
+
+From the clock tree on, the top's repair times each slice by a view of its
+budgets, so that every crossing is closed to the budget of this section and
+not to the slice's real timing. The stages that read these views are the
+clock tree, global route, the ECO and the three sign-off ECO rounds.
+Placement keeps the real views, because its clocks are ideal and a top
+placed against the budget views missed more budgets in the end than one
+placed against the real views. The top's abstract and timing views,
+sign-off, flat timing and ``make port-budgets`` read the real views.
+
+``make budget-views`` writes ``age_slice_budget_slow.lib`` and
+``age_slice_budget_fast.lib`` beside the real views, each from the real view
+of its corner and both mode constraints. A budget view keeps the real view's
+pins, directions, capacitances, limits and buses, its clock pin with the
+clock tree paths that the top's clock balance reads, and the output
+transitions of every arc. Its checks and clock-to-output arcs are written as
+below, where T is the period of ``func``, B\ :sub:`max` and B\ :sub:`min`
+are the budgets of the port, and I\ :sub:`early` and I\ :sub:`late` are the
+shortest and the longest clock tree path of the real view at the slew of the
+clock edge.
+
+=================== =============================================================
+Arc                 Value
+=================== =============================================================
+input setup         T − 28 ps − B\ :sub:`max` − I\ :sub:`late`
+input hold          I\ :sub:`early` + B\ :sub:`min` − 8 ps
+output, latest      (I\ :sub:`early` + T − 28 ps − B\ :sub:`max`) / 1.05
+output, earliest    (I\ :sub:`late` + 8 ps − B\ :sub:`min`) / 0.95
+=================== =============================================================
+
+The top's constraints apply the uncertainty at each check on a slice pin and
+the 5% derate to the view's delay arcs, but not to its checks, so only the
+delay arcs are written divided by the derate. The delay arcs do not depend
+on the load, because the rules of section 10.2 charge the wire across the
+boundary to the top. A port takes the least maximum and the greatest minimum
+budget of the two modes. Both modes leave the top's own path the time of its
+budget whatever the period, so ``shift`` folds in as it stands, and the
+``func`` budgets are the tighter in every group.
+
+A crossing that meets its budget view meets the rules of section 10.2 with
+room to spare. The rules take R\ :sub:`early` where the top's check takes
+the late clock at the slice pin, and R\ :sub:`late` where it takes the early
+one, so the view is stricter by the spread between the late and the early
+clock arrival at the slice pin, less the credit for the clock path that both
+ends share. Flat timing charges that spread as well. It grows with the row,
+because the trunk's 5% derate acts on a longer path. Against flat timing,
+the view's longest clock tree path stands 10 to 12 ps above the mean late
+arrival of the slice's registers, so the input setup and output hold checks
+give back that much of the spread. The run record "Top repair against the
+slice budgets" compares the views with the rules pin by pin.
+
+``make budget-view-check`` writes the budget view of a small slice view
+(``tests/cases/budget_view_slice.lib``) and compares 24 arcs, a port of every
+group among them, with values worked out by hand from the table above, to
+0.01 ps. It also fails when the clock tree paths change or when a pin loses
+or gains a kind of arc. The project's own checks run it once on ``func``
+budgets with ``scan_out`` held to 500 ps, which it must fail.
+
 11 Port budgets in the eight placements
 =======================================
 
@@ -462,11 +522,14 @@ On release 1.0 (commit 71a72fc) it found one miss of 0.9 ps at
 u_slice_7/err_duplicate[5]. The margins tabulated below are those of
 release 1.0's run.
 
-The miss stands in the pending list. The top's repair times each slice by
-its Liberty view and not by its budgets, so the margins below move by tens
-of picoseconds from one layout to the next, and the check had between 1 and
-31 misses on the layouts of this outline (run record "Top on the 54% slice:
-budgets, clock, supply").
+The miss stands in the pending list. The repair of release 1.1 timed each
+slice by its Liberty view and not by its budgets, so the margins below moved
+by tens of picoseconds from one layout to the next, and the check had
+between 1 and 31 misses on the layouts of this outline (run record "Top on
+the 54% slice: budgets, clock, supply"). The flow now repairs against the
+budget views of section 10.4 from the clock tree on. No sign-off run has
+been made on a layout of that flow, and its figures stand in the run record
+"Top repair against the slice budgets".
 
 11.1 Reference by placement
 ---------------------------

@@ -48,6 +48,8 @@ drain_relays (5)         -       top   global route, failed -448.8   -        - 
 drain_relays (6)         -       top   detailed route, stop -34.5    -78      +1.2      none beyond adjustment       8   7,653 um2, 74.0%
 release_1_1 (slice)      a663046 slice SIGNOFF PASS         +11.7    0        +10.0     none                         0   4,654 um2, 54.0%
 release_1_1 (top)        a663046 top   SIGNOFF FAIL         -82.5    -103     +3.6      none                         0   7,874 um2, 74.3%
+budget_views (2)         8741259 top   sign-off ECO 3       -142.5   -4,115   +3.4      1,237 tracks, no marker      0   7,575 um2, 74.0%
+budget_views (3)         d749936 top   sign-off slack       +13.6    0        +5.6      1,485 tracks, no marker      0   7,907 um2, 74.2%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked
@@ -64,3 +66,8 @@ which their record describes, and only (3) was committed. Row (3) gives
 sign-off's slack check on that layout, (4) and (5) the flow's worst setup
 after the clock tree, and (6) the flow's figures at global route with the
 markers left when the detailed route was stopped.
+
+Row budget_views (2) gives the flow's own figures after its last sign-off
+ECO round, with the slices timed by their budget views, since no sign-off
+run was made on it. Row (3) gives sign-off's slack check on its final
+layout, with the slices' real views.

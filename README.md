@@ -85,8 +85,11 @@ recorded in [the run table](runs/runs.rst).
   passed 14 of 15 on an earlier flow is not restored, and the relays'
   nets are not traced through to the band.
 - One slice port budget misses by 16.2 ps (u_slice_3/scan_out[5]). The
-  top's repair times the slices by their Liberty views, not by their
-  budgets, and the budget views are not written.
+  repair of release 1.1 timed the slices by their Liberty views, not by
+  their budgets. The flow now repairs against budget views from the clock
+  tree on, and its layout met every budget on sign-off's extraction
+  ([run record](runs/top_budget_views.rst)), but no whole sign-off has been
+  run on it.
 - DRC ran on sampled windows only: 420 of the top's 2,100 windows of 10 um
   in the release 1.1 run, with no violation beyond the rules that stock
   blocks break.
@@ -132,8 +135,9 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks on both levels, the slice flow through placement
 with its equivalence proof, the early sign-off check of both levels, and
 the project's own checks (floorplan and scan targets, SLVT share, scan shift,
-four-state reset, latency bounds, and each of these once on a bad input). It
-prints `N passed, N failed` and exits non-zero on a failure.
+four-state reset, latency bounds, the budget view generator, and each of
+these once on a bad input). It prints `N passed, N failed` and exits
+non-zero on a failure.
 
 Other targets:
 
@@ -145,6 +149,7 @@ Other targets:
 | `make handoff` | every hand-off view of both levels in `build/handoff`, with their check and a manifest |
 | `make flat-timing` | flat timing of both levels on the parasitics of their sign-off runs |
 | `make port-budgets` | the slice's port budgets in all eight placements, on both levels' sign-off runs |
+| `make budget-views` | the slice's Liberty views of its port budgets, which the top's placement and repair read |
 | `make ir-cells` | static drop at the top's own cells from the top's sign-off run |
 | `make ir-levels` | static drop across both levels at the top's via stacks on each slice |
 | `make bus-plan-check` | the routed top against the bus plan |
