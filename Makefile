@@ -18,6 +18,7 @@ SLICE_JSON   := designs/age_slice.json
 SLICE_RTL    ?= $(call design_files,$(SLICE_JSON))
 SLICE_SDC    ?= constraints/age_slice.sdc
 SLICE_FUNC_SDC ?= constraints/age_slice_func.sdc
+SLICE_SHIFT_SDC ?= constraints/age_slice_shift.sdc
 SLICE_ENV     = DESIGN=age_slice BUILD_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS)
 
 # constraints take the port budget helper of the sign-off command
@@ -28,7 +29,7 @@ slice_inputs  = $(addprefix $(SLICE)/stamps/,$(addsuffix .sha,$(1) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_slice/setup.tcl))
 slice_stage   = mkdir -p $(SLICE)/logs && $(SLICE_ENV) $(3) $(LAYOUT) flow/age_slice/$(1).tcl 2>&1 | tee $(SLICE)/logs/$(2).log
 
-.PHONY: slice synth floorplan place cts route finish eco views equivalence picture slice-early ci-slice
+.PHONY: slice synth floorplan place cts route finish eco views budget-views equivalence picture slice-early ci-slice
 
 slice: views
 synth: $(SLICE)/1_synth.v
@@ -40,6 +41,7 @@ finish: $(SLICE)/6_1_fill.odb
 eco: $(SLICE)/final.def
 views: $(SLICE)/final.gds $(SLICE)/age_slice.lef \
        $(SLICE)/age_slice_slow.lib $(SLICE)/age_slice_typical.lib $(SLICE)/age_slice_fast.lib
+budget-views: $(SLICE)/age_slice_budget_slow.lib $(SLICE)/age_slice_budget_fast.lib
 
 # ---- synthesis ------------------------------------------------------------------
 
@@ -118,6 +120,13 @@ $(SLICE)/age_slice_%.lib: $(call slice_inputs,$(SLICE)/final.odb $(SLICE_SDC) fl
 	mkdir -p $(SLICE)/logs
 	$(SLICE_ENV) CORNER=$* $(LAYOUT) flow/age_slice/timing_view.tcl 2>&1 | tee $(SLICE)/logs/timing_view_$*.log
 
+# The top's repair times the slices by views of their port budgets, each
+# written from the real view of its corner and both mode constraints.
+$(SLICE)/age_slice_budget_slow.lib $(SLICE)/age_slice_budget_fast.lib: $(SLICE)/age_slice_budget_%.lib: \
+    $(addprefix $(SLICE)/stamps/,$(addsuffix .sha,$(SLICE)/age_slice_%.lib \
+      $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) scripts/slice_budget_view.tcl))
+	tclsh scripts/slice_budget_view.tcl $(SLICE)/age_slice_$*.lib $@ $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC)
+
 # ---- equivalence and picture ------------------------------------------------------
 
 equivalence: $(SLICE)/equivalence.pass
@@ -171,14 +180,25 @@ SLICE_LIB_TYPICAL ?= $(SLICE)/age_slice_typical.lib
 SLICE_LIB_FAST    ?= $(SLICE)/age_slice_fast.lib
 SLICE_GDS         ?= $(SLICE)/final.gds
 
+# The views of the slice's port budgets, which every repair of the top from
+# the clock tree on reads with TOP_BUDGET_VIEWS=1. They are off by default,
+# because no whole sign-off has been run on a layout repaired against them.
+TOP_BUDGET_VIEWS ?= 0
+ifeq ($(TOP_BUDGET_VIEWS),1)
+SLICE_BUDGET_LIB      ?= $(SLICE)/age_slice_budget_slow.lib
+SLICE_BUDGET_LIB_FAST ?= $(SLICE)/age_slice_budget_fast.lib
+endif
+
 TOP_ENV       = DESIGN=age_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) \
                 SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
-                SLICE_LIB_FAST=$(SLICE_LIB_FAST) LAYOUT_SETTINGS=$(TOP_LAYOUT_SETTINGS)
+                SLICE_LIB_FAST=$(SLICE_LIB_FAST) SLICE_BUDGET_LIB=$(SLICE_BUDGET_LIB) \
+                SLICE_BUDGET_LIB_FAST=$(SLICE_BUDGET_LIB_FAST) LAYOUT_SETTINGS=$(TOP_LAYOUT_SETTINGS)
 
 # inputs of a top stage: its own files, by content, the flow library and the slice views
 top_inputs    = $(addprefix $(TOP)/stamps/,$(addsuffix .sha,$(1) $(SLICE_LEF) $(SLICE_LIB) \
                   flow/lib/asap7.tcl flow/lib/stage.tcl flow/age_top/setup.tcl))
-routed_inputs = $(call top_inputs,$(1) $(SLICE_LIB_FAST) flow/age_top/corners.tcl $(TOP_LAYOUT_SETTINGS))
+routed_inputs = $(call top_inputs,$(1) $(SLICE_LIB_FAST) $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_LIB_FAST) \
+                  flow/age_top/corners.tcl $(TOP_LAYOUT_SETTINGS))
 top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(3) $(LAYOUT) flow/age_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
 
 $(TOP)/%: THREADS = $(TOP_THREADS)
@@ -421,11 +441,11 @@ CI_TOP       := build/ci-top
 # constraints can be judged before the slice is laid out.
 CI_CHECKS     = lock bench-top bench-slice coverage-top coverage-slice mutants-slice mutants-top \
                 ci-slice floorplan-check-slice slvt-check scan-shift-slice \
-                early-slice early-top xcheck latency checks-fail-once
+                early-slice early-top xcheck latency budget-view-check checks-fail-once
 
 .PHONY: ci test lock bench-top bench-slice coverage-top coverage-slice mutants-slice mutants-top \
         floorplan-check-slice \
-        slvt-check early-top latency checks-fail-once checks-fail-once-signoff
+        slvt-check early-top latency budget-view-check checks-fail-once checks-fail-once-signoff
 
 ci test:
 	scripts/run_checks.sh $(CI_CHECKS)
@@ -465,6 +485,17 @@ slvt-check: $(SLICE)/3_place.v
 	$(MAKE) $(CI_TOP)/1_synth.v TOP=$(CI_TOP) SLICE_LEF= SLICE_LIB=
 	python3 scripts/check_slvt.py --level age_slice $(SLICE)/3_place.v
 	python3 scripts/check_slvt.py --level age_top $(CI_TOP)/1_synth.v
+
+# The budget view of a small slice view, against arcs worked out by hand
+BUDGET_VIEW_SDC_FUNC ?= $(SLICE_FUNC_SDC)
+BUDGET_VIEW_WORK     ?= $(CHECKS)/budget_view
+
+budget-view-check:
+	mkdir -p $(BUDGET_VIEW_WORK)
+	tclsh scripts/slice_budget_view.tcl tests/cases/budget_view_slice.lib $(BUDGET_VIEW_WORK)/age_slice_budget_case.lib \
+	  $(BUDGET_VIEW_SDC_FUNC) $(SLICE_SHIFT_SDC)
+	tclsh scripts/check_budget_view.tcl tests/cases/budget_view_slice.lib $(BUDGET_VIEW_WORK)/age_slice_budget_case.lib \
+	  tests/cases/budget_view_expected.txt
 
 # Each check of the project's own must fail on a bad input. The checks
 # that read both levels' sign-off runs are shown to fail after those runs.

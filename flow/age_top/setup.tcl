@@ -21,6 +21,15 @@ set slice_lib_files     [dict create \
   fast    [expr {[info exists ::env(SLICE_LIB_FAST)]    ? $::env(SLICE_LIB_FAST)    : ""}]]
 set timing_corners      {slow fast}
 
+# Where these are given, repair times each slice crossing against the
+# slice's port budgets, and the stages from the clock tree to the last
+# sign-off ECO read them in the place of the real views. Placement keeps the real views: placed
+# against the budgets, the broadcast valid to row 3 came out 142 ps slower
+# and missed its budget after every repair.
+set slice_budget_lib_files [dict create \
+  slow    [expr {[info exists ::env(SLICE_BUDGET_LIB)]      ? $::env(SLICE_BUDGET_LIB)      : ""}] \
+  fast    [expr {[info exists ::env(SLICE_BUDGET_LIB_FAST)] ? $::env(SLICE_BUDGET_LIB_FAST) : ""}]]
+
 # ---- routing layers --------------------------------------------------------
 
 set signal_layers       M2-M7
