@@ -451,10 +451,12 @@ top puts on the slice outputs against the budgeted 10 fF.
 10.4 Budget views
 -----------------
 
-From the clock tree on, the top's repair times each slice by a view of its
-budgets, so that every crossing is closed to the budget of this section and
-not to the slice's real timing. The stages that read these views are the
-clock tree, global route, the ECO and the three sign-off ECO rounds.
+With ``make TOP_BUDGET_VIEWS=1``, the top's repair times each slice by a
+view of its budgets from the clock tree on, so that every crossing is
+closed to the budget of this section and not to the slice's real timing.
+The switch is off by default, and the release is built without it. The
+stages that read these views are the clock tree, global route, the ECO and
+the three sign-off ECO rounds.
 Placement keeps the real views, because its clocks are ideal and a top
 placed against the budget views missed more budgets in the end than one
 placed against the real views. The top's abstract and timing views,
@@ -526,9 +528,9 @@ The miss stands in the pending list. The repair of release 1.1 timed each
 slice by its Liberty view and not by its budgets, so the margins below moved
 by tens of picoseconds from one layout to the next, and the check had
 between 1 and 31 misses on the layouts of this outline (run record "Top on
-the 54% slice: budgets, clock, supply"). The flow now repairs against the
-budget views of section 10.4 from the clock tree on. No sign-off run has
-been made on a layout of that flow, and its figures stand in the run record
+the 54% slice: budgets, clock, supply"). With ``TOP_BUDGET_VIEWS=1`` the flow
+repairs against the budget views of section 10.4 from the clock tree on. No
+whole sign-off run has been made on a layout of that flow, and its figures stand in the run record
 "Top repair against the slice budgets".
 
 11.1 Reference by placement
