@@ -4,9 +4,11 @@ Top repair against the slice budgets
 
 On release 1.1 ``make port-budgets`` missed once, at u_slice_3/scan_out[5],
 by 16.2 ps. The top's repair timed every slice by its real Liberty view,
-in which that crossing still had slack, so nothing repaired it. The flow
-now times the slices by views of their budgets from the clock tree to the
-last sign-off ECO round (integration notes, section 10.4). This record
+in which that crossing still had slack, so nothing repaired it. With
+``TOP_BUDGET_VIEWS=1`` the flow times the slices by views of their budgets
+from the clock tree to the last sign-off ECO round (integration notes,
+section 10.4). The switch is off by default. These runs were made on the
+flow of commit 8c101b4, before the later changes of the drain ready record. This record
 compares those views with the port budget rules on a routed top, and then
 lays out the top with them, first from placement on and then from the
 clock tree on.
