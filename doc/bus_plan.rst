@@ -101,7 +101,9 @@ holds the figures exactly once. The columns are as follows.
   An input that several slices share counts once, by its driver in the top.
 * The stations name where the bus ends in the top, past its repeaters: a
   register or port pattern, ``foot`` for the band below the spine, ``band``
-  for the south band, or ``logic`` for gates that hold no state.
+  for the south band, ``logic`` for gates that hold no state, or ``relay:``
+  with the name pattern of a drain relay, which passes the bus on to the
+  stations after it.
 * The layers, the corridor and the turn strip apply over the slices. A bus
   without them must not lie over a slice at all.
 
@@ -195,6 +197,13 @@ table of section 2. It traces each bus from the slice pins through
 repeaters, prints PASS or FAIL for each bus and for the other nets, and
 exits with 1 on a miss and with 2 on a line of the table that it cannot
 read or a missing input (``make bus-plan-check``).
+
+Synthesis names only a relay's registers and clock gates. The check counts
+a gate as part of the relay when it drives a relay register's data input,
+or when a relay cell feeds it and all its loads are relay cells, both seen
+through repeaters, which is the rule by which global placement holds the
+relay together. Every net of a relay cell belongs to the bus, except a scan
+input, which belongs to the cell before it in the chain.
 
 5 Routed top
 ============

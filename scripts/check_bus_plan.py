@@ -192,6 +192,7 @@ class Design:
             box = (x / units, y / units, x / units + width, y / units + height)
             self.slices[k] = {"box": box, "west": orient in ("FN", "MY")}
         self.slice_directions = slice_directions
+        self.relays = {}
         west = [s["box"][2] for s in self.slices.values() if s["west"]]
         east = [s["box"][0] for s in self.slices.values() if not s["west"]]
         self.spine_x = (max(west), min(east))
@@ -206,7 +207,7 @@ class Design:
         if inst == "PIN":
             return fnmatch.fnmatchcase("port:" + pin, token)
         if token.startswith("relay:"):
-            return fnmatch.fnmatchcase(inst, token[len("relay:"):])
+            return inst in self.relay_cells(token[len("relay:"):])
         if token == "logic":
             return not REGISTER.match(self.masters.get(inst, ""))
         if token in ("band", "foot"):
@@ -217,6 +218,36 @@ class Design:
                 inside = inside and self.spine_x[0] <= x <= self.spine_x[1]
             return inside
         return fnmatch.fnmatchcase(inst, token)
+
+    def relay_cells(self, pattern):
+        """Cells of a relay: those named by the pattern and, as the placement
+        flow finds them, the unnamed gates that serve them, seen through
+        repeaters. Synthesis names only a relay's registers and clock gates.
+        A gate joins when it drives a relay register's data input, or when a
+        relay cell feeds it and every load of its output is a relay cell."""
+        if pattern in self.relays:
+            return self.relays[pattern]
+        inside = {inst for inst in self.masters if fnmatch.fnmatchcase(inst, pattern)}
+        changed = True
+        while changed:
+            changed = False
+            for inst in list(inside):
+                for pin in self.pins_of[inst]:
+                    if self.is_output(inst, pin):
+                        continue
+                    for cell, _ in self.trace(inst, pin)[1]:
+                        master = self.masters.get(cell, "")
+                        if cell in inside or cell == "PIN" or master == "age_slice" or REGISTER.match(master):
+                            continue
+                        fed = any(end[0] in inside for other in self.pins_of[cell]
+                                  if not self.is_output(cell, other) for end in self.trace(cell, other)[1])
+                        enclosed = all(end[0] in inside for other in self.pins_of[cell]
+                                       if self.is_output(cell, other) for end in self.trace(cell, other)[1])
+                        if pin == "D" or (fed and enclosed):
+                            inside.add(cell)
+                            changed = True
+        self.relays[pattern] = inside
+        return inside
 
     def is_output(self, inst, pin):
         if inst == "PIN":
@@ -311,29 +342,30 @@ def check_bus(design, bus, tolerance, owned):
                 signals.add((inst, pin))
             else:
                 signals |= far
-    # A relay station passes the bus on. Every net between its cells and the
-    # rest of the top, its clock, reset and scan included, belongs to the
-    # bus, and each line it drives on ends at the bus's other stations.
+    # A relay station passes the bus on. Every net of its cells, its clock,
+    # reset and scan outputs included, belongs to the bus, and each line it
+    # drives on ends at the bus's other stations. A scan input belongs to
+    # the cell before it in the chain, which may be another bus's relay, and
+    # the chain may go on from a relay to any cell.
     onward = [token for token in bus["stations"] if not token.startswith("relay:")]
     for token in bus["stations"]:
         if not token.startswith("relay:"):
             continue
-        pattern = token[len("relay:"):]
-        cells = {inst for inst in design.masters if fnmatch.fnmatchcase(inst, pattern)}
+        cells = design.relay_cells(token[len("relay:"):])
         if not cells:
             faults.append(f"no cell matches {token}")
             continue
         relay_strays = set()
         for inst in sorted(cells):
             for pin in design.pins_of[inst]:
-                visited, far = design.trace(inst, pin)
-                outside = {end for end in far if end[0] not in cells}
-                if not outside:
+                if pin == "SI":
                     continue
+                visited, far = design.trace(inst, pin)
                 nets |= visited
                 if design.is_output(inst, pin):
-                    relay_strays |= {end[0] if end[0] != "PIN" else end[1] for end in outside
-                                     if not any(design.matches(end, other) for other in onward)}
+                    relay_strays |= {end[0] if end[0] != "PIN" else end[1] for end in far
+                                     if end[0] not in cells and end[1] != "SI"
+                                     and not any(design.matches(end, other) for other in onward)}
         if relay_strays:
             faults.append(f"{len(relay_strays)} ends of {token} at no station of {' '.join(onward)}, "
                           f"such as {sorted(relay_strays)[0]}")

@@ -145,6 +145,15 @@ expect_failure views_missing_pin "lacks port data_in" \
   make --no-print-directory views-check-with VIEW_DESIGN=view_case VIEW_NETLIST=tests/cases/view_ports.v \
     VIEW_LEF=tests/cases/view_missing_pin.lef VIEW_LIBS=tests/cases/view_ports.lib
 
+# ---- bus plan -------------------------------------------------------------------
+
+# drain station 3's skid register moved up the spine, out of the band
+sed '/- u_drain_3.skid_q /s/( 125000 20000 )/( 125000 200000 )/' tests/cases/bus_relay.def \
+  > "$work/bus_relay_station_up.def"
+expect_failure bus_plan_relay "at no station of band, such as u_drain_3.skid_q" \
+  python3 scripts/check_bus_plan.py --def "$work/bus_relay_station_up.def" \
+    --plan tests/cases/bus_relay.csv --slice-lef tests/cases/bus_relay.lef
+
 # ---- top pin order ----------------------------------------------------------------
 
 # one pin of each interface group, drain1 west of rx1
