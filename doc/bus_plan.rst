@@ -200,10 +200,10 @@ read or a missing input (``make bus-plan-check``).
 
 Synthesis names only a relay's registers and clock gates. The check counts
 a gate as part of the relay when it drives a relay register's data input,
-or when a relay cell feeds it and all its loads are relay cells, both seen
-through repeaters, which is the rule by which global placement holds the
-relay together. Every net of a relay cell belongs to the bus, except a scan
-input, which belongs to the cell before it in the chain.
+or when all its loads are relay cells, both seen through repeaters. These
+are the rules by which placement keeps cells with their relay. Every net of
+a relay cell belongs to the bus, except a scan input, which belongs to the
+cell before it in the chain.
 
 5 Routed top
 ============

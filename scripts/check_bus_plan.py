@@ -220,11 +220,11 @@ class Design:
         return fnmatch.fnmatchcase(inst, token)
 
     def relay_cells(self, pattern):
-        """Cells of a relay: those named by the pattern and, as the placement
+        """Cells of a relay: those named by the pattern and, as the layout
         flow finds them, the unnamed gates that serve them, seen through
         repeaters. Synthesis names only a relay's registers and clock gates.
-        A gate joins when it drives a relay register's data input, or when a
-        relay cell feeds it and every load of its output is a relay cell."""
+        A gate joins when it drives a relay register's data input, or when
+        every load of its output is a relay cell."""
         if pattern in self.relays:
             return self.relays[pattern]
         inside = {inst for inst in self.masters if fnmatch.fnmatchcase(inst, pattern)}
@@ -239,11 +239,9 @@ class Design:
                         master = self.masters.get(cell, "")
                         if cell in inside or cell == "PIN" or master == "age_slice" or REGISTER.match(master):
                             continue
-                        fed = any(end[0] in inside for other in self.pins_of[cell]
-                                  if not self.is_output(cell, other) for end in self.trace(cell, other)[1])
                         enclosed = all(end[0] in inside for other in self.pins_of[cell]
                                        if self.is_output(cell, other) for end in self.trace(cell, other)[1])
-                        if pin == "D" or (fed and enclosed):
+                        if pin == "D" or enclosed:
                             inside.add(cell)
                             changed = True
         self.relays[pattern] = inside
