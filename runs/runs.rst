@@ -48,6 +48,11 @@ drain_relays (5)         -       top   global route, failed -448.8   -        - 
 drain_relays (6)         -       top   detailed route, stop -34.5    -78      +1.2      none beyond adjustment       8   7,653 um2, 74.0%
 release_1_1 (slice)      a663046 slice SIGNOFF PASS         +11.7    0        +10.0     none                         0   4,654 um2, 54.0%
 release_1_1 (top)        a663046 top   SIGNOFF FAIL         -82.5    -103     +3.6      none                         0   7,874 um2, 74.3%
+drain_ready (1)          ccd9f72 top   global route, stop   -529.1   -40,839  +6.9      7,681 tracks                 -   8,328 um2, 74.4%
+drain_ready (2)          8c101b4 top   sign-off slack, IR   +11.4    0        +4.6      1,936 tracks                 0   7,752 um2, 74.2%
+drain_ready (3)          ad70a72 top   global route, stop   -391.1   -13,395  +3.1      372 tracks                   -   -
+drain_ready (4)          b8cd6ec top   global route, failed -        -        -         1,503 tracks                 -   -
+drain_ready (5)          f57956e top   sign-off, no DRC     +0.2     0        +2.2      1,369 tracks                 0   7,367 um2, 74.0%
 budget_views (2)         8741259 top   sign-off ECO 3       -142.5   -4,115   +3.4      1,237 tracks, no marker      0   7,575 um2, 74.0%
 budget_views (3)         d749936 top   sign-off slack       +13.6    0        +5.6      1,485 tracks, no marker      0   7,907 um2, 74.2%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
@@ -71,3 +76,8 @@ Row budget_views (2) gives the flow's own figures after its last sign-off
 ECO round, with the slices timed by their budget views, since no sign-off
 run was made on it. Row (3) gives sign-off's slack check on its final
 layout, with the slices' real views.
+
+Rows drain_ready (1) and (3) give the flow's own figures at global route,
+where those layouts were stopped, and (4) failed there in hold repair.
+Rows (2) and (5) give sign-off's figures from partial runs of its layout
+checks (run record "Top layouts with the drain ready change").

@@ -77,9 +77,62 @@ them, moves the core pattern up by 1 um so that every channel has room for
 the straps it lacks, and keeps a new strap 1.5 um from the other rail's M8,
 since pdngen left out straps set 1.14 um from it without a message.
 
-3 What is open
+3 Sign-off checks on run 5
+==========================
+
+``signoff run signoff/age_top.toml --record --only
+bench,placement,size,slack,constrained,exceptions,power,ir,clocks,electrical,routing``
+on run 5's layout passed every item but the pending rows that nothing
+fails under any longer, and wrote the top's figures into
+``runs/signoff.csv`` (commit aefa25f)::
+
+  PASS  slack        36 of 37 items passed
+          fail pending/setup/func/SS: nothing fails under the pending row age_top:slack:setup/func/SS: remove the row
+  PASS  routing      6 of 6 items passed
+  FAIL  ir           2 of 4 items passed
+          fail pending/drop/VDD: nothing fails under the pending row age_top:ir:drop/VDD: remove the row
+          fail pending/drop/VSS: nothing fails under the pending row age_top:ir:drop/VSS: remove the row
+  FAIL  clocks       16 of 18 items passed
+          fail pending/slew/func/TT: nothing fails under the pending row age_top:clocks:slew/func/TT: remove the row
+
+The recorded figures are setup +0.2 ps and hold +2.2 ps over both modes,
+7,367.2 um2 of cells, 24,504 synthesized cells, 57,920 timed endpoints and
+317.8 mW. DRC, LVS and the checks of function and logic were left to the
+release run.
+
+4 Drain chains toward the bus plan
+==================================
+
+A separate branch of the flow, made from run 1's flow, gave each drain wire
+of rows 1 and 2 and each wire between a relay and the band one repeater in
+each channel stretch of its corridor, placed by hand and held, and set
+station cells that the placer had drawn up the column back into the band.
+Six layouts were routed with no marker, to the flow's ECO stage only.
+
+====== ================ ================ ============ ==========
+Layout Global route     Routed and ECO   Hold         Bus plan
+====== ================ ================ ============ ==========
+1      -163.4 ps        -6.5 ps          +3.8 ps      7 of 15
+4      -114.7 ps        -2.1 ps          +1.9 ps      8 of 15
+5      -156.1 ps        -42.0 ps         +1.2 ps      10 of 15
+6      -202.2 ps        -75.7 ps         +2.9 ps      10 of 15
+====== ================ ================ ============ ==========
+
+On layout 6 every drain crosses exactly its planned slices, and the spine
+buses and the other nets pass. The router still sends about a tenth of
+drains 2 and 6 down the next corridor outward, repair buffers on the held
+hops are legalized into the spine, and the station's ready into slices 2
+and 6 misses setup by up to 75.7 ps. The branch was not merged. Its fix of
+the bus plan check, which now counts a relay's unnamed selects and control
+gates as relay cells, was (commits acccd47 and e2235b6). On run 5's layout
+the fixed check passes 5 of 15 buses: drains 1, 2, 5 and 6 run in the spine
+over part of their way, and 12 broadcast wires, 7 configuration wires and
+31 wires of drain 7 lie over slices outside the plan.
+
+5 What is open
 ==============
 
-Run 5's margin in the flow is 2.2 ps, on ``drain1_ready`` to the hold
-selects of station 1. The ready input now drives 142 selects through a
-buffer tree, and hold repair puts delay cells on it at FF.
+Run 5's sign-off margins are 0.2 ps of setup and 2.2 ps of hold. The ready
+input of each station now drives 142 selects through a buffer tree, and hold
+repair puts delay cells on it at FF. The bus plan is open as above, and the
+port budgets were not checked on run 5's layout.
