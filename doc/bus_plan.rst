@@ -210,30 +210,32 @@ cell before it in the chain.
 
 The release layout was routed with the slice's routed abstract and timing
 views and the reservation of section 3, and the detailed route ended with
-no marker. The check of section 4 gave the results below on it (release
-run, commit 71a72fc).
+no marker. The check of section 4, as of commit e2235b6, gave the results
+below on it (release 1.1, commit aefa25f, whose own check gave 4 of 15
+because it did not yet count a relay's unnamed selects as relay cells).
 
 =========================== ========= ================================================
 Bus                         Verdict   Miss
 =========================== ========= ================================================
-broadcast                   FAIL      96 wires over slices 1 and 5
-configuration               FAIL      14 wires over slice 5
-credit return               FAIL      21 wires over slices 0, 1 and 5
-duplicate error and idle    FAIL      18 wires over slices 1 and 5
-slice scan in and out       FAIL      6 wires over slice 1
+broadcast                   FAIL      12 wires over slice 1
+configuration               FAIL      7 wires over slices 1, 4 and 5
+credit return               FAIL      1 wire over slice 0
+duplicate error and idle    FAIL      1 wire over slice 4
+slice scan in and out       PASS
 slice reset and scan enable PASS
-drain0, drain4              PASS
-drain1, drain5, drain6      FAIL      descend in the spine, no slice crossed
-drain2                      FAIL      3 wires off its corridor, slice 0 not crossed
-drain3                      FAIL      105 registers of its station above the band, 9 wires off its corridor
-drain7                      FAIL      one gate above the band, 9 wires off its corridor
-other nets of the top       FAIL      7 nets over slices
+drain0, drain3, drain4      PASS
+drain1, drain5              FAIL      descend in the spine, no slice crossed
+drain2, drain6              FAIL      descend in the spine over part of the way,
+                                      one of two planned slices crossed
+drain7                      FAIL      31 wires off its corridor
+other nets of the top       FAIL      3 nets over slices
 =========================== ========= ================================================
 
 Every width matches the plan, and no signal wire lies on M8 or M9. A stage
 that routed the drain buses of rows 1 to 3 ahead of the other nets, with
 repeaters held in the corridor stretches of the row channels and the drain
-stations held to the band, passed 14 of 15 on one layout of this outline,
-and is described with its faults in the run record "Top bus plan: drain
-buses routed as a stage". It is not in the release flow, so drains 1, 5 and
-6 again descend in the spine and drain 3's station climbs it.
+stations held to the band, passed 14 of 15 on one layout of an earlier
+outline, and is described with its faults in the run record "Top bus plan:
+drain buses routed as a stage". A later form of it on the relays' flow
+reached 10 of 15 but missed setup (run record "Top layouts with the drain
+ready change", section 4). Neither is in the release flow.

@@ -53,6 +53,8 @@ drain_ready (2)          8c101b4 top   sign-off slack, IR   +11.4    0        +4
 drain_ready (3)          ad70a72 top   global route, stop   -391.1   -13,395  +3.1      372 tracks                   -   -
 drain_ready (4)          b8cd6ec top   global route, failed -        -        -         1,503 tracks                 -   -
 drain_ready (5)          f57956e top   sign-off, no DRC     +0.2     0        +2.2      1,369 tracks                 0   7,367 um2, 74.0%
+release_1_1 (slice, 2nd) aefa25f slice SIGNOFF PASS         +11.7    0        +10.0     none                         0   4,654 um2, 54.0%
+release_1_1 (top, 2nd)   aefa25f top   SIGNOFF PASS         +0.2     0        +2.2      1,369 tracks                 0   7,367 um2, 74.0%
 budget_views (2)         8741259 top   sign-off ECO 3       -142.5   -4,115   +3.4      1,237 tracks, no marker      0   7,575 um2, 74.0%
 budget_views (3)         d749936 top   sign-off slack       +13.6    0        +5.6      1,485 tracks, no marker      0   7,907 um2, 74.2%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================

@@ -12,23 +12,25 @@ region configuration and reads status.
 
 ![Routed top, slices in the two outer columns, spine in the middle](doc/images/age_top_route.png)
 
-Release 1.1 is commit a663046, built and judged by one `make signoff` from
+Release 1.1 is commit aefa25f, built and judged by one `make signoff` from
 a clean clone ([release record](runs/release_1_1.rst)). Later commits bring
-the documents, the run records and the pending list to that run's figures,
-and let `make signoff` go on past a failing level; they change nothing else
-that the build reads. **The design is not signed off.**
-The slice passes its whole sign-off (SIGNOFF PASS). The top's whole
-sign-off ends SIGNOFF FAIL: drain 3's ready input misses setup at its
-station's clock gate, the relays' channel misses the IR drop limit, and
-the relays' gated clocks miss the slew limit, as the open items below
-give. The picture shows the routed top of release 1.1. Release 1.0 is
-commit 71a72fc ([release record](runs/release.rst)) and stays buildable
-as it is.
+the documents and the run records to that run's figures, fix the bus plan
+check's tracing of the relays, and add the slice budget views behind a
+switch that is off by default; with the switch off they change nothing that
+the layout reads. **Both levels are signed off**: the slice's and the
+top's whole sign-off runs end SIGNOFF PASS, and flat timing across both
+levels and the slice port budgets hold. One of the project's own checks
+fails: the routed top does not match the bus plan (4 of 15 buses by the
+check of that commit), as the open items below give.
+The picture shows the routed top of release 1.1. A first run of release
+1.1 on commit a663046 failed the top's sign-off, and release 1.0 is commit
+71a72fc ([release record](runs/release.rst)), which stays buildable as it
+is.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the release 1.1 run on commit a663046, unless another run is named. Timing
+of the release 1.1 run on commit aefa25f, unless another run is named. Timing
 figures are the sign-off command's, on extracted parasitics. The runs are
 recorded in [the run table](runs/runs.rst).
 
@@ -40,64 +42,44 @@ recorded in [the run table](runs/runs.rst).
 | Slice setup at SS, 943 ps, both modes | slack at least 0 | +11.7 ps | slice sign-off |
 | Slice hold at SS, TT and FF, both modes | slack at least 0 | +10.0 ps | slice sign-off |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice sign-off |
-| Top setup at SS, 943 ps, both modes | slack at least 0 | -82.5 ps at drain 3's ready input (open); drain outputs +105.6 ps on the same layout (drain relay run record, run 3) | top sign-off |
-| Top hold at SS, TT and FF, both modes | slack at least 0 | +3.6 ps | top sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, IR drop, clock slew, record | top sign-off |
-| Flat timing across both levels | slack at least 0 | setup -80.5 ps at SS (open), hold +3.5 ps at FF, shift met | `make flat-timing` |
+| Top setup at SS, 943 ps, both modes | slack at least 0 | +0.2 ps | top sign-off |
+| Top hold at SS, TT and FF, both modes | slack at least 0 | +2.2 ps | top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off |
+| Flat timing across both levels | slack at least 0 | setup +0.8 ps at SS, hold +2.3 ps at FF, shift met | `make flat-timing` |
 | Slice cells | estimate 24,000, ceiling 48,000 | 22,207 synthesized | slice sign-off |
-| Top own cells | planned 21,656 (first synthesis), ceiling 32,000 | 23,251 synthesized | top sign-off |
+| Top own cells | planned 21,656 (first synthesis), ceiling 32,000 | 24,504 synthesized | top sign-off |
 | Slice utilization | 54% at the start | 53.98% | `make floorplan-check-slice` |
 | Slice outline | at most 19,500 um2 | 138.24 x 129.6 um, 17,916 um2 | slice sign-off goals |
 | Top outline | at most 221,500 um2 | 347.328 x 596.160 um, 207,063 um2 | top sign-off goals |
 | Plain channels | at most 10 um | 8.64 um | top floorplan |
 | SLVT share | at most 25% per level | 0% in both levels | `make slvt-check` |
 | Static IR drop, slice | at most 1.0% | 0.21% | slice sign-off |
-| Static IR drop, top | at most 2.0% | 13.04% VDD, 2.46% VSS at the top's own cells (open); 1.20% VDD, 1.39% VSS at the slices' stacks | top sign-off; `make ir-cells`, `make ir-levels` |
+| Static IR drop, top | at most 2.0% | 0.94% VDD, 1.52% VSS at the top's own cells; 1.65% VDD, 1.73% VSS at the slices' pins in sign-off | top sign-off; `make ir-cells` |
 | Static IR drop, both levels | at most 3% | 1.42% VDD, 1.60% VSS at the stacks | `make ir-levels` |
-| Power | none | 322.2 mW at TT (each slice 32.7 mW) | top sign-off |
+| Power | none | 317.8 mW at TT (each slice 32.7 mW) | top sign-off |
 | Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | top sign-off |
 | Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs |
 | Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top` |
-| Slice port budgets in all eight placements | no miss | 1 of 288 misses by 16.2 ps (open) | `make port-budgets` |
-| Bus plan | routed top matches it | 8 of 15 buses (open) | `make bus-plan-check` |
+| Slice port budgets in all eight placements | no miss | no miss, worst margin +6.2 ps | `make port-budgets` |
+| Bus plan | routed top matches it | 4 of 15 buses (open); 5 of 15 by the check of commit e2235b6 | `make bus-plan-check` |
 
 ## Open items
 
-- Drain 3's ready input misses setup by 82.5 ps at SS at its station's
-  skid clock gate, and flat timing reads 80.5 ps on the same path. The
-  placer pulls station 3 up the spine toward its relay, so its gated clock
-  tree spans the spine and the gate takes its clock 237 ps ahead of the
-  port registers. Three ways of holding the station in the band each broke
-  another part of the layout ([run record](runs/top_drain_relays.rst),
-  runs 4 to 6).
-- The relays' channel between rows 2 and 3 has no M8 strap of VDD over its
-  rows, so relay 7's cells see a VDD drop of 13.04%, and the drain repeaters
-  in the channel between rows 0 and 1 see 2.46% on VSS. Both exceed the
-  top's 2.0% share. Release 1.0 had no cells in the relays' channel.
-- The clock pins of both relays' registers see a slew of 117.5 ps at TT
-  against 60 ps, because the leaf buffers of the relays' gated clocks stand
-  in the spine, 50 to 90 um away; the relays' regions are closed to cells
-  outside their groups.
-- The top's record check fails on three figures moved by the drain path
-  change (cell area 7,874 um2, 23,251 synthesized cells, 57,936 timed
-  endpoints).
-- The bus plan check passes 8 of 15 buses. The drain route stage that
-  passed 14 of 15 on an earlier flow is not restored, and the relays'
-  nets are not traced through to the band.
-- One slice port budget misses by 16.2 ps (u_slice_3/scan_out[5]). The
-  repair of release 1.1 timed the slices by their Liberty views, not by
-  their budgets. The flow can repair against budget views from the clock
-  tree on (`make TOP_BUDGET_VIEWS=1`, off by default), and its layout met
-  every budget on sign-off's extraction
-  ([run record](runs/top_budget_views.rst)), but no whole sign-off has been
-  run on such a layout.
-- DRC ran on sampled windows only: 420 of the top's 2,100 windows of 10 um
-  in the release 1.1 run, with no violation beyond the rules that stock
-  blocks break.
-- `make signoff` on commit a663046 stopped after the top's failing
-  sign-off, and the project's own checks and the hand-off were run by hand
-  on the same build with the commands of its recipe. Later commits let the
-  target go on past a failing level.
+- The bus plan check passes 4 of 15 buses on the release layout, and 5 of
+  15 with its fix of commit e2235b6, which counts a relay's unnamed selects
+  as relay cells. Drains 1, 2, 5 and 6 run in the spine for part of their
+  way, and 12 broadcast, 7 configuration and 31 drain 7 wires lie over
+  slices outside the plan. A branch of the flow with held repeater chains
+  in the corridors reached 10 of 15 but missed setup by 75.7 ps and was not
+  merged ([run record](runs/top_drain_ready.rst), section 4).
+- The top's sign-off margins are thin: +0.2 ps of setup at SS, on a drain
+  station's ready input, which now drives 142 hold selects, and +2.2 ps of
+  hold at FF.
+- The slice budget views (`make TOP_BUDGET_VIEWS=1`) are not used by the
+  release, and no whole sign-off has been run on a layout repaired against
+  them ([run record](runs/top_budget_views.rst)).
+- DRC ran on sampled windows only: 420 of the top's 2,100 windows of 10 um,
+  with no violation beyond the rules that stock blocks break.
 - Two of the top's mutants survive, because the ports cannot show them.
   The slice asserts the invariants that they break (see the RTL freeze
   below).
@@ -126,7 +108,8 @@ from a report, a review finding or a failing test, and is recorded in
 | b1db05c, ad70a72 | `drain<k>_ready` reaches no clock gate enable in the drain stations: the station's output register holds its line by a select on the free clock, and its skid register is enabled by its registered ready and a valid output register (the relays keep their gates) | release 1.1's top sign-off: -82.5 ps at SS from `drain3_ready` to the station's skid clock gate and -20.3 ps to its output clock gate, whose clocks run about 240 ps ahead of the port registers; design review, section 7 |
 
 Commits 21041f8 and 26394eb add no logic. Release 1.0 uses the RTL of
-commit 26394eb and release 1.1 that of commit f1c45c1. The sign-off command's mutant check
+commit 26394eb, the first run of release 1.1 that of commit f1c45c1, and
+release 1.1 that of commit ad70a72. The sign-off command's mutant check
 simulates a netlist without the assertions, so its counts are unchanged.
 Each assertion was seen to fire on its mutant, applied by hand to a scratch
 copy of the RTL, in the simulator.
