@@ -13,6 +13,8 @@ from collections import defaultdict
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 REGISTER = re.compile(r"^(S?DFF|SDF|DHL|DLL|ICG|fakeram|age_slice)")
 CELL_OUTPUTS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+# the top's scan chain outputs, where a chain may end on a relay
+SCAN_OUT_PORT = re.compile(r"^scan_out(\[\d+\])?$")
 PLAN_FIELDS = ["bus", "slices", "slice_pins", "width", "stations", "layers_over_slices",
                "corridor_x", "turn_top_y", "slices_crossed"]
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
@@ -344,7 +346,8 @@ def check_bus(design, bus, tolerance, owned):
     # reset and scan outputs included, belongs to the bus, and each line it
     # drives on ends at the bus's other stations. A scan input belongs to
     # the cell before it in the chain, which may be another bus's relay, and
-    # the chain may go on from a relay to any cell.
+    # the chain may go on from a relay to any cell or end at a scan output
+    # port of the top.
     onward = [token for token in bus["stations"] if not token.startswith("relay:")]
     for token in bus["stations"]:
         if not token.startswith("relay:"):
@@ -363,6 +366,7 @@ def check_bus(design, bus, tolerance, owned):
                 if design.is_output(inst, pin):
                     relay_strays |= {end[0] if end[0] != "PIN" else end[1] for end in far
                                      if end[0] not in cells and end[1] != "SI"
+                                     and not (end[0] == "PIN" and SCAN_OUT_PORT.match(end[1]))
                                      and not any(design.matches(end, other) for other in onward)}
         if relay_strays:
             faults.append(f"{len(relay_strays)} ends of {token} at no station of {' '.join(onward)}, "

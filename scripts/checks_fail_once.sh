@@ -154,6 +154,13 @@ expect_failure bus_plan_relay "at no station of band, such as u_drain_3.skid_q" 
   python3 scripts/check_bus_plan.py --def "$work/bus_relay_station_up.def" \
     --plan tests/cases/bus_relay.csv --slice-lef tests/cases/bus_relay.lef
 
+# the relay's line to the band leaves the top on a port that is not a scan output
+sed 's/( PIN scan_out\[0\] )/( PIN hrdata[0] )/' tests/cases/bus_relay.def \
+  > "$work/bus_relay_port.def"
+expect_failure bus_plan_relay_port "at no station of band, such as hrdata\[0\]" \
+  python3 scripts/check_bus_plan.py --def "$work/bus_relay_port.def" \
+    --plan tests/cases/bus_relay.csv --slice-lef tests/cases/bus_relay.lef
+
 # ---- top pin order ----------------------------------------------------------------
 
 # one pin of each interface group, drain1 west of rx1

@@ -1,5 +1,6 @@
 # ----------------------------------------------------------------------
-# bus_relay.def       Drain relay with an unnamed select, station in band
+# bus_relay.def       Drain relay with an unnamed select, station in band,
+#                     and the relay's scan output on the top's scan_out port
 # ----------------------------------------------------------------------
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -28,8 +29,8 @@ NETS 6 ;
       + ROUTED M4 ( 100000 385000 ) ( 120000 * ) ;
     - select ( _7_ Y ) ( g_relay_3.u_drain_relay_3.head_q D )
       + ROUTED M2 ( 120200 372100 ) ( 122000 * ) ;
-    - head ( g_relay_3.u_drain_relay_3.head_q QN ) ( u_drain_3.skid_q D )
-      + ROUTED M5 ( 123000 372000 ) ( * 20000 ) ;
+    - head ( PIN scan_out[0] ) ( g_relay_3.u_drain_relay_3.head_q QN ) ( u_drain_3.skid_q D )
+      + ROUTED M5 ( 123000 372000 ) ( * 0 ) ;
     - slice_ready ( g_relay_3.u_drain_relay_3.ready_q QN ) ( u_slice_3 drain_ready ) ( _8_ B )
       + ROUTED M4 ( 100000 386000 ) ( 128000 * ) ;
     - station_ready ( u_drain_3.ready_q QN ) ( _8_ A )
