@@ -189,10 +189,16 @@ SLICE_BUDGET_LIB      ?= $(SLICE)/age_slice_budget_slow.lib
 SLICE_BUDGET_LIB_FAST ?= $(SLICE)/age_slice_budget_fast.lib
 endif
 
+# The drain corridor regions and the drain rows' own routes (bus plan,
+# section 3) are built with TOP_DRAIN_CORRIDORS=1, off by default (run
+# record "Top bus plan: drain corridor regions").
+TOP_DRAIN_CORRIDORS ?= 0
+
 TOP_ENV       = DESIGN=age_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) \
                 SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
                 SLICE_LIB_FAST=$(SLICE_LIB_FAST) SLICE_BUDGET_LIB=$(SLICE_BUDGET_LIB) \
-                SLICE_BUDGET_LIB_FAST=$(SLICE_BUDGET_LIB_FAST) LAYOUT_SETTINGS=$(TOP_LAYOUT_SETTINGS)
+                SLICE_BUDGET_LIB_FAST=$(SLICE_BUDGET_LIB_FAST) LAYOUT_SETTINGS=$(TOP_LAYOUT_SETTINGS) \
+                DRAIN_CORRIDORS=$(TOP_DRAIN_CORRIDORS)
 
 # inputs of a top stage: its own files, by content, the flow library and the slice views
 top_inputs    = $(addprefix $(TOP)/stamps/,$(addsuffix .sha,$(1) $(SLICE_LEF) $(SLICE_LIB) \
@@ -200,6 +206,12 @@ top_inputs    = $(addprefix $(TOP)/stamps/,$(addsuffix .sha,$(1) $(SLICE_LEF) $(
 routed_inputs = $(call top_inputs,$(1) $(SLICE_LIB_FAST) $(SLICE_BUDGET_LIB) $(SLICE_BUDGET_LIB_FAST) \
                   flow/age_top/corners.tcl $(TOP_LAYOUT_SETTINGS))
 top_stage     = mkdir -p $(TOP)/logs && $(TOP_ENV) $(3) $(LAYOUT) flow/age_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(2).log
+
+# The corridor switch, rewritten only when it changes, is an input of global
+# placement, so that the top is laid out again from there when it does.
+$(TOP)/stamps/drain_corridors.switch: FORCE
+	mkdir -p $(@D)
+	echo $(TOP_DRAIN_CORRIDORS) | cmp -s - $@ || echo $(TOP_DRAIN_CORRIDORS) > $@
 
 $(TOP)/%: THREADS = $(TOP_THREADS)
 
@@ -243,7 +255,8 @@ $(TOP)/2_3_scan_swap.odb: $(call top_inputs,$(TOP)/2_2_power_grid.odb \
 
 $(TOP)/3_1_global_place.odb: $(call top_inputs,$(TOP)/2_3_scan_swap.odb $(TOP_SDC) \
                                flow/age_top/global_place.tcl flow/age_top/bus_keepouts.tcl \
-                               flow/age_top/checks.tcl flow/lib/checks.tcl)
+                               flow/age_top/drain_corridors.tcl flow/age_top/checks.tcl flow/lib/checks.tcl) \
+                             $(TOP)/stamps/drain_corridors.switch
 	$(call top_stage,global_place,3_1_global_place)
 
 $(TOP)/3_2_scan_chains.odb: $(call top_inputs,$(TOP)/3_1_global_place.odb \
@@ -252,7 +265,7 @@ $(TOP)/3_2_scan_chains.odb: $(call top_inputs,$(TOP)/3_1_global_place.odb \
 
 $(TOP)/3_3_detail_place.odb: $(call top_inputs,$(TOP)/3_2_scan_chains.odb $(TOP_SDC) \
                                flow/age_top/detail_place.tcl flow/age_top/checks.tcl \
-                               flow/age_top/relay_groups.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+                               flow/age_top/relay_groups.tcl flow/age_top/drain_corridors.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
 	$(call top_stage,detail_place,3_3_detail_place)
 
 $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_3_detail_place.odb
@@ -261,16 +274,35 @@ $(TOP)/3_place.def $(TOP)/3_place.v: $(TOP)/3_3_detail_place.odb
 
 $(TOP)/4_1_clock_tree.odb: $(call routed_inputs,$(TOP)/3_3_detail_place.odb $(TOP_SDC) \
                              flow/age_top/clock_tree.tcl flow/age_top/checks.tcl \
-                             flow/age_top/relay_groups.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
+                             flow/age_top/relay_groups.tcl flow/age_top/drain_corridors.tcl flow/lib/checks.tcl flow/lib/reports.tcl)
 	$(call top_stage,clock_tree,4_1_clock_tree)
 
 $(TOP)/5_1_global_route.odb: $(call routed_inputs,$(TOP)/4_1_clock_tree.odb $(TOP_SDC) \
                                flow/age_top/global_route.tcl flow/age_top/bus_keepouts.tcl \
-                               flow/age_top/relay_groups.tcl flow/age_top/checks.tcl \
+                               flow/age_top/relay_groups.tcl flow/age_top/drain_corridors.tcl flow/age_top/checks.tcl \
                                flow/lib/checks.tcl flow/lib/reports.tcl)
 	$(call top_stage,global_route,5_1_global_route)
 
-$(TOP)/5_2_detail_route.odb: $(call routed_inputs,$(TOP)/5_1_global_route.odb flow/age_top/detail_route.tcl)
+# The drain buses of each row are routed once more alone, then the other
+# nets that the whole route led over a slice, and their guides replace
+# those of the whole route.
+$(TOP)/5_1_drain_route.guide: $(call routed_inputs,$(TOP)/5_1_global_route.odb flow/age_top/drain_guides.tcl \
+                                flow/age_top/bus_keepouts.tcl flow/age_top/merge_guides.tcl)
+	for row in 1 2 3 0; do \
+	  $(call top_stage,drain_guides,5_1_drain_row$$row,DRAIN_ROUTE_ROW=$$row) || exit 1; \
+	done
+	tclsh flow/age_top/merge_guides.tcl $(TOP)/5_1_route.guide $@ \
+	  $(TOP)/5_1_drain_row1.guide $(TOP)/5_1_drain_row2.guide $(TOP)/5_1_drain_row3.guide \
+	  $(TOP)/5_1_drain_row0.guide
+
+ifeq ($(TOP_DRAIN_CORRIDORS),1)
+TOP_ROUTE_GUIDE := $(TOP)/5_1_drain_route.guide
+else
+TOP_ROUTE_GUIDE := $(TOP)/5_1_global_route.odb
+endif
+
+$(TOP)/5_2_detail_route.odb: $(call routed_inputs,$(TOP)/5_1_global_route.odb flow/age_top/detail_route.tcl) \
+                             $(TOP_ROUTE_GUIDE)
 	$(call top_stage,detail_route,5_2_detail_route)
 
 # ---- fill, ECO and final views --------------------------------------------------------
@@ -283,7 +315,7 @@ $(TOP)/6_1_fill.odb $(TOP)/6_route.spef: \
 # The ECO runs on every build, with nothing to mend or not.
 $(TOP)/7_1_eco.odb: \
     $(call routed_inputs,$(TOP)/6_1_fill.odb $(TOP)/6_route.spef $(TOP_SDC) flow/age_top/eco.tcl \
-      flow/age_top/bus_keepouts.tcl flow/age_top/relay_groups.tcl flow/age_top/checks.tcl flow/lib/scan.tcl)
+      flow/age_top/bus_keepouts.tcl flow/age_top/relay_groups.tcl flow/age_top/drain_corridors.tcl flow/age_top/checks.tcl flow/lib/scan.tcl)
 	$(call top_stage,eco,7_1_eco)
 
 # Sign-off extracts each ECO's layout, which that ECO wrote as the final
@@ -298,7 +330,7 @@ $(TOP)/signoff_eco$(1)/parasitics/SS.spef: $(TOP)/$(2).odb
 	test -s $$@
 
 $(TOP)/$(3).odb: $(call routed_inputs,$(TOP)/$(2).odb $(TOP_SDC) flow/age_top/signoff_eco.tcl \
-                   flow/age_top/bus_keepouts.tcl flow/age_top/relay_groups.tcl flow/age_top/checks.tcl \
+                   flow/age_top/bus_keepouts.tcl flow/age_top/relay_groups.tcl flow/age_top/drain_corridors.tcl flow/age_top/checks.tcl \
                    flow/lib/eco.tcl) \
                  $(TOP)/signoff_eco$(1)/parasitics/SS.spef
 	$$(call top_stage,signoff_eco,$(3),ECO_ROUND=$(1) SIGNOFF_SPEF=$(TOP)/signoff_eco$(1)/parasitics/SS.spef)
@@ -307,7 +339,16 @@ $(eval $(call signoff_eco,1,7_1_eco,7_2_signoff_eco))
 $(eval $(call signoff_eco,2,7_2_signoff_eco,7_3_signoff_eco))
 $(eval $(call signoff_eco,3,7_3_signoff_eco,7_4_signoff_eco))
 
+# With the drain corridors the ECO's layout is the final one: the sign-off
+# ECO rounds reroute the drain wires that they repair outside the
+# corridors, and on the layout of the run record "Top bus plan: drain
+# corridor regions" the ECO's layout already met setup (+4.5 ps) and hold
+# (+1.3 ps) on sign-off's parasitics, which the rounds took to -50.7 ps.
+ifeq ($(TOP_DRAIN_CORRIDORS),1)
+$(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: $(TOP)/7_1_eco.odb
+else
 $(TOP)/final.def $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef: $(TOP)/7_4_signoff_eco.odb
+endif
 
 # The SRAM has no layout in the kit, so the slice layout holds it as an
 # empty cell, as the slice's own layout does.

@@ -2,7 +2,12 @@
 # bus_keepouts.tcl   Routing keep-outs over the slices for the drain buses
 # ----------------------------------------------------------------------
 
-# Sourced ahead of every global route of the top. Over a slice the top
+# Sourced ahead of every global route of the top. With drain_route_row
+# set, the route is that of the drain buses of one row alone, after the
+# whole route: each keeps to its own corridor and turn strip, and the spine
+# is closed to it. Row 0 routes again the other nets that the whole route
+# led over a slice, with every slice closed (see drain_guides.tcl). Over a
+# slice the top
 # routes only on M6 and M7, and those layers are kept for the drain buses
 # of the rows above: each bus runs south on M7 in a corridor of its own,
 # and turns on M6 over its own slice's drain pins. Global routing gets no
@@ -52,7 +57,7 @@ proc keep_out {layer x0 y0 x1 y1} {
 }
 
 set keepouts {}
-set corridor_report [open $report_dir/bus_corridors.txt w]
+set corridor_report [open $report_dir/bus_corridors[expr {[info exists drain_route_row] ? "_row$drain_route_row" : ""}].txt w]
 puts $corridor_report [format "%-10s %-8s %9s %9s %9s" slice drain x0 x1 turn_y]
 
 foreach column {{0 1 2 3} {4 5 6 7}} {
@@ -92,6 +97,7 @@ foreach column {{0 1 2 3} {4 5 6 7}} {
     set open {}
     foreach corridor $corridors {
       lassign $corridor corridor_row x0 x1 turn_y
+      if {[info exists drain_route_row] && $corridor_row != $drain_route_row} continue
       if {$corridor_row > $row} {
         lappend open [list $x0 $x1 $sy1]
       } elseif {$corridor_row == $row} {
@@ -112,6 +118,7 @@ foreach column {{0 1 2 3} {4 5 6 7}} {
     # row's own corridor
     set turn {}
     foreach corridor $corridors {
+      if {[info exists drain_route_row] && [lindex $corridor 0] != $drain_route_row} continue
       if {[lindex $corridor 0] == $row} {
         set turn $corridor
       }
@@ -130,4 +137,36 @@ foreach column {{0 1 2 3} {4 5 6 7}} {
   }
 }
 close $corridor_report
+
+# A drain bus routed alone does not descend in the spine: between the band
+# and the top of the slices the spine's vertical layers are closed, and its
+# horizontal ones too except for a strip at each edge, through which the
+# bus leaves its slice pins for its turn strip.
+if {[info exists drain_route_row] && $drain_route_row > 0} {
+  set spine_x0 0.0
+  set spine_x1 [um [[$block getDieArea] xMax]]
+  set spine_y0 [um [[$block getDieArea] yMax]]
+  set spine_y1 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+      set spine_x0 [expr {max($spine_x0, [um [$box xMax]])}]
+    } else {
+      set spine_x1 [expr {min($spine_x1, [um [$box xMin]])}]
+    }
+    set spine_y0 [expr {min($spine_y0, [um [$box yMin]])}]
+    set spine_y1 [expr {max($spine_y1, [um [$box yMax]])}]
+  }
+  # The global router closes only the cells that a keep-out covers whole,
+  # so the vertical one reaches over the spine edge into the slices.
+  foreach layer {M3 M5 M7} {
+    keep_out $layer [expr {$spine_x0 - $spine_edge_reach}] $spine_y0 \
+      [expr {$spine_x1 + $spine_edge_reach}] $spine_y1
+  }
+  foreach layer {M2 M4 M6} {
+    keep_out $layer [expr {$spine_x0 + $spine_pin_strip}] $spine_y0 \
+      [expr {$spine_x1 - $spine_pin_strip}] $spine_y1
+  }
+}
 puts "routing keep-outs over the slices: [llength $keepouts]"

@@ -15,7 +15,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 if {[info exists ::env(LAYOUT_SETTINGS)]} {
   source $::env(LAYOUT_SETTINGS)
 }
-read_guides $build_dir/5_1_route.guide
+# With the drain corridors, the guides of the drain rows' own routes
+if {[info exists ::env(DRAIN_CORRIDORS)] && $::env(DRAIN_CORRIDORS)} {
+  read_guides $build_dir/5_1_drain_route.guide
+} else {
+  read_guides $build_dir/5_1_route.guide
+}
 
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \

@@ -184,6 +184,16 @@ dict for {relay_slice members} $relay_groups {
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 }
 
+# ---- drain corridors ---------------------------------------------------------
+
+# With the drain corridors, each upper drain bus gets a region over its
+# corridor in the row channels, which its repeaters join once repair has
+# made them.
+source flow/age_top/drain_corridors.tcl
+if {[drain_corridors_on]} {
+  create_drain_corridors
+}
+
 # ---- placement ------------------------------------------------------------
 
 # The placer's route estimate sees the drain corridors. It leaves the

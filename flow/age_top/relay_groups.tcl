@@ -14,7 +14,10 @@
 # the placer spread along a long wire, or that repair made between two
 # cells of one group that stand apart, keeps its repeaters along the wire.
 # Chains between a relay and its slice or station stay out for the same
-# reason.
+# reason. With the drain corridors, the repeaters of the upper drain buses
+# then join their corridors.
+source flow/age_top/drain_corridors.tcl
+
 proc relay_group_of {inst} {
   set group [$inst getGroup]
   if {$group ne "NULL" && [string match drain_* [$group getName]]} {
@@ -138,5 +141,8 @@ proc join_relay_groups {} {
     }
   }
   puts "cells joined to the drain relay groups: $joined"
+  if {[drain_corridors_on]} {
+    incr joined [join_drain_corridors]
+  }
   return $joined
 }
