@@ -171,6 +171,25 @@ capacity.
   routed stages also lay routing obstructions there, which the detailed
   router keeps to. They spare the supply vias that drop to the slices.
 * M8 and M9 carry the supply mesh only. Signals route on M2 to M7.
+* With the layout switch ``TOP_DRAIN_CORRIDORS=1``, which is off by
+  default (section 5), each drain bus of rows 1 to 3 has a placement
+  region of its own: its
+  corridor's stretch of every row channel between its slice, or its relay,
+  and the band. Before each legalization, the buffers and inverters that
+  repair has put on a wire of the bus between two ends on opposite sides of
+  one of these stretches join the bus's group and are set into the
+  stretches in the order of the wire, so that repair can still size them.
+  A relay's buffers stay with the relay up to the first stretch. Cells of
+  no group stay out of the regions, so the open channel stretches hold the
+  drain repeaters alone.
+* With the same switch, after repair on the routes, the wires on those
+  repeaters are routed again, one row's buses at a time, with only their own corridors and turn
+  strips open over the slices and the spine closed between the band and the
+  top of the slices, except for a strip of 1.5 um at each edge on the
+  horizontal layers, through which a bus leaves its slice pins. The other
+  nets that the whole route led over a slice are routed again with every
+  slice closed. These guides replace those of the whole route for the
+  detailed router.
 
 The capacity keep-outs do not persist in the database, so every stage that
 routes globally applies them first. Global placement applies them too, so
@@ -203,7 +222,8 @@ a gate as part of the relay when it drives a relay register's data input,
 or when all its loads are relay cells, both seen through repeaters. These
 are the rules by which placement keeps cells with their relay. Every net of
 a relay cell belongs to the bus, except a scan input, which belongs to the
-cell before it in the chain.
+cell before it in the chain. A relay's scan output may go on to any cell or
+end at one of the top's ``scan_out`` ports.
 
 5 Routed top
 ============
@@ -239,3 +259,18 @@ outline, and is described with its faults in the run record "Top bus plan:
 drain buses routed as a stage". A later form of it on the relays' flow
 reached 10 of 15 but missed setup (run record "Top layouts with the drain
 ready change", section 4). Neither is in the release flow.
+
+The corridor regions and the drain rows' own routes of section 3 are built
+with ``TOP_DRAIN_CORRIDORS=1`` (commit 5ae7722). On the layout of that
+flow, after the flow's ECO, the check passes 14 of 15: the one miss is
+relay 3's scan link to relay 7, which shares the repeaters of relay 3's
+line to its station and crosses slice 6 in drain 7's corridor. That layout
+meets setup (+10.3 ps) and hold (+1.3 ps) in sign-off's slack check, but
+misses the slew limit on 245 pins of the hop from the channel below slice 5
+to station 5, and three slice port budgets. The sign-off ECO rounds,
+which mend such misses on the release flow, reroute the drain wires that
+they buffer or resize within the keep-outs of the whole route, where
+drains 2 and 3 lay over the turn strips of the slices below them (13 of
+15) and setup missed by 50.7 ps. With the switch on, the ECO's layout is
+therefore the final one, and the switch is off in the release flow (run
+record "Top bus plan: drain corridor regions").

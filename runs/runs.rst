@@ -57,6 +57,10 @@ release_1_1 (slice, 2nd) aefa25f slice SIGNOFF PASS         +11.7    0        +1
 release_1_1 (top, 2nd)   aefa25f top   SIGNOFF PASS         +0.2     0        +2.2      1,369 tracks                 0   7,367 um2, 74.0%
 budget_views (2)         8741259 top   sign-off ECO 3       -142.5   -4,115   +3.4      1,237 tracks, no marker      0   7,575 um2, 74.0%
 budget_views (3)         d749936 top   sign-off slack       +13.6    0        +5.6      1,485 tracks, no marker      0   7,907 um2, 74.2%
+drain_corridors (5)      -       top   fill                 +18.7    -        -         -                            0   -
+drain_corridors (6)      -       top   sign-off ECO 3       -50.7    -99      +1.3      -                            0   7,861 um2, 74.1%
+drain_corridors (10)     -       top   sign-off ECO 1       -426.6   -5,432   +2.5      -                            0   -
+drain_corridors (12)     5ae7722 top   sign-off, no DRC     +10.3    0        +1.3      -                            0   7,596 um2, 74.1%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked
@@ -83,3 +87,11 @@ Rows drain_ready (1) and (3) give the flow's own figures at global route,
 where those layouts were stopped, and (4) failed there in hold repair.
 Rows (2) and (5) give sign-off's figures from partial runs of its layout
 checks (run record "Top layouts with the drain ready change").
+
+Rows drain_corridors (5), (6) and (10) give the flow's own figures: (5)
+after the detailed route, (6) and (10) after the sign-off ECO round named,
+timed on sign-off's parasitics. They were made from uncommitted states of
+the flow, which their record describes. Row (12) is the committed flow
+with ``TOP_DRAIN_CORRIDORS=1``, with sign-off's figures from a partial run
+of its layout checks, whose electrical check failed (run record "Top bus
+plan: drain corridor regions").

@@ -15,9 +15,12 @@ region configuration and reads status.
 Release 1.1 is commit aefa25f, built and judged by one `make signoff` from
 a clean clone ([release record](runs/release_1_1.rst)). Later commits bring
 the documents and the run records to that run's figures, fix the bus plan
-check's tracing of the relays, and add the slice budget views behind a
-switch that is off by default; with the switch off they change nothing that
-the layout reads. **Both levels are signed off**: the slice's and the
+check's tracing of the relays, and add two layout switches that are off by
+default: the slice budget views, and the drain corridor regions with the
+drain rows' own routes (`TOP_DRAIN_CORRIDORS=1`), which take the bus plan
+from 5 to 14 of 15 buses but whose layout misses sign-off's slew limit.
+With the switches off they change nothing that the layout reads: the
+final DEF of the top is byte for byte that of release 1.1. **Both levels are signed off**: the slice's and the
 top's whole sign-off runs end SIGNOFF PASS, and flat timing across both
 levels and the slice port budgets hold. One of the project's own checks
 fails: the routed top does not match the bus plan (4 of 15 buses by the
@@ -61,7 +64,7 @@ recorded in [the run table](runs/runs.rst).
 | Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs |
 | Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top` |
 | Slice port budgets in all eight placements | no miss | no miss, worst margin +6.2 ps | `make port-budgets` |
-| Bus plan | routed top matches it | 4 of 15 buses (open); 5 of 15 by the check of commit e2235b6 | `make bus-plan-check` |
+| Bus plan | routed top matches it | 4 of 15 buses (open); 5 of 15 by the check of commit e2235b6; 14 of 15 with `TOP_DRAIN_CORRIDORS=1` (commit 5ae7722), whose layout misses sign-off's slew limit | `make bus-plan-check`; run record "Top bus plan: drain corridor regions" |
 
 ## Open items
 
@@ -69,9 +72,22 @@ recorded in [the run table](runs/runs.rst).
   15 with its fix of commit e2235b6, which counts a relay's unnamed selects
   as relay cells. Drains 1, 2, 5 and 6 run in the spine for part of their
   way, and 12 broadcast, 7 configuration and 31 drain 7 wires lie over
-  slices outside the plan. A branch of the flow with held repeater chains
-  in the corridors reached 10 of 15 but missed setup by 75.7 ps and was not
-  merged ([run record](runs/top_drain_ready.rst), section 4).
+  slices outside the plan. Three attempts have missed the target of 15:
+  a drain route stage with held chains (14 of 15 on an earlier outline,
+  taken out for three faults that sign-off showed), held repeater chains
+  in the corridors (10 of 15, setup -75.7 ps,
+  [run record](runs/top_drain_ready.rst), section 4), and the drain
+  corridor regions with the drain rows' own routes behind
+  `TOP_DRAIN_CORRIDORS=1` ([run record](runs/top_drain_corridors.rst)):
+  14 of 15 on the layout after the flow's ECO, whose sign-off slack check
+  passes (setup +10.3 ps, hold +1.3 ps) but whose electrical check misses
+  the slew limit on 245 pins of one drain hop, with three port budget
+  misses (worst -25.7 ps). The sign-off ECO rounds that mend such misses
+  reroute the drain wires that they repair outside the corridors (13 of
+  15) and then missed setup by 50.7 ps, so with the switch on the ECO's
+  layout is the final one. What limits the corridors is the sign-off ECO
+  rounds, and relay 3's scan link to relay 7, which shares drain 3's
+  repeaters. No whole sign-off has been run with the switch on.
 - The top's sign-off margins are thin: +0.2 ps of setup at SS, on a drain
   station's ready input, which now drives 142 hold selects, and +2.2 ps of
   hold at FF.
@@ -135,6 +151,7 @@ Other targets:
 | `make flat-timing` | flat timing of both levels on the parasitics of their sign-off runs |
 | `make port-budgets` | the slice's port budgets in all eight placements, on both levels' sign-off runs |
 | `make budget-views` | the slice's Liberty views of its port budgets, which the top's repair reads with `TOP_BUDGET_VIEWS=1` |
+| `make top TOP_DRAIN_CORRIDORS=1` | the top with the drain corridor regions and the drain rows' own routes (bus plan, section 3), without the sign-off ECO rounds |
 | `make ir-cells` | static drop at the top's own cells from the top's sign-off run |
 | `make ir-levels` | static drop across both levels at the top's via stacks on each slice |
 | `make bus-plan-check` | the routed top against the bus plan |
