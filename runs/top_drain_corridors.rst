@@ -165,6 +165,14 @@ and corner) and ``make port-budgets`` missed 3 of 288, all on
 ``cfg_base[54]`` (slices 2, 3 and 7, by 25.7, 4.4 and 1.4 ps). No DRC,
 LVS or bench run was made on this layout.
 
+Run 13 repeated run 12's ECO alone with its repair aimed at margins (30%
+of the slew limit, 30 ps of setup), since with the switch on that layout
+is the final one. Repair inserted 478 buffers against slew, and 474
+repeaters then joined the corridors and were set into the stretches, so
+that the inserted buffers stood beside the drivers they were to relieve;
+the ECO's detailed route still had 1,040 violations after 12 iterations
+and was stopped. That change was not kept.
+
 6 What is open
 ==============
 
