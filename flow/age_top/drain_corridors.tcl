@@ -250,6 +250,47 @@ proc corridor_order {chain spanned group} {
   return $joined
 }
 
+# A repeater in the corridors drives a hop of a slice's height or more,
+# with no row on its way to buffer it: repair, which read such a hop within
+# the slew limit, had left BUFx2 cells on them, and sign-off's extraction
+# then read up to 0.51 ns at the far end. Each buffer or inverter of a
+# group that drives a load more than corridor_hop um away is given the
+# strong cell of its kind and threshold voltage.
+proc size_corridor_hops {group} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round($::corridor_hop * $dbu)}]
+  set sized 0
+  foreach inst [$group getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x[0-9a-z]+_(ASAP7_75t_[LRS]+)$} $name -> kind suffix]} continue
+    set strong [expr {$kind eq "BUF" ? "BUFx12f_$suffix" : "INVx11_$suffix"}]
+    if {$name eq $strong || [$inst isDoNotTouch]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far 0
+    set net [corridor_output $inst]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set other [[$load getInst] getBBox]
+      set distance [expr {abs(([$other xMin] + [$other xMax]) / 2 - $x) + abs(([$other yMin] + [$other yMax]) / 2 - $y)}]
+      if {$distance > $reach} {
+        set far 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set far 1
+    }
+    if {!$far} continue
+    set master [[ord::get_db] findMaster $strong]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    incr sized
+  }
+  return $sized
+}
+
 # Joins the repeaters of each upper drain bus to its group; returns the
 # count of cells that joined.
 proc join_drain_corridors {} {
@@ -311,8 +352,9 @@ proc join_drain_corridors {} {
       incr count [corridor_order $chain $spanned $group]
     }
     incr joined $count
-    puts [format "drain corridor %d: %d repeaters joined, %d in its group" $k $count \
-      [llength [$group getInsts]]]
+    set sized [size_corridor_hops $group]
+    puts [format "drain corridor %d: %d repeaters joined, %d in its group, %d sized for their hops" \
+      $k $count [llength [$group getInsts]] $sized]
   }
   return $joined
 }
