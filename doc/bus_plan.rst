@@ -264,13 +264,14 @@ The corridor regions and the drain rows' own routes of section 3 are built
 with ``TOP_DRAIN_CORRIDORS=1`` (commit 5ae7722). On the layout of that
 flow, after the flow's ECO, the check passes 14 of 15: the one miss is
 relay 3's scan link to relay 7, which shares the repeaters of relay 3's
-line to its station and crosses slice 6 in drain 7's corridor. That layout
-meets setup (+10.3 ps) and hold (+1.3 ps) in sign-off's slack check, but
-misses the slew limit on 245 pins of the hop from the channel below slice 5
-to station 5, and three slice port budgets. The sign-off ECO rounds,
-which mend such misses on the release flow, reroute the drain wires that
-they buffer or resize within the keep-outs of the whole route, where
-drains 2 and 3 lay over the turn strips of the slices below them (13 of
-15) and setup missed by 50.7 ps. With the switch on, the ECO's layout is
-therefore the final one, and the switch is off in the release flow (run
-record "Top bus plan: drain corridor regions").
+line to its station and crosses slice 6 in drain 7's corridor. On the
+layout of commit f015f15, which gives the repeaters on the hops over the
+slices strong cells, sign-off's slew limit misses on 8 scan inputs of relay
+3 and setup by 1.6 ps at drain 4's ready input, and the slice port budgets
+pass. The sign-off ECO rounds, which mend such misses on the release flow,
+reroute the drain wires that they buffer or resize within the keep-outs of
+the whole route, where drains 2 and 3 lay over the turn strips of the
+slices below them (13 of 15) and setup missed by 50.7 ps on an earlier
+layout. With the switch on, the ECO's layout is therefore the final one,
+and the switch is off in the release flow (run record "Top bus plan: drain
+corridor regions").

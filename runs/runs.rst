@@ -61,6 +61,7 @@ drain_corridors (5)      -       top   fill                 +18.7    -        - 
 drain_corridors (6)      -       top   sign-off ECO 3       -50.7    -99      +1.3      -                            0   7,861 um2, 74.1%
 drain_corridors (10)     -       top   sign-off ECO 1       -426.6   -5,432   +2.5      -                            0   -
 drain_corridors (12)     5ae7722 top   sign-off, no DRC     +10.3    0        +1.3      -                            0   7,596 um2, 74.1%
+drain_corridors (14)     f015f15 top   sign-off slack       -1.6     -3       +5.3      -                            0   -
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked
@@ -91,7 +92,7 @@ checks (run record "Top layouts with the drain ready change").
 Rows drain_corridors (5), (6) and (10) give the flow's own figures: (5)
 after the detailed route, (6) and (10) after the sign-off ECO round named,
 timed on sign-off's parasitics. They were made from uncommitted states of
-the flow, which their record describes. Row (12) is the committed flow
-with ``TOP_DRAIN_CORRIDORS=1``, with sign-off's figures from a partial run
-of its layout checks, whose electrical check failed (run record "Top bus
-plan: drain corridor regions").
+the flow, which their record describes. Rows (12) and (14) are committed
+flows with ``TOP_DRAIN_CORRIDORS=1``, with sign-off's figures from partial
+runs of its layout checks, whose electrical check failed on both (run
+record "Top bus plan: drain corridor regions").

@@ -12,8 +12,8 @@ do not yet keep the plan or the timing (section 4). Each layout was built
 by ``make build/age_top/final.def TOP_THREADS=8`` (or to the stage named)
 on the slice views of release 1.1, on a machine with 15 cores and 47 GB,
 and two layouts shared the cores at a time. Runs 1 to 11 were made from
-uncommitted states of the flow, which the table describes; run 12 is the
-committed flow with the switch on. Timing is the flow's own, at SS in the functional mode
+uncommitted states of the flow, which the table describes; runs 12 and 14
+are committed flows with the switch on. Timing is the flow's own, at SS in the functional mode
 for setup and at FF for hold; the flow times ``scan_en`` as a data input,
 which both sign-off modes hold constant, so the figures leave those paths
 out.
@@ -173,16 +173,44 @@ that the inserted buffers stood beside the drivers they were to relieve;
 the ECO's detailed route still had 1,040 violations after 12 iterations
 and was stopped. That change was not kept.
 
+Run 14 is the flow of commit f015f15, which gives every corridor repeater
+that drives a hop of more than 40 um the strong cell of its kind (BUFx12f,
+INVx11) before each legalization, since no row lies on such a hop. It was
+built from the start with the switch on and came out with 14 of 15 bus
+plan checks (the same miss), no router marker, setup +0.6 ps and hold
++5.5 ps in the flow, and 7,751.4 um2 of cells. ``signoff run
+signoff/age_top.toml --only parasitics,slack,electrical`` on its layout
+gave::
+
+  FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 8 pins over; worst g_relay_3.u_drain_relay_3.head_q[2]$_DFF_P_/SI 0.4195 ns (at most 0.32), g_relay_3.u_drain_relay_3.head_q[1]$_DFF_P_/SI 0.4039 ns (at most 0.32)
+  PASS  parasitics   3 of 3 items passed
+  FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.001639 ns (at least 0), drain4_ready to u_drain_4.u_entries.head_q[60]$_DFFE_PP_/D; 3 of 27715 endpoints miss, by 0.002941 ns in all
+  figures: period_ns=0.943 setup_slack_ns=-0.001639 hold_slack_ns=0.005312
+
+The slew misses fell from 245 pins to 8, all scan inputs inside relay 3
+whose wire comes back to the relay from a corridor repeater: a relay
+register's output feeds both the line to the station and the next scan
+input, and the repeaters of that net joined the corridor. The setup miss
+lies on drain 4's ready input to its station's hold selects, which the
+corridors do not touch; release 1.1 met the same path by 0.2 ps. On the
+parasitics of that run ``make flat-timing`` missed by 0.2 ps (func, SS)
+and ``make port-budgets`` passed all 288.
+
 6 What is open
 ==============
 
-* Without the sign-off ECO rounds the layout misses the slew limit on 245
-  pins and three port budgets; with them, the rounds reroute the drain
+* Without the sign-off ECO rounds the last layout misses the slew limit on
+  8 pins and setup by 1.6 ps; with the rounds, they reroute the drain
   wires that they buffer or resize within the keep-outs of the whole
   route, where those wires leave their corridors, and the rounds' repairs
   are moved into the stretches, which undoes them. The rounds must route
   such wires as the drain rows do and keep their repairs in place before
   the switch can be the default.
+* A relay register's output net, which feeds the line to the station and
+  the next scan input, joins the corridor whole, so its scan branch comes
+  back from the channel below (relay 3's 8 slew misses).
 * Relay 3's scan link to relay 7 shares the repeaters of relay 3's line to
   its station, joins drain 3's corridor and crosses slice 6.
 * Hold repair on the routes takes ten times as many buffers as on release

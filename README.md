@@ -19,8 +19,9 @@ check's tracing of the relays, and add two layout switches that are off by
 default: the slice budget views, and the drain corridor regions with the
 drain rows' own routes (`TOP_DRAIN_CORRIDORS=1`), which take the bus plan
 from 5 to 14 of 15 buses but whose layout misses sign-off's slew limit.
-With the switches off they change nothing that the layout reads: the
-final DEF of the top is byte for byte that of release 1.1. **Both levels are signed off**: the slice's and the
+With the switches off they change nothing that the layout reads: at
+commit 5ae7722 the final DEF of the top was byte for byte that of release
+1.1. **Both levels are signed off**: the slice's and the
 top's whole sign-off runs end SIGNOFF PASS, and flat timing across both
 levels and the slice port budgets hold. One of the project's own checks
 fails: the routed top does not match the bus plan (4 of 15 buses by the
@@ -64,7 +65,7 @@ recorded in [the run table](runs/runs.rst).
 | Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs |
 | Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top` |
 | Slice port budgets in all eight placements | no miss | no miss, worst margin +6.2 ps | `make port-budgets` |
-| Bus plan | routed top matches it | 4 of 15 buses (open); 5 of 15 by the check of commit e2235b6; 14 of 15 with `TOP_DRAIN_CORRIDORS=1` (commit 5ae7722), whose layout misses sign-off's slew limit | `make bus-plan-check`; run record "Top bus plan: drain corridor regions" |
+| Bus plan | routed top matches it | 4 of 15 buses (open); 5 of 15 by the check of commit e2235b6; 14 of 15 with `TOP_DRAIN_CORRIDORS=1` (commit f015f15), whose layout misses sign-off's slew limit on 8 pins and setup by 1.6 ps | `make bus-plan-check`; run record "Top bus plan: drain corridor regions" |
 
 ## Open items
 
@@ -79,15 +80,16 @@ recorded in [the run table](runs/runs.rst).
   [run record](runs/top_drain_ready.rst), section 4), and the drain
   corridor regions with the drain rows' own routes behind
   `TOP_DRAIN_CORRIDORS=1` ([run record](runs/top_drain_corridors.rst)):
-  14 of 15 on the layout after the flow's ECO, whose sign-off slack check
-  passes (setup +10.3 ps, hold +1.3 ps) but whose electrical check misses
-  the slew limit on 245 pins of one drain hop, with three port budget
-  misses (worst -25.7 ps). The sign-off ECO rounds that mend such misses
+  14 of 15 on the layout after the flow's ECO. On the latest such layout
+  (commit f015f15) sign-off's electrical check misses the slew limit on 8
+  scan inputs of relay 3 and its slack check misses setup by 1.6 ps at
+  drain 4's ready input (hold +5.3 ps); the port budgets pass and flat
+  timing misses by 0.2 ps. The sign-off ECO rounds that mend such misses
   reroute the drain wires that they repair outside the corridors (13 of
-  15) and then missed setup by 50.7 ps, so with the switch on the ECO's
-  layout is the final one. What limits the corridors is the sign-off ECO
-  rounds, and relay 3's scan link to relay 7, which shares drain 3's
-  repeaters. No whole sign-off has been run with the switch on.
+  15, setup -50.7 ps on an earlier layout), so with the switch on the
+  ECO's layout is the final one. What limits the corridors is the sign-off
+  ECO rounds, and relay 3's scan outputs, whose nets join drain 3's
+  corridor whole. No whole sign-off has been run with the switch on.
 - The top's sign-off margins are thin: +0.2 ps of setup at SS, on a drain
   station's ready input, which now drives 142 hold selects, and +2.2 ps of
   hold at FF.
