@@ -343,9 +343,9 @@ timing at SS with the row lag. The findings are listed below.
      - No change to the design. The specification now gives the edges: a
        line accepted at edge E is counted by the tracker at E + 3, and a
        LOAD's clear reaches the tracker at E + 4 at the earliest.
-     - ``test=chunk`` (the count at each chunk end). No run times a LOAD
-       against the last chunk end, so the margin of one edge rests on the
-       design's registers as listed.
+     - ``test=chunk`` (the count at each chunk end, and a LOAD swept
+       against the last chunk end of a region down to acceptance at
+       E + 3, which leaves no count behind)
    * - D3
      - The skid register's rule let it take the same line as the output
        register, which would deliver that line twice.

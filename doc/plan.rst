@@ -374,10 +374,10 @@ reset while the acknowledge is high.
 
 A line accepted at a drain pin at edge E empties its station at that edge.
 The station's registered empty flag rises at E + 1 and the core's idle
-register at E + 2, so a LOAD is accepted at E + 3 at the earliest and its
-``cfg_load`` clears the chunk tracker at E + 4. A chunk end carried by that
-line is reported at E + 1, and the tracker's count takes it at E + 3, one
-edge before the clear. A line still in a slice, relay or station is seen by
+register at E + 2, so a LOAD is accepted at E + 3 at the earliest. Its
+``cfg_load`` is high from E + 4 and clears the chunk tracker at E + 5. A
+chunk end carried by that line is reported at E + 1, and the tracker's
+count takes it at E + 3, two edges before the clear. A line still in a slice, relay or station is seen by
 the flag of the unit that holds it, since every flag lags its unit by the
 same one edge and the slice's ``idle`` by one more.
 

@@ -181,6 +181,7 @@ module age_tb;
   bit  finished;
   int  cycle;
   int  hcycle;
+  real clk_rise_time;
 
   // core reset history
   real reset_fall_time;
@@ -288,6 +289,7 @@ module age_tb;
     string problem;
     now = $realtime;
     cycle++;
+    clk_rise_time = now;
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog at %0d cycles", cycle_limit));
       dump_state();
@@ -2268,7 +2270,7 @@ module age_tb;
     int bases [SOURCES];
     bit [31:0] data;
     int limit;
-    cycle_limit = 20000;
+    cycle_limit = 30000;
     codes = '{2, 1, 5, 3, 0, 4, 5};
     bases = '{0, 128, 1024, 256, 192, 512, 2048};
     power_up();
@@ -2362,7 +2364,186 @@ module age_tb;
     for (int s = 0; s < SOURCES; s++)
       if (model.chunks_total(s) != 1)
         fail($sformatf("bench counted %0d chunks of source %0d", model.chunks_total(s), s));
+    last_chunk_load();
     end_run();
+  endtask
+
+  // ------------------------------------------------------------------
+  // LOAD timed against the last chunk end of a region
+  // ------------------------------------------------------------------
+  // A region of 64 lines holds one chunk, so the last line of the region
+  // in each slice carries a chunk end. The edge at which the core takes a
+  // request is not seen at the ports, and a request from the fabric can
+  // be placed only by the hclk edge that starts it. Every request starts
+  // at the same phase against clk, and the held line is let through at an
+  // edge E that moves by one cycle from one trial to the next. The latest
+  // E at which a LOAD is still accepted has it accepted at E + 3, the
+  // earliest edge, and each cycle earlier adds one edge to that.
+  localparam int  CHUNK_SOURCE       = 5;
+  localparam int  REGION_SLICE_LINES = 8;
+  localparam int  LEAD_LIMIT         = 40;
+  localparam real ALIGN_WINDOW_NS    = 0.031;
+
+  // An hclk edge is taken when it follows the last clk edge by 40% of the
+  // period plus at most 31 ps. The lag moves by 114 ps per hclk cycle, so
+  // such an edge comes within 32 cycles, and the narrow window keeps every
+  // later hclk edge of the request on the same side of its clk edge.
+  task automatic align_fabric();
+    real lag;
+    int  limit;
+    limit = hcycle + 200;
+    do begin
+      @(posedge hclk);
+      lag = $realtime - clk_rise_time;
+      if (hcycle > limit) begin
+        fail("no hclk edge at the chosen phase against clk");
+        return;
+      end
+    end while (lag < 0.4 * clk_ns || lag >= 0.4 * clk_ns + ALIGN_WINDOW_NS);
+  endtask
+
+  // Source 5 fills its region while one drain passes seven of its lines
+  // and holds the last, and the chunk count is read with that line held.
+  task automatic hold_last_line(int slice);
+    int limit;
+    drain_budget[slice] = REGION_SLICE_LINES - 1;
+    send_run(CHUNK_SOURCE, SLICES * REGION_SLICE_LINES);
+    limit = cycle + 1000;
+    while (queued(CHUNK_SOURCE) != 0 || model.outstanding != 1) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        fail($sformatf("region of source %0d never landed with one line held", CHUNK_SOURCE));
+        return;
+      end
+    end
+    wait_drain_waiting(slice);
+    wait_cycles(16);
+    expect_value(ADDR_CHUNK_COUNT + 12'(4 * CHUNK_SOURCE), 32'(model.chunks_total(CHUNK_SOURCE)));
+  endtask
+
+  // The request enters its address phase at the hclk edge after the
+  // aligned one, and the held line is accepted lead clk edges after the
+  // first clk edge that follows.
+  task automatic release_during(int slice, age_transfer request, int lead);
+    int passed;
+    align_fabric();
+    @(negedge hclk);
+    ahb_queue.push_back(request);
+    @(posedge hclk);
+    @(posedge clk);
+    repeat (lead - 2)
+      @(posedge clk);
+
+    // ready is driven from the clk edge before E
+    @(negedge clk);
+    passed = drained_lines[slice];
+    drain_budget[slice] = 1;
+    @(negedge clk);
+    if (drained_lines[slice] != passed)
+      fail($sformatf("drain %0d passed its last line before the aimed edge", slice));
+    @(negedge clk);
+    if (drained_lines[slice] != passed + 1)
+      fail($sformatf("drain %0d did not pass its last line at the aimed edge", slice));
+    ahb_wait(request);
+  endtask
+
+  task automatic last_chunk_load();
+    age_transfer request;
+    int          last_taken;
+    int          refused;
+    int          last_idle;
+    int          last_count;
+    int          misses;
+    int          count_before;
+    bit [11:0]   count_address;
+    count_address = ADDR_CHUNK_COUNT + 12'(4 * CHUNK_SOURCE);
+    set_uniform(1, 6);
+    load(EXPECT_OKAY);
+    set_ready(100);
+
+    // LOAD with the line released later each time, past two refusals.
+    // After an accepted LOAD the count must read 0, and the next region
+    // with its last line held must not complete on a report left over
+    // from before the clear. After a refused LOAD it must hold the chunk.
+    last_taken = -1;
+    refused    = 0;
+    hold_last_line(7);
+    for (int lead = 2; refused < 2 && lead < LEAD_LIMIT; lead++) begin
+      request = new(1'b1, ADDR_CTRL, 32'h1);
+      release_during(7, request, lead);
+      if (!request.error && refused > 0)
+        fail($sformatf("LOAD accepted with the line released %0d cycles in, after a refusal", lead));
+      if (!request.error)
+        last_taken = lead;
+      else
+        refused++;
+      expect_value(count_address, 32'(model.chunks_total(CHUNK_SOURCE)));
+      hold_last_line(7);
+    end
+    $display("LOAD accepted with the last line of drain 7 released 2 to %0d cycles in, refused after",
+             last_taken);
+    drain_budget[7] = -1;
+    if (refused < 2 || last_taken < 4) begin
+      fail($sformatf("LOAD sweep gave %0d refusals and acceptance up to %0d cycles in", refused, last_taken));
+      return;
+    end
+    wait_drained(2000, 16);
+
+    // drain 2 has no relay, and its station flag lags the pin as much
+    for (int lead = last_taken - 1; lead <= last_taken + 1; lead++) begin
+      hold_last_line(2);
+      request = new(1'b1, ADDR_CTRL, 32'h1);
+      request.want = lead <= last_taken ? EXPECT_OKAY : EXPECT_ERROR;
+      release_during(2, request, lead);
+      expect_value(count_address, 32'(model.chunks_total(CHUNK_SOURCE)));
+    end
+    hold_last_line(2);
+    drain_budget[2] = -1;
+    wait_drained(2000, 16);
+
+    // A status snapshot shows STATUS.IDLE from the edge at which a LOAD
+    // can first be taken, and the new chunk count from one edge later, so
+    // the count reaches the tracker before the clear of such a LOAD.
+    last_idle = -1;
+    misses    = 0;
+    for (int lead = 2; misses < 2 && lead < LEAD_LIMIT; lead++) begin
+      hold_last_line(7);
+      request = new(1'b0, ADDR_STATUS, 32'h0);
+      release_during(7, request, lead);
+      if (request.rdata[0] && misses > 0)
+        fail($sformatf("STATUS.IDLE set with the line released %0d cycles in, after it was clear", lead));
+      if (request.rdata[0])
+        last_idle = lead;
+      else
+        misses++;
+    end
+    last_count = -1;
+    misses     = 0;
+    for (int lead = 2; misses < 2 && lead < LEAD_LIMIT; lead++) begin
+      hold_last_line(7);
+      count_before = model.chunks_total(CHUNK_SOURCE);
+      request = new(1'b0, count_address, 32'h0);
+      release_during(7, request, lead);
+      if (request.rdata == 32'(count_before)) begin
+        misses++;
+      end else if (request.rdata != 32'(count_before + 1)) begin
+        fail($sformatf("CHUNK_COUNT%0d read %0d with the line released %0d cycles in, expected %0d or %0d",
+                       CHUNK_SOURCE, request.rdata, lead, count_before, count_before + 1));
+      end else if (misses > 0) begin
+        fail($sformatf("CHUNK_COUNT%0d held the chunk with the line released %0d cycles in, after it did not",
+                       CHUNK_SOURCE, lead));
+      end else begin
+        last_count = lead;
+      end
+    end
+    $display("status reads show IDLE with the line released up to %0d cycles in, the chunk up to %0d",
+             last_idle, last_count);
+    if (last_idle < 2 || last_count < 2 || last_count != last_idle - 1)
+      fail($sformatf("chunk count seen up to %0d cycles in, expected one less than the %0d of STATUS.IDLE",
+                     last_count, last_idle));
+    drain_budget[7] = -1;
+    wait_drained(2000, 16);
+    expect_counters();
   endtask
 
   // ------------------------------------------------------------------
@@ -2418,6 +2599,7 @@ module age_tb;
     end
     reset_fall_time     = 0.0;
     reset_rise_time     = 0.0;
+    clk_rise_time       = 0.0;
     reset_fall_edge     = 0;
     grace_until         = RESET_GRACE_CYCLES;
     burst_deadline      = -1.0;
