@@ -42,6 +42,9 @@ proc corridor_repeater {inst group} {
   if {$owner ne "NULL" && $owner ne $group && ![string match drain_relay_* [$owner getName]]} {
     return 0
   }
+  if {[string match relay_scan_* [$inst getName]]} {
+    return 0
+  }
   regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]
 }
 
@@ -291,6 +294,109 @@ proc size_corridor_hops {group} {
   return $sized
 }
 
+# A relay register's output feeds its line to the station and the next
+# scan input. Repair buffered the whole net as one tree, so a scan input,
+# in the relay or in the next relay across the spine, could hang on a
+# repeater that then joined the corridor, and its wire came back from the
+# channel below. A scan input of the same relay behind a repeater outside
+# the relay is therefore moved onto the register's own net, and one of
+# another cell onto a feed buffer that stands at the register in the
+# relay's group, so that the scan link leaves the line's net. Behind an
+# odd count of inverters the feed is an inverter. Repeaters left without
+# loads are removed. Returns the count of scan inputs moved.
+proc feed_relay_scan {relay} {
+  set block [ord::get_db_block]
+  set moved 0
+  set removed [dict create]
+  foreach register [$relay getInsts] {
+    if {[dict exists $removed $register]} continue
+    set qn [$register findITerm QN]
+    if {[[$register getMaster] findMTerm SI] eq "NULL" || $qn eq "NULL" || [$qn getNet] eq "NULL"} continue
+    set root [$qn getNet]
+    set loads {}
+    set repeaters {}
+    set nets [list [list $root 0]]
+    while {[llength $nets]} {
+      set nets [lassign $nets item]
+      lassign $item net parity
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock] || [string match relay_scan_* [$inst getName]]} continue
+        set name [[$inst getMaster] getName]
+        if {[[$load getMTerm] getName] eq "SI" || [string match ${::scan_out_bus}_buffer_* [$inst getName]]} {
+          set driver [[$net getFirstOutput] getInst]
+          if {[$inst getGroup] ne $relay} {
+            lappend loads [list $load $parity 1]
+          } elseif {$driver ne $register && [$driver getGroup] ne $relay} {
+            lappend loads [list $load $parity 0]
+          }
+          continue
+        }
+        if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} $name] || $inst in $repeaters || [llength $repeaters] > 64} continue
+        set output [corridor_output $inst]
+        if {$output eq "NULL"} continue
+        lappend repeaters $inst
+        lappend nets [list $output [expr {$parity ^ [regexp {^(INV|CKINV)} $name]}]]
+      }
+    }
+    if {![llength $loads]} continue
+
+    foreach parity {0 1} {
+      set feed ""
+      foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        if {[string match relay_scan_* [$inst getName]] &&
+            [string match [expr {$parity ? "INV*" : "BUF*"}] [[$inst getMaster] getName]]} {
+          set feed [corridor_output $inst]
+        }
+      }
+      foreach item $loads {
+        lassign $item load load_parity away
+        if {$load_parity != $parity} continue
+        if {!$away && !$parity} {
+          $load disconnect
+          $load connect $root
+          incr moved
+          continue
+        }
+        if {$feed eq ""} {
+          set cell [expr {$parity ? $::relay_scan_inverter : $::relay_scan_buffer}]
+          set name relay_scan_[incr ::relay_scan_count]
+          while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+            set name relay_scan_[incr ::relay_scan_count]
+          }
+          set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+          set feed [odb::dbNet_create $block $name]
+          [$inst findITerm A] connect $root
+          [$inst findITerm Y] connect $feed
+          $inst setLocation {*}[$register getLocation]
+          $inst setPlacementStatus PLACED
+          $relay addInst $inst
+        }
+        $load disconnect
+        $load connect $feed
+        incr moved
+      }
+    }
+
+    # repeaters that fed only the moved inputs
+    foreach inst [lreverse $repeaters] {
+      set output [corridor_output $inst]
+      if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [net_loads $output]])} continue
+      dict set removed $inst 1
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  if {$moved} {
+    global_connect
+  }
+  return $moved
+}
+
 # Joins the repeaters of each upper drain bus to its group; returns the
 # count of cells that joined.
 proc join_drain_corridors {} {
@@ -317,6 +423,7 @@ proc join_drain_corridors {} {
     }
     set relay [$block findGroup drain_relay_$k]
     if {$relay ne "NULL"} {
+      puts [format "drain relay %d: %d scan inputs moved to feeds at the registers" $k [feed_relay_scan $relay]]
       foreach inst [$relay getInsts] {
         if {[corridor_repeater $inst $relay]} continue
         foreach iterm [$inst getITerms] {

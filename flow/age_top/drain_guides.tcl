@@ -46,12 +46,15 @@ if {$drain_route_row > 0} {
   set nets [corridor_nets $drain_route_row]
 } else {
   # Nets of the drain buses keep their routes: those on corridor
-  # repeaters, on relay cells and on the upper slices' drain pins.
+  # repeaters, on relay cells and on the upper slices' drain pins. A relay's
+  # scan links are routed again like the other nets.
   set drain_nets [corridor_nets 0]
   foreach group [$block getGroups] {
     if {![string match drain_relay_* [$group getName]]} continue
     foreach inst [$group getInsts] {
       foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} continue
+        if {[string match relay_scan_* [$inst getName]] && [$iterm isOutputSignal]} continue
         if {[$iterm getNet] ne "NULL"} {
           dict set drain_nets [[$iterm getNet] getName] 1
         }
