@@ -116,6 +116,54 @@ proc repair_hold {margin buffer_percent} {
   set_dont_use [get_lib_cells $::hold_cells]
 }
 
+# Hold repair before the routes, on estimated wires, put delay cells on
+# nets that many ends share, such as a drain ready input ahead of its
+# select fan-out, and on the routes these left tens of ps of hold slack
+# while setup missed. A hold buffer on a path with less than setup_limit ps
+# of setup slack is therefore removed again where the hold slack through it
+# stays at least hold_margin ps above its delay at the fast corner, worst
+# setup first, ahead of the stage's repair, which mends the drivers that
+# take the buffers' loads. Returns the nets that the removed buffers joined.
+proc release_hold_buffers {setup_limit hold_margin} {
+  set candidates {}
+  foreach inst [get_cells -quiet hold*] {
+    set name [get_full_name $inst]
+    set input [get_pins -quiet $name/A]
+    if {[llength $input] != 1} continue
+    set setup [get_property $input slack_max]
+    if {$setup eq "" || $setup > $setup_limit} continue
+    lappend candidates [list $setup $name]
+  }
+  set joined {}
+  set released 0
+  foreach item [lsort -real -index 0 $candidates] {
+    set name [lindex $item 1]
+    set input [get_pins $name/A]
+    set setup [get_property $input slack_max]
+    set hold [get_property $input slack_min]
+    if {$setup eq "" || $hold eq "" || $setup > $setup_limit} continue
+    set delay 0.0
+    foreach edge [get_timing_edges -from $input -to [get_pins $name/Y]] {
+      foreach property {delay_min_rise delay_min_fall} {
+        set delay [expr {max($delay, [get_property $edge $property])}]
+      }
+    }
+    if {$hold - $delay < $hold_margin} continue
+    set inst [[ord::get_db_block] findInst $name]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    remove_buffers [get_cells $name]
+    lappend joined {*}$nets
+    incr released
+  }
+  puts "hold buffers removed from setup paths: $released of [llength $candidates]"
+  return [lsort -unique $joined]
+}
+
 # Worst setup slack, its total over failing ends and worst hold slack at
 # each corner, in ps.
 proc report_corner_timing {file corners} {

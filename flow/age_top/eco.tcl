@@ -67,6 +67,7 @@ puts "port buffers added: $port_buffers"
 
 # ---- repair ------------------------------------------------------------------------
 
+set released [release_hold_buffers $release_setup_limit $release_hold_margin]
 repair_design
 repair_timing -setup -setup_margin 0
 repair_hold 0 $route_hold_buffer_percent
@@ -88,6 +89,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $released {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

@@ -42,6 +42,7 @@ report_worst_slack -min -digits 1
 # ---- repair on the routes ------------------------------------------------------
 
 global_route -start_incremental
+release_hold_buffers $release_setup_limit $release_hold_margin
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 

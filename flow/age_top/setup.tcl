@@ -40,6 +40,8 @@ set route_adjustment    0.25
 set route_setup_margin  5
 set route_hold_margin   0
 set route_hold_buffer_percent 5
+set release_setup_limit 30
+set release_hold_margin 10
 set mesh_layer_rc       {M8 8.4e-3 M9 8.9e-3}
 set mesh_capacitance    1.47e-01
 set route_iterations    64
