@@ -225,6 +225,16 @@ proc corridor_order {chain spanned group} {
       }
       incr index
     }
+    # Past the last box, a repeater in the south band keeps its place and
+    # stays free: it splits the hop from the last channel to the station,
+    # and its wires run in the band alone.
+    if {$inside < 0 && $base >= [llength $spanned] - 1 && $y < $::corridor_band_top} {
+      if {[$inst getGroup] eq $group} {
+        $group removeInst $inst
+      }
+      dict set box_of $inst [llength $spanned]
+      continue
+    }
     if {$inside < $current} {
       set best $current
       set distance 1e18
@@ -363,11 +373,11 @@ proc feed_relay_scan {relay} {
         if {$feed eq ""} {
           set cell [expr {$parity ? $::relay_scan_inverter : $::relay_scan_buffer}]
           set name relay_scan_[incr ::relay_scan_count]
-          while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+          while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
             set name relay_scan_[incr ::relay_scan_count]
           }
           set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-          set feed [odb::dbNet_create $block $name]
+          set feed [odb::dbNet_create $block ${name}_net]
           [$inst findITerm A] connect $root
           [$inst findITerm Y] connect $feed
           $inst setLocation {*}[$register getLocation]
@@ -397,6 +407,52 @@ proc feed_relay_scan {relay} {
   return $moved
 }
 
+# From the channel above row 0 a corridor's last hop runs over slice 0 to
+# the band, and then along the band to its station. Sign-off read up to
+# 396 ps of slew at the end of such hops of over corridor_foot_reach um,
+# and at most 289 ps on shorter ones, so the loads in the band at the end
+# of a longer hop are moved to a foot buffer set in the band right below
+# the repeater, which keeps its place there. Returns the count of feet.
+proc place_corridor_feet {group} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {round($::corridor_foot_reach * $dbu)}]
+  set feet 0
+  foreach inst [$group getInsts] {
+    set net [corridor_output $inst]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lassign [$inst getLocation] x y
+    set far {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] load_x load_y
+      if {$load_y < $::corridor_band_top && abs($load_x - $x) + abs($load_y - $y) > $reach} {
+        lappend far $load
+      }
+    }
+    if {![llength $far]} continue
+    set name corridor_foot_[incr ::corridor_foot_count]
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name corridor_foot_[incr ::corridor_foot_count]
+    }
+    set foot [odb::dbInst_create $block [[ord::get_db] findMaster $::corridor_foot_buffer] $name]
+    set foot_net [odb::dbNet_create $block ${name}_net]
+    [$foot findITerm A] connect $net
+    [$foot findITerm Y] connect $foot_net
+    foreach load $far {
+      $load disconnect
+      $load connect $foot_net
+    }
+    $foot setLocation $x [expr {round($::corridor_band_top - 2.0 * $dbu)}]
+    $foot setPlacementStatus PLACED
+    incr feet
+  }
+  if {$feet} {
+    global_connect
+  }
+  return $feet
+}
+
 # Joins the repeaters of each upper drain bus to its group; returns the
 # count of cells that joined.
 proc join_drain_corridors {} {
@@ -410,6 +466,12 @@ proc join_drain_corridors {} {
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
       dict set ::drain_corridor_boxes $k $boxes
+    }
+  }
+  set ::corridor_band_top 1e18
+  foreach inst [$block getInsts] {
+    if {[string match u_slice_* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      set ::corridor_band_top [expr {min($::corridor_band_top, [[$inst getBBox] yMin])}]
     }
   }
   set joined 0
@@ -460,8 +522,9 @@ proc join_drain_corridors {} {
     }
     incr joined $count
     set sized [size_corridor_hops $group]
-    puts [format "drain corridor %d: %d repeaters joined, %d in its group, %d sized for their hops" \
-      $k $count [llength [$group getInsts]] $sized]
+    set feet [place_corridor_feet $group]
+    puts [format "drain corridor %d: %d repeaters joined, %d in its group, %d sized for their hops, %d feet" \
+      $k $count [llength [$group getInsts]] $sized $feet]
   }
   return $joined
 }

@@ -95,6 +95,8 @@ set relay_rows_below    1
 set spine_pin_strip     1.5
 set spine_edge_reach    0.6
 set corridor_hop        40.0
+set corridor_foot_reach 200.0
+set corridor_foot_buffer BUFx12f_ASAP7_75t_R
 set relay_scan_buffer   BUFx4_ASAP7_75t_R
 set relay_scan_inverter INVx4_ASAP7_75t_R
 set drain_station_width  24.0
