@@ -190,9 +190,9 @@ SLICE_BUDGET_LIB_FAST ?= $(SLICE)/age_slice_budget_fast.lib
 endif
 
 # The drain corridor regions and the drain rows' own routes (bus plan,
-# section 3) are built with TOP_DRAIN_CORRIDORS=1, off by default (run
-# record "Top bus plan: drain corridor regions").
-TOP_DRAIN_CORRIDORS ?= 0
+# section 3). TOP_DRAIN_CORRIDORS=0 builds the top without them, as
+# release 1.1 was built (run record "Top bus plan: drain corridor regions").
+TOP_DRAIN_CORRIDORS ?= 1
 
 TOP_ENV       = DESIGN=age_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) \
                 SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) SLICE_LIB_TYPICAL=$(SLICE_LIB_TYPICAL) \
