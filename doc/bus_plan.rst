@@ -171,9 +171,8 @@ capacity.
   routed stages also lay routing obstructions there, which the detailed
   router keeps to. They spare the supply vias that drop to the slices.
 * M8 and M9 carry the supply mesh only. Signals route on M2 to M7.
-* With the layout switch ``TOP_DRAIN_CORRIDORS=1``, which is off by
-  default (section 5), each drain bus of rows 1 to 3 has a placement
-  region of its own: its
+* With the layout switch ``TOP_DRAIN_CORRIDORS=1``, the flow's default,
+  each drain bus of rows 1 to 3 has a placement region of its own: its
   corridor's stretch of every row channel between its slice, or its relay,
   and the band. Before each legalization, the buffers and inverters that
   repair has put on a wire of the bus between two ends on opposite sides of
@@ -181,7 +180,10 @@ capacity.
   stretches in the order of the wire, so that repair can still size them.
   A relay's buffers stay with the relay up to the first stretch. Cells of
   no group stay out of the regions, so the open channel stretches hold the
-  drain repeaters alone.
+  drain repeaters alone. A relay register's scan links leave its line's
+  net at the register, through a feed buffer in the relay, so that they
+  keep out of the corridor. A hop of over 200 um from the last channel to
+  a station ends on a foot buffer in the band below the corridor.
 * With the same switch, after repair on the routes, the wires on those
   repeaters are routed again, one row's buses at a time, with only their own corridors and turn
   strips open over the slices and the spine closed between the band and the
@@ -229,49 +231,30 @@ end at one of the top's ``scan_out`` ports.
 ============
 
 The release layout was routed with the slice's routed abstract and timing
-views and the reservation of section 3, and the detailed route ended with
-no marker. The check of section 4, as of commit e2235b6, gave the results
-below on it (release 1.1, commit aefa25f, whose own check gave 4 of 15
-because it did not yet count a relay's unnamed selects as relay cells).
+views and the reservation of section 3, with the drain corridor regions and
+the drain rows' own routes, and the detailed route ended with no marker.
+The check of section 4 gave the results below on the routed top of release
+1.2 (commit eec9a85).
 
-=========================== ========= ================================================
-Bus                         Verdict   Miss
-=========================== ========= ================================================
-broadcast                   FAIL      12 wires over slice 1
-configuration               FAIL      7 wires over slices 1, 4 and 5
-credit return               FAIL      1 wire over slice 0
-duplicate error and idle    FAIL      1 wire over slice 4
-slice scan in and out       PASS
-slice reset and scan enable PASS
-drain0, drain3, drain4      PASS
-drain1, drain5              FAIL      descend in the spine, no slice crossed
-drain2, drain6              FAIL      descend in the spine over part of the way,
-                                      one of two planned slices crossed
-drain7                      FAIL      31 wires off its corridor
-other nets of the top       FAIL      3 nets over slices
-=========================== ========= ================================================
+=========================== ========= =========
+Bus                         Width     Verdict
+=========================== ========= =========
+broadcast                   1,022     PASS
+configuration               127       PASS
+credit return               56        PASS
+duplicate error and idle    64        PASS
+slice scan in and out       128       PASS
+slice reset and scan enable 9         PASS
+drain0 to drain7            144 each  PASS
+other nets of the top                 PASS
+=========================== ========= =========
 
-Every width matches the plan, and no signal wire lies on M8 or M9. A stage
-that routed the drain buses of rows 1 to 3 ahead of the other nets, with
-repeaters held in the corridor stretches of the row channels and the drain
-stations held to the band, passed 14 of 15 on one layout of an earlier
-outline, and is described with its faults in the run record "Top bus plan:
-drain buses routed as a stage". A later form of it on the relays' flow
-reached 10 of 15 but missed setup (run record "Top layouts with the drain
-ready change", section 4). Neither is in the release flow.
-
-The corridor regions and the drain rows' own routes of section 3 are built
-with ``TOP_DRAIN_CORRIDORS=1`` (commit 5ae7722). On the layout of that
-flow, after the flow's ECO, the check passes 14 of 15: the one miss is
-relay 3's scan link to relay 7, which shares the repeaters of relay 3's
-line to its station and crosses slice 6 in drain 7's corridor. On the
-layout of commit f015f15, which gives the repeaters on the hops over the
-slices strong cells, sign-off's slew limit misses on 8 scan inputs of relay
-3 and setup by 1.6 ps at drain 4's ready input, and the slice port budgets
-pass. The sign-off ECO rounds, which mend such misses on the release flow,
-reroute the drain wires that they buffer or resize within the keep-outs of
-the whole route, where drains 2 and 3 lay over the turn strips of the
-slices below them (13 of 15) and setup missed by 50.7 ps on an earlier
-layout. With the switch on, the ECO's layout is therefore the final one,
-and the switch is off in the release flow (run record "Top bus plan: drain
-corridor regions").
+Every width matches the plan, and no signal wire lies on M8 or M9. The
+layout of release 1.1 (commit aefa25f), built without the corridors,
+passed 5 of 15 by the same check: drains 1, 2, 5 and 6 ran in the spine for
+part of their way, and 12 broadcast, 7 configuration and 31 drain 7 wires
+lay over slices outside the plan, because repair had set the repeaters of
+those nets in the spine and in open channel stretches. Earlier attempts
+and their figures are given in the run record "Top bus plan: drain
+corridor regions". ``TOP_DRAIN_CORRIDORS=0`` still builds the top without
+the corridors.

@@ -62,6 +62,10 @@ drain_corridors (6)      -       top   sign-off ECO 3       -50.7    -99      +1
 drain_corridors (10)     -       top   sign-off ECO 1       -426.6   -5,432   +2.5      -                            0   -
 drain_corridors (12)     5ae7722 top   sign-off, no DRC     +10.3    0        +1.3      -                            0   7,596 um2, 74.1%
 drain_corridors (14)     f015f15 top   sign-off slack       -1.6     -3       +5.3      -                            0   -
+drain_corridors (16)     6fe0b2c top   sign-off, electrical +18.0    0        +3.5      -                            0   -
+drain_corridors (17)     d4c7ce2 top   sign-off, electrical +11.9    0        +1.9      107 gcell edges              0   7,564 um2, 74.1%
+release_1_2 (slice)      eec9a85 slice SIGNOFF PASS         +11.7    0        +10.0     none                         0   4,654 um2, 54.0%
+release_1_2 (top)        eec9a85 top   SIGNOFF FAIL, record +11.9    0        +1.9      107 gcell edges              0   7,564 um2, 74.1%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked
@@ -95,4 +99,22 @@ timed on sign-off's parasitics. They were made from uncommitted states of
 the flow, which their record describes. Rows (12) and (14) are committed
 flows with ``TOP_DRAIN_CORRIDORS=1``, with sign-off's figures from partial
 runs of its layout checks, whose electrical check failed on both (run
-record "Top bus plan: drain corridor regions").
+record "Top bus plan: drain corridor regions"). Rows (16) and (17) give
+sign-off's parasitics, slack and electrical checks on the layouts of those
+commits with the switch on; (16) failed the first two on three nets and
+four pins, and (17) passed all three.
+
+The hold buffers on the final layouts, counted by name, are listed below.
+
+=================================== ============ ===============================
+Layout                              Hold buffers Added by the stages
+=================================== ============ ===============================
+release 1.1 (aefa25f)               6,184        clock tree 3,064, routes 159,
+                                                 ECO 285, sign-off ECO rounds 243
+drain_corridors (14)                5,566        -
+drain_corridors (16)                5,159        clock tree 2,350, routes 2,688,
+                                                 ECO 113
+drain_corridors (17)                5,782        clock tree 2,890, routes 2,628,
+                                                 ECO 251
+=================================== ============ ===============================
+

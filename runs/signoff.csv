@@ -21,7 +21,7 @@ age_top,bench_cycles,9123
 age_top,bench_stall_backlog_after,86.4
 age_top,bench_stall_backlog_before,86.2
 age_top,bench_sustained_flits_per_cycle,7
-age_top,cell_area_um2,7367.22
+age_top,cell_area_um2,7564.25
 age_top,core_area_um2,203911
 age_top,die_area_um2,207063
 age_top,excepted_endpoints,506
@@ -33,4 +33,4 @@ age_top,power_mw,317.763
 age_top,setup_slack_ns,0.000235
 age_top,synth_cells,24504
 age_top,timed_endpoints,57920
-age_top,wire_length_um,1.61343e+06
+age_top,wire_length_um,1.57636e+06

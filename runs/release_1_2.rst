@@ -1,0 +1,150 @@
+===========
+Release 1.2
+===========
+
+Release 1.2 is commit eec9a85. It was built by one run of ``make signoff``
+from a clean clone of that commit, with an empty build folder beside the
+locked limits and an empty home folder, on a machine with 15 cores and 47
+GB, on which a sampled DRC run of 3 cores (section 6) shared the cores
+throughout. The run laid out the slice, ran the sign-off command's whole
+run on it, laid out the top with the drain corridors and ran the whole run
+on the top, then ran the project's own checks and wrote the hand-off
+views, in 112 minutes from 18:03 to 19:55 UTC. The routed top's DEF equals, line for line after its header, that of run 17 of the corridor record, which the flow was judged on.
+
+1 Verdicts
+==========
+
+The run ended as follows.
+
+============================ ===============================================
+Step                         Result
+============================ ===============================================
+slice sign-off               SIGNOFF PASS, 29 checks passed
+top sign-off                 SIGNOFF FAIL, 29 checks passed, the record check failed
+project's own checks         14 passed, 0 failed
+hand-off views               28 files, 427.1 MB, every view read back
+============================ ===============================================
+
+The slice's run reads::
+
+  SIGNOFF PASS age_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's run reads::
+
+  PASS  slack        36 of 36 items passed, 204 s
+  PASS  ir           2 of 2 items passed, 1125 s
+  PASS  clocks       16 of 16 items passed, 1507 s
+  PASS  drc          3 of 3 items passed, 2813 s
+          note: the deck ran on 420 of the die's 2100 windows; --seed draws others
+          note: 193001 markers lie in 14 rules that stock blocks break too, and are not judged
+  FAIL  record       18 of 20 items passed, 0 s
+          fail cell_area_um2: 7564.2, recorded as 7367.2 (within 147)
+          fail wire_length_um: 1.5764e+06, recorded as 1.6134e+06 (within 3.23e+04)
+  SIGNOFF FAIL age_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compares the run's figures with ``runs/signoff.csv``,
+which still held those of release 1.1's layout. The figures of this layout
+were then written by ``signoff run signoff/age_top.toml --only
+placement,routing --record`` on the release build (cell area 7,564.25 um2,
+wire length 1,576,360 um) and are committed after the release. A whole run
+of the top's sign-off on them was not made, so the top is not signed off by
+this release.
+
+2 Figures
+=========
+
+The main figures of both runs are listed below.
+
+=============================== ================ ================
+Figure                          Slice            Top
+=============================== ================ ================
+setup slack, worst mode and     +11.7 ps         +11.9 ps
+corner
+hold slack, worst mode and      +10.0 ps         +1.9 ps
+corner
+static IR drop, worst rail      0.21%            1.73%
+clock slew at TT                29.0 ps          40.1 ps
+power at TT                     32.7 mW          316.5 mW
+cell area                       4,653.7 um2      7,564.2 um2
+synthesized cells               22,207           24,504
+=============================== ================ ================
+
+3 Margins by path class
+=======================
+
+The top's worst margin of each class of paths is listed below, in the
+functional mode, setup at SS and hold at FF. The figures were taken by the
+layout tool's timer on sign-off's parasitics of run 17 of the corridor
+record, whose routed top the release built again, so they can differ from
+sign-off's own by a few tenths of a picosecond. Sign-off's worst setup is
++11.9 ps (func, SS) and its worst hold +1.9 ps (func, FF).
+
+=========================== ============ ============ ==================================================
+Class                       Setup (ps)   Hold (ps)    Worst setup path
+=========================== ============ ============ ==================================================
+drain ready inputs          +13.6        +18.8        ``drain1_ready`` to station 1's output register
+drain outputs               +175.1       +37.6        station 0's output register to ``drain0_src[1]``
+slice drains to stations    +69.0        +45.6        ``u_slice_6/drain_data[115]`` to station 6
+relay hops                  +116.0       +27.0        station 7's ready register to relay 7
+broadcast to the slices     +63.9        +73.8        spine station lane 3 to ``u_slice_7/bc_data``
+spine stations              +392.1       +2.0         hold: lane 1 to lane 2 scan input
+receive inputs              +51.5        +12.7        ``rx5_line[0]`` to ingress 5's capture register
+=========================== ============ ============ ==================================================
+
+The drain ready inputs held 0.2 ps of setup on release 1.1. Hold buffers
+that repair had put on their shared nets before the routes are now taken
+off where the hold margin allows (run record "Top bus plan: drain corridor
+regions", section 6). The least hold margin lies on a scan link between
+two lanes of spine station 0, as on release 1.1.
+
+4 The project's own checks
+==========================
+
+The checks were run by the target in the order below.
+
+=========================== ====== =================================================
+Check                       Result Figure
+=========================== ====== =================================================
+floorplan-check-slice       PASS
+slvt-check                  PASS   0% SLVT in both levels
+scan-shift-slice            PASS
+scan-shift-top              PASS   the relays' scan feeds included
+xcheck                      PASS
+latency                     PASS
+flat-timing                 PASS   setup +12.2 ps at SS, hold +2.0 ps at FF (func)
+port-budgets                PASS   288 groups and placements, worst +15.3 ps
+bus-plan-check              PASS   15 of 15 buses
+ir-cells                    PASS   0.87% VDD, 1.45% VSS
+ir-levels                   PASS   1.42% VDD, 1.61% VSS with the slice's drop
+floorplan-check-top         PASS
+checks-fail-once            PASS
+checks-fail-once-signoff    PASS
+=========================== ====== =================================================
+
+5 What is open
+==============
+
+The top's whole sign-off must be run again on the recorded figures. Its
+hold margin is 1.9 ps at FF on a scan link inside spine station 0. The DRC
+deck samples windows (section 6).
+
+6 DRC coverage
+==============
+
+The sign-off command's DRC check judges a sample of windows of 10 um.
+Besides the release runs, it was run with other seeds, each with its own
+output folder, on the layouts of release 1.1 (commit aefa25f). The windows
+covered are counted below by the position of their cells.
+
+=========== ======== ======================= ========================
+Level       Windows  Seeds run               Windows covered in all
+=========== ======== ======================= ========================
+slice       182      0 (release), 1, 2, 3, 4 83
+top         2,100    0 (release), 1          about 617
+=========== ======== ======================= ========================
+
+Every run passed, with no marker beyond the rules that stock blocks break
+(13,968 to 14,723 such markers on the slice, 200,563 on the top with seed
+1). The top's seeds 2 to 4 were not run, since one takes about 2.6 hours
+on 3 cores, so the coverage of four further seeds asked for the top is
+open. Release 1.2's own top run judged 420 windows of its layout.

@@ -12,29 +12,27 @@ region configuration and reads status.
 
 ![Routed top, slices in the two outer columns, spine in the middle](doc/images/age_top_route.png)
 
-Release 1.1 is commit aefa25f, built and judged by one `make signoff` from
-a clean clone ([release record](runs/release_1_1.rst)). Later commits bring
-the documents and the run records to that run's figures, fix the bus plan
-check's tracing of the relays, and add two layout switches that are off by
-default: the slice budget views, and the drain corridor regions with the
-drain rows' own routes (`TOP_DRAIN_CORRIDORS=1`), which take the bus plan
-from 5 to 14 of 15 buses but whose layout misses sign-off's slew limit.
-With the switches off they change nothing that the layout reads: at
-commit 5ae7722 the final DEF of the top was byte for byte that of release
-1.1. **Both levels are signed off**: the slice's and the
-top's whole sign-off runs end SIGNOFF PASS, and flat timing across both
-levels and the slice port budgets hold. One of the project's own checks
-fails: the routed top does not match the bus plan (4 of 15 buses by the
-check of that commit), as the open items below give.
-The picture shows the routed top of release 1.1. A first run of release
-1.1 on commit a663046 failed the top's sign-off, and release 1.0 is commit
-71a72fc ([release record](runs/release.rst)), which stays buildable as it
-is.
+Release 1.2 is commit eec9a85, built and judged by one `make signoff` from
+a clean clone ([release record](runs/release_1_2.rst)). Its top is laid out
+with the drain corridor regions and the drain rows' own routes
+(`TOP_DRAIN_CORRIDORS=1`, the flow's default from that commit), and the
+routed top matches the bus plan (15 of 15 buses). The slice's whole
+sign-off run ends SIGNOFF PASS. **The top is not yet signed off**: its
+whole run passed 29 checks and failed the record check alone, because the
+recorded figures were still release 1.1's (cell area 2.7% and wire length
+2.3% off, against 2% allowed). The figures of this layout are recorded in a
+later commit, and a whole sign-off run of the top on them is still to be
+made. Every check of the project passes, flat timing across both levels,
+the slice port budgets and the bus plan among them. The picture shows the
+routed top of release 1.2. Release 1.1 is commit aefa25f ([release
+record](runs/release_1_1.rst)), whose two levels are signed off, and
+release 1.0 is commit 71a72fc ([release record](runs/release.rst)); both
+stay buildable as they are.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the release 1.1 run on commit aefa25f, unless another run is named. Timing
+of the release 1.2 run on commit eec9a85, unless another run is named. Timing
 figures are the sign-off command's, on extracted parasitics. The runs are
 recorded in [the run table](runs/runs.rst).
 
@@ -46,10 +44,10 @@ recorded in [the run table](runs/runs.rst).
 | Slice setup at SS, 943 ps, both modes | slack at least 0 | +11.7 ps | slice sign-off |
 | Slice hold at SS, TT and FF, both modes | slack at least 0 | +10.0 ps | slice sign-off |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice sign-off |
-| Top setup at SS, 943 ps, both modes | slack at least 0 | +0.2 ps | top sign-off |
-| Top hold at SS, TT and FF, both modes | slack at least 0 | +2.2 ps | top sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off |
-| Flat timing across both levels | slack at least 0 | setup +0.8 ps at SS, hold +2.3 ps at FF, shift met | `make flat-timing` |
+| Top setup at SS, 943 ps, both modes | slack at least 0 | +11.9 ps | top sign-off |
+| Top hold at SS, TT and FF, both modes | slack at least 0 | +1.9 ps | top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record check alone (29 checks pass); not yet rerun on the recorded figures | top sign-off |
+| Flat timing across both levels | slack at least 0 | setup +12.2 ps at SS, hold +2.0 ps at FF, shift met | `make flat-timing` |
 | Slice cells | estimate 24,000, ceiling 48,000 | 22,207 synthesized | slice sign-off |
 | Top own cells | planned 21,656 (first synthesis), ceiling 32,000 | 24,504 synthesized | top sign-off |
 | Slice utilization | 54% at the start | 53.98% | `make floorplan-check-slice` |
@@ -58,58 +56,44 @@ recorded in [the run table](runs/runs.rst).
 | Plain channels | at most 10 um | 8.64 um | top floorplan |
 | SLVT share | at most 25% per level | 0% in both levels | `make slvt-check` |
 | Static IR drop, slice | at most 1.0% | 0.21% | slice sign-off |
-| Static IR drop, top | at most 2.0% | 0.94% VDD, 1.52% VSS at the top's own cells; 1.65% VDD, 1.73% VSS at the slices' pins in sign-off | top sign-off; `make ir-cells` |
-| Static IR drop, both levels | at most 3% | 1.42% VDD, 1.60% VSS at the stacks | `make ir-levels` |
-| Power | none | 317.8 mW at TT (each slice 32.7 mW) | top sign-off |
+| Static IR drop, top | at most 2.0% | 0.87% VDD, 1.45% VSS at the top's own cells; 1.73% at the slices' pins in sign-off | top sign-off; `make ir-cells` |
+| Static IR drop, both levels | at most 3% | 1.42% VDD, 1.61% VSS at the stacks | `make ir-levels` |
+| Power | none | 316.5 mW at TT (each slice 32.7 mW) | top sign-off |
 | Mutants, top | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | top sign-off |
 | Coverage, both levels | 90% of lines and branches | 100% | both sign-off runs |
 | Scan | 8 chains per slice, 4 in the top | 68 chains shift at the top's pins | `make scan-shift-top` |
-| Slice port budgets in all eight placements | no miss | no miss, worst margin +6.2 ps | `make port-budgets` |
-| Bus plan | routed top matches it | 4 of 15 buses (open); 5 of 15 by the check of commit e2235b6; 14 of 15 with `TOP_DRAIN_CORRIDORS=1` (commit f015f15), whose layout misses sign-off's slew limit on 8 pins and setup by 1.6 ps | `make bus-plan-check`; run record "Top bus plan: drain corridor regions" |
+| Slice port budgets in all eight placements | no miss | no miss, worst margin +15.3 ps | `make port-budgets` |
+| Bus plan | routed top matches it | 15 of 15 buses | `make bus-plan-check` |
 
 ## Open items
 
-- The bus plan check passes 4 of 15 buses on the release layout, and 5 of
-  15 with its fix of commit e2235b6, which counts a relay's unnamed selects
-  as relay cells. Drains 1, 2, 5 and 6 run in the spine for part of their
-  way, and 12 broadcast, 7 configuration and 31 drain 7 wires lie over
-  slices outside the plan. Three attempts have missed the target of 15:
-  a drain route stage with held chains (14 of 15 on an earlier outline,
-  taken out for three faults that sign-off showed), held repeater chains
-  in the corridors (10 of 15, setup -75.7 ps,
-  [run record](runs/top_drain_ready.rst), section 4), and the drain
-  corridor regions with the drain rows' own routes behind
-  `TOP_DRAIN_CORRIDORS=1` ([run record](runs/top_drain_corridors.rst)):
-  14 of 15 on the layout after the flow's ECO. On the latest such layout
-  (commit f015f15) sign-off's electrical check misses the slew limit on 8
-  scan inputs of relay 3 and its slack check misses setup by 1.6 ps at
-  drain 4's ready input (hold +5.3 ps); the port budgets pass and flat
-  timing misses by 0.2 ps. The sign-off ECO rounds that mend such misses
-  reroute the drain wires that they repair outside the corridors (13 of
-  15, setup -50.7 ps on an earlier layout), so with the switch on the
-  ECO's layout is the final one. What limits the corridors is the sign-off
-  ECO rounds, and relay 3's scan outputs, whose nets join drain 3's
-  corridor whole. No whole sign-off has been run with the switch on.
-- The top's sign-off margins are thin: +0.2 ps of setup at SS, on a drain
-  station's ready input, which now drives 142 hold selects, and +2.2 ps of
-  hold at FF.
+- The top's whole sign-off must be run again on the figures of the
+  release layout, now recorded, to end SIGNOFF PASS.
+- The top's hold margin is thin: +1.9 ps at FF on a scan link between two lanes of spine station 0, which held +2.2 ps on release 1.1. The top's margins per
+  path class are given in the release record.
+- The hold repair of the corridor flow adds about 2,600 buffers on the
+  routes, where release 1.1's added 159, while its clock tree stage adds
+  fewer. The final layout holds fewer hold buffers than release 1.1's
+  (run table), and the cause of the shift was not found.
 - The slice budget views (`make TOP_BUDGET_VIEWS=1`) are not used by the
   release, and no whole sign-off has been run on a layout repaired against
   them ([run record](runs/top_budget_views.rst)).
-- DRC ran on sampled windows only: 420 of the top's 2,100 windows of 10 um,
-  with no violation beyond the rules that stock blocks break.
+- DRC ran on sampled windows only: the top was judged on 420 of its 2,100 windows of 10 um in each run, about 617 windows over two draws on the layout of release 1.1, and the slice on 83 of its 182 windows over five draws, with no violation beyond the rules that stock blocks break (release record, section 6).
 - Two of the top's mutants survive, because the ports cannot show them.
   The slice asserts the invariants that they break (see the RTL freeze
   below).
 - The protocol models pass only at reduced sizes, which the protocol model
   document lists.
 - All power and IR figures count the SRAMs at their estimated 3 mW.
-- No bench run removes the relays from the idle test and fails: the
-  slice's registered idle covers the same cycles.
-- No run times a LOAD against the last chunk end (design review, drain
-  path change).
-
-The sign-off misses stand in `signoff/pending` with their figures.
+- No bench run can fail with the relays left out of the idle test,
+  because no port can show the difference. A relay holds a line while its
+  station is empty only for the one cycle after it takes the line from
+  its slice, since an empty station's registered ready is high. The edge
+  at which the relay's empty flag, registered once, would clear the
+  core's idle register is the edge at which the slice's idle, registered
+  in the slice and again in the core, clears it for that line, and later
+  edges see the station's flag. With the relay term removed from the RTL,
+  every bench run gives the same output.
 
 ## RTL freeze
 
@@ -147,13 +131,13 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make slice` | slice from RTL to GDS, abstract and timing views |
-| `make top` | top from RTL to the assembled GDS, with three last ECO rounds on the parasitics of sign-off's own extraction |
+| `make top` | top from RTL to the assembled GDS, with the drain corridors (bus plan, section 3) |
 | `make signoff` | both levels to GDS, the sign-off command on each, the project's own checks and the hand-off views |
 | `make handoff` | every hand-off view of both levels in `build/handoff`, with their check and a manifest |
 | `make flat-timing` | flat timing of both levels on the parasitics of their sign-off runs |
 | `make port-budgets` | the slice's port budgets in all eight placements, on both levels' sign-off runs |
 | `make budget-views` | the slice's Liberty views of its port budgets, which the top's repair reads with `TOP_BUDGET_VIEWS=1` |
-| `make top TOP_DRAIN_CORRIDORS=1` | the top with the drain corridor regions and the drain rows' own routes (bus plan, section 3), without the sign-off ECO rounds |
+| `make top TOP_DRAIN_CORRIDORS=0` | the top without the corridors, with three last ECO rounds on the parasitics of sign-off's own extraction, as release 1.1 was built |
 | `make ir-cells` | static drop at the top's own cells from the top's sign-off run |
 | `make ir-levels` | static drop across both levels at the top's via stacks on each slice |
 | `make bus-plan-check` | the routed top against the bus plan |
@@ -178,9 +162,9 @@ Debian for the protocol models.
 |---|---|
 | [Specification](doc/plan.rst) | the design, with floorplan, clocking and derivations |
 | [Interface specification](doc/interface.rst) | ports, registers and the rules at them |
-| [Integration notes](doc/integration.rst) | link-layer rules, reset sequencing, insertion delays, supply and IR drop, hand-off views, pin order, slice port budgets, release 1.0 and 1.1 |
+| [Integration notes](doc/integration.rst) | link-layer rules, reset sequencing, insertion delays, supply and IR drop, hand-off views, pin order, slice port budgets, releases 1.0, 1.1 and 1.2 |
 | [Bus plan](doc/bus_plan.rst) | spine and drain buses with widths, stations, layers and slices crossed |
 | [Design review](doc/design_review.rst) | review findings and the runs that cover them |
 | [Protocol models](doc/protocol_model.rst) | the protocol models, their sizes and what they found |
-| [Runs](runs/runs.rst) | the table of runs and a record of each run that decided something, releases 1.0 and 1.1 among them |
+| [Runs](runs/runs.rst) | the table of runs and a record of each run that decided something, releases 1.0, 1.1 and 1.2 among them |
 | [Tool layer](tools/README.rst) | tool versions and the tool of each step |
