@@ -86,8 +86,8 @@ The findings of the first review are listed below.
        with OKAY.
      - medium
      - The staging and holding registers have no reset, only the handshake
-       control does. A status read ends in ERROR, within 8 ``hclk`` cycles,
-       if the core is in reset during it.
+       control does. A status read whose snapshot the core had not taken
+       when it entered reset ends in ERROR, within 8 ``hclk`` cycles.
      - ``test=handshake_reset``
    * - R7
      - The peers start the next all-gather before this chip's LOAD. The new
@@ -294,11 +294,13 @@ findings are listed below, with the runs recorded in the runs folder
      - ``make port-budgets`` on the routed top
 
 The reviewer also worked these cases and found no fault: the broadcast into
-row 3 at 600 ps, the inputs and outputs of row 0 behind its three buffers,
-input hold at rows 2 and 3 with a minimum of 0 ps, the bumps and the top's
-VSS drop on the narrower die (estimated at 1.9% against 2.0%), the pin and
-track counts of both outlines, the fill of the south band, and the slice's
-start utilization.
+row 3 at 600 ps, the inputs and outputs of row 0 behind the chain of three
+delay buffers that the specification gave at the time (the top is built
+with four, and ``make port-budgets`` on the routed top covers the chain as
+built), input hold at rows 2 and 3 with a minimum of 0 ps, the bumps and the
+top's VSS drop on the narrower die (estimated at 1.9% against 2.0%), the pin
+and track counts of both outlines, the fill of the south band, and the
+slice's start utilization.
 
 6 Review of the drain path change
 =================================

@@ -39,7 +39,7 @@ The link layer of each receive port must meet the requirements below.
 
 * It keeps one credit count and presents a flit only while the count is above
   zero. Each flit spends one credit, duplicates included.
-* It clears its count whenever ``rst_n`` is asserted. The engine returns no
+* It holds its count at zero while ``rst_n`` is low. The engine returns no
   credit until the first accepted LOAD after the reset, and then 4 credits on
   every port, one per cycle. Later LOADs return none.
 * It may spend a returned credit from the cycle after it samples the pulse. A
@@ -81,8 +81,8 @@ measures it.
 ==================
 
 All registers of the engine use synchronous reset, so each clock must run
-while its reset is low. Each reset must be held low for at least 4 cycles of
-its clock. ``rst_n`` may be asserted and released at any time. ``hresetn``
+while its reset is low. Each reset must be held low across at least 4 rising
+edges of its clock. ``rst_n`` may be asserted and released at any time. ``hresetn``
 may be asserted at any time and must be released synchronously to ``hclk``.
 At power-up the two resets may be released in either order.
 
@@ -92,10 +92,11 @@ each reset does and what the system must do about it.
 ================== =============================== ================================
 Reset              Effect                          Action
 ================== =============================== ================================
-``rst_n`` alone    Landed data is lost, pointers   Link layers clear their credit
-                   and counters return to 0, link  counts. Software repeats the
-                   credits are withheld. The       LOAD, after which the links get
-                   configuration copy is kept.     4 credits again.
+``rst_n`` alone    Landed data is lost, pointers   Link layers hold their credit
+                   and counters return to 0, link  counts at zero while ``rst_n``
+                   credits are withheld. The       is low. Software repeats the
+                   configuration copy is kept.     LOAD, after which the links get
+                                                   4 credits again.
 ``hresetn`` alone  The AHB slave and handshake     A transfer in progress is lost.
                    control return to reset. The    A LOAD that it cut off may or may
                    staging registers and the core  not have been taken, and is

@@ -20,10 +20,13 @@ The table below lists the clocks and resets.
 Signal      Domain   Description
 =========== ======== ==================================================
 ``clk``     core     943 ps, rising edge
-``rst_n``   core     asynchronous, active low, held at least 4 cycles
-``hclk``    fabric   2.0 ns, asynchronous to ``clk``, rising edge
+``rst_n``   core     asynchronous, active low, held low across at least 4
+                     rising edges of its clock
+``hclk``    fabric   2.0 ns, never slower, asynchronous to ``clk``, rising
+                     edge
 ``hresetn`` fabric   active low, asserted at any time, released
-                     synchronously to ``hclk``, held at least 4 cycles
+                     synchronously to ``hclk``, held low across at least 4
+                     rising edges of its clock
 =========== ======== ==================================================
 
 Every clocked output changes only after a rising edge of its own clock.
@@ -71,9 +74,11 @@ like any other, so every flit returns exactly one credit, and a port never
 holds more than 4 credits on the link side. A link that spends a credit one
 cycle after it samples the pulse runs at one flit per cycle.
 
-A flit presented while ``rst_n`` is low, or before the first LOAD after a
-core reset, is ignored and returns no credit. A flit presented without a
-credit breaks the protocol, and its outcome is undefined.
+A flit presented while the core is in reset (from the fourth ``clk`` edge
+after ``rst_n`` falls), or before the first LOAD after a core reset, is
+ignored and returns no credit. Before that edge a flit is taken and its
+credit can still be returned. A flit presented without a credit breaks the
+protocol, and its outcome is undefined.
 
 2.3 Landing rules
 -----------------
@@ -223,9 +228,10 @@ A transfer starts in a cycle in which ``hsel``, ``hready`` and ``htrans[1]``
 are high. CHUNK and REGION<s> answer with no wait state. A write to CTRL
 takes at least one wait state, because LOAD is known only in the data phase.
 A write to CTRL with LOAD set, and a read of a status register, insert wait
-states while the clock-domain handshake runs. An ERROR takes two cycles, the first
-with ``hreadyout`` low and ``hresp`` high, the second with both high, as
-AHB-Lite requires. ``hrdata`` is 0 in every cycle that does not end an OKAY
+states while the clock-domain handshake runs and end within 10 ``hclk``
+cycles of their start. An ERROR takes two cycles, the first with
+``hreadyout`` low and ``hresp`` high, the second with both high, as AHB-Lite
+requires. ``hrdata`` is 0 in every cycle that does not end an OKAY
 read.
 
 4.2 Responses
@@ -233,28 +239,31 @@ read.
 
 The table below gives the response to each kind of transfer.
 
-======================================================================== ==========================
-Transfer                                                                 Response
-======================================================================== ==========================
-read or write of a configuration register                                OKAY, no wait state
-``hsize`` other than 2, or ``haddr[1:0]`` not 0                          ERROR
-address that holds no register                                           ERROR
-write to a status register                                               ERROR
-write to CTRL with LOAD set, accepted                                    OKAY after wait states
-write to CTRL with LOAD set, refused                                     ERROR after wait states
-write to CTRL with LOAD clear                                            OKAY, one wait state
-read of a status register, core out of reset                             OKAY after wait states
-read of a status register, core in reset at any time during the transfer ERROR
-======================================================================== ==========================
+=========================================================================== ==========================
+Transfer                                                                    Response
+=========================================================================== ==========================
+read or write of a configuration register                                   OKAY, no wait state
+read of CTRL                                                                OKAY, 0, no wait state
+``hsize`` other than 2, or ``haddr[1:0]`` not 0                             ERROR, no wait state
+address that holds no register                                              ERROR, no wait state
+write to a status register                                                  ERROR, no wait state
+write to CTRL with LOAD set, accepted                                       OKAY after wait states
+write to CTRL with LOAD set, refused                                        ERROR after wait states
+write to CTRL with LOAD set, in progress when ``rst_n`` falls               ERROR, or OKAY (section 6.1)
+write to CTRL with LOAD clear                                               OKAY, one wait state
+read of a status register, core out of reset                                OKAY after wait states
+read of a status register that starts with ``rst_n`` low, or whose snapshot ERROR
+the core had not taken when it entered reset
+=========================================================================== ==========================
 
 A transfer that ends in ERROR changes no register. A status read ends OKAY
-only with a snapshot that the core took while out of reset. If the core is
-in reset when the read starts, or enters reset before it takes the snapshot,
-the read ends in ERROR. If the core reset starts after the snapshot was
-taken, the read ends OKAY or ERROR, and either is correct. A status read or
-a LOAD never waits for a core that is in reset. Each ends within 8 ``hclk``
-cycles after ``rst_n`` falls, or after its start if ``rst_n`` is already
-low.
+only with a snapshot that the core took while out of reset. If ``rst_n`` is
+low when the read starts, or the core enters reset before it takes the
+snapshot, the read ends in ERROR. If the core reset starts after the
+snapshot was taken, the read ends OKAY or ERROR, and either is correct. A
+status read or a LOAD never waits for a core that is in reset. Each ends
+within 8 ``hclk`` cycles after ``rst_n`` falls, or after its start if
+``rst_n`` is already low.
 
 5 Registers
 ===========
@@ -352,13 +361,17 @@ withholds link credits until the next accepted LOAD. The core's copy of the
 configuration is kept. The fabric domain is not disturbed, and configuration
 registers read back as before.
 
-A LOAD that is in progress when a core reset starts ends in ERROR, and the
-core may or may not have taken the staged configuration. Since that
-configuration is the staged one in either case, software repeats the LOAD
-after the reset and gets the same result. A LOAD or status read that starts
-while the core is in reset ends in ERROR. The slave treats the core as in
-reset from ``rst_n`` falling until the core is running again, up to 8
-``clk`` cycles after ``rst_n`` rises.
+A LOAD that is in progress when ``rst_n`` falls ends in ERROR, or OKAY if
+the core took it before it entered reset. An OKAY then ends within 4
+``hclk`` cycles after ``rst_n`` falls, because the slave sees ``rst_n``
+through a two-flop synchronizer. Either way the reset clears LINK_ENABLED
+and withholds the credits, and software repeats the LOAD after the reset.
+After an ERROR the core may or may not have taken the staged configuration,
+and since it takes the staged values in either case, the repeated LOAD gives
+the same result. A LOAD or status read that starts while ``rst_n`` is low
+ends in ERROR, and one that starts less than 8 ``clk`` cycles after
+``rst_n`` rises may. One that starts 8 ``clk`` cycles or more after
+``rst_n`` rises is served.
 
 6.2 Fabric reset alone
 ----------------------
@@ -366,16 +379,16 @@ reset from ``rst_n`` falling until the core is running again, up to 8
 A fabric reset returns the AHB slave and the handshake control to their
 reset values. The staging registers keep their values, and the core domain
 goes on landing and draining traffic with the configuration that it holds.
-The slave's outputs are idle from the second ``hclk`` edge after ``hresetn``
-falls, and its state is reset from the third, because the assertion passes
-a two-stage synchronizer. The reset ends at the first ``hclk`` edge at
-which ``hresetn`` is high. A transfer in the first cycle after ``hresetn``
-rises is accepted. A LOAD that is cut off
-by a fabric reset may or may not be taken by the core, and it always takes
-the staged values. An AHB transfer that is in progress when ``hresetn`` falls
-may complete in the two cycles before the reset takes effect, or be lost,
-and a staging register that it writes then holds either its old or its new
-value, never a mixture.
+The slave's outputs are idle (``hreadyout`` high, ``hresp`` OKAY, ``hrdata``
+0) from the second ``hclk`` edge after ``hresetn`` falls, and its state is
+reset from the third, because the assertion passes a two-stage
+synchronizer. The reset ends at the first ``hclk`` edge at which ``hresetn``
+is high. A transfer in the first cycle after ``hresetn`` rises is accepted.
+A LOAD that is cut off by a fabric reset may or may not be taken by the
+core, and it always takes the staged values. An AHB transfer that is in
+progress when ``hresetn`` falls may complete in the two cycles before the
+reset takes effect, or be lost, and a staging register that it writes then
+holds either its old or its new value, never a mixture.
 
 6.3 Scan
 --------

@@ -386,6 +386,33 @@ core captures the addressed word into a 32-bit holding register without reset
 and raises the acknowledge. The fabric samples the holding register after its
 synchronized acknowledge.
 
+The length of a status read or LOAD while the core runs follows from the
+synchronizers. Counted in ``hclk`` edges from the edge that samples the
+address phase, the slave raises the request at edge 1 for a status read and
+at edge 2 for a LOAD. The core raises the acknowledge at most 4 ``clk``
+cycles (3,772 ps) after the request reaches it, two for its synchronizer,
+one to act and one to answer. The two crossing paths, with their setup and
+clock skew, take up to 437 ps at SS on the routed top of release 1.2, more
+than the 228 ps that the next two ``hclk`` cycles leave. The acknowledge is
+therefore captured at the third edge after the request at the latest, and
+the slave's state register takes it two edges later. A transfer that
+directly follows another status read or LOAD starts at the edge after its
+predecessor's request fell. The core lowers the acknowledge at most 3
+``clk`` cycles (2,829 ps) after that request reaches it, which with the
+crossing paths is before edge 1, so the slave sees it low at edge 3 and
+raises the new request there. The table below gives the edge at which each
+case ends. The bounds hold while the two crossing paths take less than
+1,171 ps together.
+
+=============================================== ======= =========== ====== =====
+Transfer                                        Request Acknowledge OKAY   ERROR
+                                                        taken
+=============================================== ======= =========== ====== =====
+status read                                     1       6           7      -
+LOAD                                            2       7           8      9
+status read or LOAD directly after another one  3       8           9      10
+=============================================== ======= =========== ====== =====
+
 The crossings between the two domains are listed below.
 
 =============================== =============== ===========================
@@ -404,8 +431,8 @@ LOAD result, status word        core to fabric  qualified by the acknowledge
 5 Resets
 ========
 
-Each reset must be held low for at least 4 cycles of its clock. Either
-domain can be reset while the other runs.
+Each reset must be held low across at least 4 rising edges of its clock.
+Either domain can be reset while the other runs.
 
 5.1 Core reset alone
 --------------------
@@ -644,10 +671,11 @@ than the one below it, about 60 ps a row at SS. The broadcast gains that
 time, while the drain, credit and status outputs of the northern rows lose
 it on their way back to the band. Row 0 takes its clock about 90 ps before
 the band registers that capture its outputs, so the top's hold there would
-ask the slice to keep its outputs longer than its budget allows. Three
+ask the slice to keep its outputs longer than its budget allows. Four
 buffers in front of the row 0 slices, added after the balance, delay them
-alone. The slice's port budgets, which hold in all eight placements, are
-given per port group in the integration notes.
+alone, by about 125 ps at SS on the routed top of release 1.2. The slice's
+port budgets, which hold in all eight placements, are given per port group
+in the integration notes.
 
 The port budgets of the top count from the mean clock arrival at the port
 registers. The registers of each interface must therefore lie within 5% of
@@ -744,7 +772,6 @@ current gives about 0.01% at 3.2 um.
 The slice's port budgets count from the mean clock arrival at the slice's
 port registers. The first cut gave every functional port 550 ps of input or
 output delay, from the estimate below, and every port 3.0 ns in shift mode.
-The minimum delay is 0 ps, so hold is checked against a direct connection.
 
 The first cut was set by the longest top wire, which runs from S0 to the
 highest broadcast pin of row 3. That pin is 3 x 140 + 112 = 532 um above the
@@ -789,7 +816,9 @@ drain outputs                   630              3,000
 credit return out               600              3,000
 duplicate error and idle out    580              3,000
 scan data out                   600              3,800
-every minimum                   0                0
+minimum, drain, credit return,  -30              -30
+duplicate error and idle out
+minimum, inputs, scan data out  0                0
 =============================== ================ ================
 
 The slice then keeps 285 ps for clock-to-output on its drain outputs, which
@@ -797,6 +826,12 @@ come straight from registers beside the pins, and 315 ps for the way from a
 broadcast data pin to its input register. The configuration bus changes only
 at an accepted LOAD, while the slices are idle, but it is timed like the
 other ports and needs no exception.
+
+The minimum delay of the drain, credit return, duplicate error and idle
+outputs is -30 ps in both modes, so those outputs must hold 30 ps past the
+reference edge, for the hold of row 0's outputs at the band registers that
+capture them (section 7). The inputs and scan data out have a minimum of
+0 ps, so their hold is checked against a direct connection.
 
 10 Scan
 =======

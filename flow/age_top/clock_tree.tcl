@@ -183,9 +183,9 @@ close $balance_report
 # The trunk reaches row 0 about 90 ps before the band registers that
 # capture its drain, credit and status outputs, so the top's hold there
 # asks more of those outputs than the slice's budget gives. A chain of
-# five buffers, about 120 ps at SS, in front of row 0's slices delays
-# them alone, after the balance, so that the band and the rows above keep
-# their clock.
+# four buffers, about 125 ps at SS on the routed top, in front of row 0's
+# slices delays them alone, after the balance, so that the band and the
+# rows above keep their clock.
 set row_net  [$block findNet clk_row_0]
 set tap_x    [um [lindex [[lindex $trunk_cells 1] getLocation] 0]]
 set tap_y    [um [lindex [[lindex $trunk_cells 1] getLocation] 1]]
