@@ -234,7 +234,7 @@ The release layout was routed with the slice's routed abstract and timing
 views and the reservation of section 3, with the drain corridor regions and
 the drain rows' own routes, and the detailed route ended with no marker.
 The check of section 4 gave the results below on the routed top of release
-1.2 (commit eec9a85).
+1.2 (commit c4a0633, and commit eec9a85, which builds the same layout).
 
 =========================== ========= =========
 Bus                         Width     Verdict

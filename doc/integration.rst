@@ -518,7 +518,7 @@ budgets with ``scan_out`` held to 500 ps, which it must fail.
 11 Port budgets in the eight placements
 =======================================
 
-On the routed top of release 1.2 (commit eec9a85) ``make port-budgets``
+On the routed top of release 1.2 (commit c4a0633) ``make port-budgets``
 finds no miss in 288 groups and placements, with a smallest margin of
 15.3 ps, at hold in ``func`` on the reset and scan enable inputs of
 u_slice_7 (section 14). ``make port-budgets`` ran on the routed top of
@@ -732,19 +732,20 @@ The open item stands in the pending list with its figures.
 14 Release 1.2
 ==============
 
-Release 1.2 is commit eec9a85. One run of ``make signoff`` from a clean
+Release 1.2 is commit c4a0633. One run of ``make signoff`` from a clean
 clone of it, with an empty build folder, built both levels with the drain
 corridors at the top, ran the sign-off command's whole run on each, ran the
-project's own checks and wrote the hand-off views, in 112 minutes. The
-results are listed below (release 1.2 record).
+project's own checks and wrote the hand-off views, in 67 minutes. The
+results are listed below (release 1.2 record). It holds the design and flow
+of commit eec9a85, whose own run failed the top's record check alone,
+because the recorded figures were still release 1.1's.
 
 =============================== ============================================
 Item                            Result
 =============================== ============================================
 slice sign-off                  SIGNOFF PASS, 29 checks
-top sign-off                    SIGNOFF FAIL, 29 checks pass, the record
-                                check fails on figures recorded for
-                                release 1.1 (setup +11.9 ps, hold +1.9 ps)
+top sign-off                    SIGNOFF PASS, 30 checks (setup +11.9 ps,
+                                hold +1.9 ps)
 project's own checks            14 pass, the bus plan check among them
 flat timing                     setup +12.2 ps at SS, hold +2.0 ps at FF
 port budgets                    no miss in 288, worst margin +15.3 ps

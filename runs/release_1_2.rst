@@ -2,14 +2,22 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit eec9a85. It was built by one run of ``make signoff``
-from a clean clone of that commit, with an empty build folder beside the
-locked limits and an empty home folder, on a machine with 15 cores and 47
-GB, on which a sampled DRC run of 3 cores (section 6) shared the cores
-throughout. The run laid out the slice, ran the sign-off command's whole
-run on it, laid out the top with the drain corridors and ran the whole run
-on the top, then ran the project's own checks and wrote the hand-off
-views, in 112 minutes from 18:03 to 19:55 UTC. The routed top's DEF equals, line for line after its header, that of run 17 of the corridor record, which the flow was judged on.
+Release 1.2 is commit c4a0633. One run of ``make signoff`` from a clean
+clone of it ends SIGNOFF PASS at both levels (section 7). It holds the
+design and flow of commit eec9a85, whose own run is recorded in sections 1
+to 6. That run failed the record check alone, because the recorded figures
+were still release 1.1's. Commit c4a0633 adds the figures of this layout
+and the documents, and its run rebuilt the same layout.
+
+The run of commit eec9a85 was made from a clean clone of that commit, with
+an empty build folder beside the locked limits and an empty home folder, on
+a machine with 15 cores and 47 GB, on which a sampled DRC run of 3 cores
+(section 6) shared the cores throughout. The run laid out the slice, ran
+the sign-off command's whole run on it, laid out the top with the drain
+corridors and ran the whole run on the top, then ran the project's own
+checks and wrote the hand-off views, in 112 minutes from 18:03 to 19:55
+UTC. The routed top's DEF equals, line for line after its header, that of
+run 17 of the corridor record, which the flow was judged on.
 
 1 Verdicts
 ==========
@@ -48,7 +56,7 @@ were then written by ``signoff run signoff/age_top.toml --only
 placement,routing --record`` on the release build (cell area 7,564.25 um2,
 wire length 1,576,360 um) and are committed after the release. A whole run
 of the top's sign-off on them was not made, so the top is not signed off by
-this release.
+the run of commit eec9a85.
 
 2 Figures
 =========
@@ -124,9 +132,8 @@ checks-fail-once-signoff    PASS
 5 What is open
 ==============
 
-The top's whole sign-off must be run again on the recorded figures. Its
-hold margin is 1.9 ps at FF on a scan link inside spine station 0. The DRC
-deck samples windows (section 6).
+The top's hold margin is 1.9 ps at FF on a scan link inside spine station
+0. The DRC deck samples windows (section 6).
 
 6 DRC coverage
 ==============
@@ -148,3 +155,56 @@ Every run passed, with no marker beyond the rules that stock blocks break
 1). The top's seeds 2 to 4 were not run, since one takes about 2.6 hours
 on 3 cores, so the coverage of four further seeds asked for the top is
 open. Release 1.2's own top run judged 420 windows of its layout.
+
+7 Sign-off of commit c4a0633
+============================
+
+One run of ``make signoff`` was made from a clean clone of commit c4a0633,
+with an empty build folder beside the locked limits and an empty home
+folder, on a machine with 15 cores and 47 GB, in 67 minutes from 03:24 to
+04:31 UTC. Two measurements of the layout tool's timer with 2 threads ran
+beside it. The run ended as follows.
+
+============================ ===============================================
+Step                         Result
+============================ ===============================================
+slice sign-off               SIGNOFF PASS, 29 checks passed
+top sign-off                 SIGNOFF PASS, 30 checks passed
+project's own checks         14 passed, 0 failed
+hand-off views               28 files, 427.1 MB, every view read back
+============================ ===============================================
+
+The top's run reads::
+
+  PASS  ir           2 of 2 items passed, 712 s
+  PASS  drc          3 of 3 items passed, 1791 s
+          note: the deck ran on 420 of the die's 2100 windows; --seed draws others
+          note: 193001 markers lie in 14 rules that stock blocks break too, and are not judged
+  PASS  record       20 of 20 items passed, 0 s
+  figures: bench_sustained_flits_per_cycle=7 bench_cycles=9123 bench_stall_backlog_before=86.2 bench_stall_backlog_after=86.4 bench_conflict_credit_wait=10 synth_cells=24504 die_area_um2=2.0706e+05 core_area_um2=2.0391e+05 cell_area_um2=7564.2 wire_length_um=1.5764e+06 power_mw=316.48 period_ns=0.943 setup_slack_ns=0.011895 hold_slack_ns=0.001949 timed_endpoints=57920 exceptions=14 excepted_endpoints=506 max_delays_ns=0.943
+  SIGNOFF PASS age_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure of sections 2 and 4 came out the same: setup +11.9 ps and
+hold +1.9 ps at the top, +11.7 ps and +10.0 ps at the slice, IR 1.73% at
+the slices' pins (VSS), 316.5 mW, clock slew 40.1 ps, flat timing +12.2 ps
+and +2.0 ps, port budgets worst +15.3 ps, bus plan 15 of 15, and IR across
+the levels 1.42% and 1.61%.
+
+The layout tool's timer, on sign-off's SS extraction of this layout with
+the functional constraints and propagated clocks, gave the figures below,
+which the specification's sections 4 and 7 use. Each clock skew lies in
+one clock, between the register that launches one crossing (late arrival)
+and the synchronizer that ends the other (early arrival).
+
+=========================================================== =========
+Path                                                        SS (ps)
+=========================================================== =========
+row 0 chain, input of buffer 1 to output of buffer 4        125.2
+request register to the core's synchronizer                 98.8
+setup of that synchronizer                                  37.5
+acknowledge register to the slave's synchronizer            156.2
+setup of that synchronizer                                  52.8
+``clk`` skew, acknowledge register to request synchronizer  71.3
+``hclk`` skew, request register to acknowledge synchronizer 20.5
+both crossings with setup and skew                          437.1
+=========================================================== =========

@@ -66,6 +66,8 @@ drain_corridors (16)     6fe0b2c top   sign-off, electrical +18.0    0        +3
 drain_corridors (17)     d4c7ce2 top   sign-off, electrical +11.9    0        +1.9      107 gcell edges              0   7,564 um2, 74.1%
 release_1_2 (slice)      eec9a85 slice SIGNOFF PASS         +11.7    0        +10.0     none                         0   4,654 um2, 54.0%
 release_1_2 (top)        eec9a85 top   SIGNOFF FAIL, record +11.9    0        +1.9      107 gcell edges              0   7,564 um2, 74.1%
+release_1_2 (slice, 2nd) c4a0633 slice SIGNOFF PASS         +11.7    0        +10.0     none                         0   4,654 um2, 54.0%
+release_1_2 (top, 2nd)   c4a0633 top   SIGNOFF PASS         +11.9    0        +1.9      107 gcell edges              0   7,564 um2, 74.1%
 ======================== ======= ===== ==================== ======== ======== ========= ============================ === ================
 
 The RTL was frozen at commit d8e8fe4. The top's first whole sign-off asked

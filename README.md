@@ -12,27 +12,25 @@ region configuration and reads status.
 
 ![Routed top, slices in the two outer columns, spine in the middle](doc/images/age_top_route.png)
 
-Release 1.2 is commit eec9a85, built and judged by one `make signoff` from
-a clean clone ([release record](runs/release_1_2.rst)). Its top is laid out
-with the drain corridor regions and the drain rows' own routes
-(`TOP_DRAIN_CORRIDORS=1`, the flow's default from that commit), and the
-routed top matches the bus plan (15 of 15 buses). The slice's whole
-sign-off run ends SIGNOFF PASS. **The top is not yet signed off**: its
-whole run passed 29 checks and failed the record check alone, because the
-recorded figures were still release 1.1's (cell area 2.7% and wire length
-2.3% off, against 2% allowed). The figures of this layout are recorded in a
-later commit, and a whole sign-off run of the top on them is still to be
-made. Every check of the project passes, flat timing across both levels,
-the slice port budgets and the bus plan among them. The picture shows the
-routed top of release 1.2. Release 1.1 is commit aefa25f ([release
-record](runs/release_1_1.rst)), whose two levels are signed off, and
-release 1.0 is commit 71a72fc ([release record](runs/release.rst)); both
-stay buildable as they are.
+Release 1.2 is commit c4a0633, built and judged by one `make signoff` from
+a clean clone ([release record](runs/release_1_2.rst)), and **both levels
+are signed off**: the whole sign-off run of the slice and that of the top
+end SIGNOFF PASS. The top is laid out with the drain corridor regions and
+the drain rows' own routes (`TOP_DRAIN_CORRIDORS=1`, the flow's default
+from commit eec9a85), and the routed top matches the bus plan (15 of 15
+buses). Every check of the project passes, flat timing across both levels,
+the slice port budgets and the bus plan among them. Commit c4a0633 holds
+the design and flow of commit eec9a85, whose own run failed the record
+check alone because the recorded figures were still release 1.1's, and it
+builds the same layout. The picture shows the routed top of release 1.2.
+Release 1.1 is commit aefa25f ([release record](runs/release_1_1.rst)),
+whose two levels are signed off, and release 1.0 is commit 71a72fc
+([release record](runs/release.rst)). Both stay buildable as they are.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the release 1.2 run on commit eec9a85, unless another run is named. Timing
+of the release 1.2 run on commit c4a0633, unless another run is named. Timing
 figures are the sign-off command's, on extracted parasitics. The runs are
 recorded in [the run table](runs/runs.rst).
 
@@ -46,7 +44,7 @@ recorded in [the run table](runs/runs.rst).
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS | slice sign-off |
 | Top setup at SS, 943 ps, both modes | slack at least 0 | +11.9 ps | top sign-off |
 | Top hold at SS, TT and FF, both modes | slack at least 0 | +1.9 ps | top sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the record check alone (29 checks pass); not yet rerun on the recorded figures | top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS | top sign-off |
 | Flat timing across both levels | slack at least 0 | setup +12.2 ps at SS, hold +2.0 ps at FF, shift met | `make flat-timing` |
 | Slice cells | estimate 24,000, ceiling 48,000 | 22,207 synthesized | slice sign-off |
 | Top own cells | planned 21,656 (first synthesis), ceiling 32,000 | 24,504 synthesized | top sign-off |
@@ -67,8 +65,6 @@ recorded in [the run table](runs/runs.rst).
 
 ## Open items
 
-- The top's whole sign-off must be run again on the figures of the
-  release layout, now recorded, to end SIGNOFF PASS.
 - The top's hold margin is thin: +1.9 ps at FF on a scan link between two lanes of spine station 0, which held +2.2 ps on release 1.1. The top's margins per
   path class are given in the release record.
 - The hold repair of the corridor flow adds about 2,600 buffers on the
