@@ -139,22 +139,25 @@ The top's hold margin is 1.9 ps at FF on a scan link inside spine station
 ==============
 
 The sign-off command's DRC check judges a sample of windows of 10 um.
-Besides the release runs, it was run with other seeds, each with its own
-output folder, on the layouts of release 1.1 (commit aefa25f). The windows
-covered are counted below by the position of their cells.
+Besides the release runs, it was run with seeds 1 to 4, each with its own
+output folder, on the layouts of release 1.2 built by the run of commit
+c4a0633 (section 7), three seeds of the top side by side on 3 cores each.
+The windows covered are counted below by the median position of the
+shapes in each window's clip, on a 10 um grid. A few windows of one draw
+fall on one grid cell by that count, so the top's figure is approximate.
 
 =========== ======== ======================= ========================
 Level       Windows  Seeds run               Windows covered in all
 =========== ======== ======================= ========================
 slice       182      0 (release), 1, 2, 3, 4 83
-top         2,100    0 (release), 1          about 617
+top         2,100    0 (release), 1, 2, 3, 4 about 965
 =========== ======== ======================= ========================
 
 Every run passed, with no marker beyond the rules that stock blocks break
-(13,968 to 14,723 such markers on the slice, 200,563 on the top with seed
-1). The top's seeds 2 to 4 were not run, since one takes about 2.6 hours
-on 3 cores, so the coverage of four further seeds asked for the top is
-open. Release 1.2's own top run judged 420 windows of its layout.
+(13,968 to 14,723 such markers on the slice, 193,001 to 197,748 on the
+top), so no marker needed a cause or a fix. Each top seed took 74 to 76
+minutes on 3 cores, and each slice seed 8 to 11 minutes. The same seeds
+covered 83 windows of the slice on the layout of release 1.1 as well.
 
 7 Sign-off of commit c4a0633
 ============================

@@ -74,7 +74,11 @@ recorded in [the run table](runs/runs.rst).
 - The slice budget views (`make TOP_BUDGET_VIEWS=1`) are not used by the
   release, and no whole sign-off has been run on a layout repaired against
   them ([run record](runs/top_budget_views.rst)).
-- DRC ran on sampled windows only: the top was judged on 420 of its 2,100 windows of 10 um in each run, about 617 windows over two draws on the layout of release 1.1, and the slice on 83 of its 182 windows over five draws, with no violation beyond the rules that stock blocks break (release record, section 6).
+- DRC ran on sampled windows only: the top was judged on 420 of its 2,100
+  windows of 10 um in each run and on about 965 over five draws, and the
+  slice on 83 of its 182 windows over five draws, on the layouts of release
+  1.2, with no violation beyond the rules that stock blocks break (release
+  record, section 6).
 - Two of the top's mutants survive, because the ports cannot show them.
   The slice asserts the invariants that they break (see the RTL freeze
   below).
