@@ -1598,7 +1598,46 @@ module age_tb;
       send_run(s, 64);
     wait_drained();
     expect_counters();
+
+    copies_into_reset();
     end_run();
+  endtask
+
+  // A core reset clears the counts, also of copies dropped in the cycles
+  // just before it. Each source sends copies of its last eight lines,
+  // which have drained, one per cycle and each source to another slice,
+  // so that every slice drops a copy in nearly every cycle up to the
+  // reset. The counts must read 0 after the reset, before any LOAD, and
+  // the reset falls at a different cycle of the stream in each round.
+  task automatic copies_into_reset();
+    for (int round = 0; round < 6; round++) begin
+      if (round > 0) begin
+        load(EXPECT_OKAY);
+        wait_burst();
+      end
+      for (int s = 0; s < SOURCES; s++)
+        send_run(s, SLICES);
+      wait_drained();
+      for (int s = 0; s < SOURCES; s++)
+        for (int i = 0; i < 96; i++)
+          send_flit(s, next_offset[s] - SLICES + (i + s) % SLICES, rng.line());
+      wait_cycles(24 + round);
+      core_reset_assert();
+      wait_cycles(8);
+      core_reset_release();
+      wait_cycles(CORE_TAIL_CYCLES + 4);
+      expect_value(ADDR_STATUS, 32'h1);
+      for (int s = 0; s < SOURCES; s++) begin
+        expect_value(ADDR_DUP_COUNT + 12'(4 * s), 32'h0);
+        expect_value(ADDR_CHUNK_COUNT + 12'(4 * s), 32'h0);
+      end
+    end
+    load(EXPECT_OKAY);
+    wait_burst();
+    for (int s = 0; s < SOURCES; s++)
+      send_run(s, 64);
+    wait_drained();
+    expect_counters();
   endtask
 
   // ------------------------------------------------------------------

@@ -34,7 +34,7 @@ done
 log=$work/simulation.log
 $simulator "${cells[@]}" "$@" tb/models/fakeram_256x128.v tb/reset_xcheck_tb.sv >"$log" 2>&1
 status=$?
-grep -E '^(unknown|checked|CHUNK|REGION)' "$log"
+grep -E '^(unknown|checked|CHUNK|REGION|STATUS|DUP)' "$log"
 
 # verdict
 verdict=$(grep -E '^(PASS|FAIL) xcheck' "$log" | tail -n 1)

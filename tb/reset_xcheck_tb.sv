@@ -11,6 +11,9 @@ module reset_xcheck_tb;
   localparam logic [11:0] CHUNK_ADDR   = 12'h004;
   localparam logic [11:0] REGION0_ADDR = 12'h010;
   localparam logic [11:0] REGION6_ADDR = 12'h028;
+  localparam logic [11:0] STATUS_ADDR  = 12'h100;
+  localparam logic [11:0] CHUNK_COUNT0 = 12'h110;
+  localparam logic [11:0] DUP_COUNT0   = 12'h130;
 
   // ====================================================================
   // Clocks and ports
@@ -208,10 +211,17 @@ module reset_xcheck_tb;
     read_back("CHUNK", CHUNK_ADDR, 32'h0000_0007);
     read_back("REGION0", REGION0_ADDR, 32'h0003_0040);
     read_back("REGION6", REGION6_ADDR, 32'h0005_1c00);
+
+    // status registers, which the core reset clears, before any LOAD
+    read_back("STATUS", STATUS_ADDR, 32'h0000_0001);
+    for (int s = 0; s < 7; s++) begin
+      read_back($sformatf("CHUNK_COUNT%0d", s), CHUNK_COUNT0 + 12'(4 * s), 32'h0);
+      read_back($sformatf("DUP_COUNT%0d", s), DUP_COUNT0 + 12'(4 * s), 32'h0);
+    end
     repeat (16) @(posedge clk);
 
     if (failures == 0) begin
-      $display("checked rx0-6_credit, drain0-7_valid, hreadyout, hresp, hrdata");
+      $display("checked rx0-6_credit, drain0-7_valid, hreadyout, hresp, hrdata, status registers");
       $display("PASS xcheck");
     end else begin
       $display("FAIL xcheck: %s", first_signal);

@@ -122,7 +122,8 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks on both levels, the slice flow through placement
 with its equivalence proof, the early sign-off check of both levels, and
 the project's own checks (floorplan and scan targets, SLVT share, scan shift,
-four-state reset, latency bounds, the budget view generator, and each of
+four-state reset with the control outputs and the status registers after
+reset, latency bounds, the budget view generator, and each of
 these once on a bad input). It prints `N passed, N failed` and exits
 non-zero on a failure.
 
