@@ -1606,9 +1606,11 @@ module age_tb;
   // A core reset clears the counts, also of copies dropped in the cycles
   // just before it. Each source sends copies of its last eight lines,
   // which have drained, one per cycle and each source to another slice,
-  // so that every slice drops a copy in nearly every cycle up to the
-  // reset. The counts must read 0 after the reset, before any LOAD, and
-  // the reset falls at a different cycle of the stream in each round.
+  // so that every slice drops a copy in seven of every eight cycles up to
+  // the reset. The counts must read 0 after the reset, before any LOAD,
+  // and the reset falls at a different cycle of the stream in each round,
+  // so that no slice misses a copy at its last edge before the reset in
+  // two rounds running.
   task automatic copies_into_reset();
     for (int round = 0; round < 6; round++) begin
       if (round > 0) begin
